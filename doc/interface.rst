@@ -1,0 +1,468 @@
+Zelkova-RAE interface
+=====================
+
+Zelkova-RAE measures the rotation and translation of a 128 x 128, 8-bit
+wafer-edge image against a stored reference. Images arrive on an AXI4-Stream
+port, software loads the reference profiles and reads status over an
+AXI4-Lite port, and each frame produces one 64-bit result record. This
+document specifies everything that can be seen at the ports and in the
+registers. The algorithm and its number formats are given in the Zelkova-RAE
+plan, section Algorithm.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 117.5 MHz (8.51 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low
+   * - ``ctl_clk``
+     - in
+     - control clock, 58.75 MHz (17.02 ns), divided from ``clk`` by two
+   * - ``ctl_rst_n``
+     - in
+     - control reset, active low
+
+Every rising edge of ``ctl_clk`` follows a rising edge of ``clk``, every
+other one, by 0 to 0.6 ns at the block's pins, at every corner. The chip must
+guarantee this window. The two clocks are synchronous, and there is no
+asynchronous crossing inside the block.
+
+Both resets are synchronized in their own domain. Assertion and release both
+pass through a two-stage synchronizer, so no functional flop, crossing
+register or SRAM input is cleared directly from a pin. Outside ``test_mode``
+a reset takes effect two clock cycles of its domain after the pin is sampled
+low, and ends two cycles after the pin is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears the pixel writer (a partial frame is dropped and both frame
+       buffers become free), the sequencer (a frame in progress is
+       abandoned), the result register (``res_valid`` falls), the interrupt
+       status, the frame and error counters and the reference means. SRAM
+       contents, including the reference profiles, are kept. The control
+       registers are not touched.
+   * - ``ctl_rst_n``
+     - 8 ``ctl_clk`` cycles
+     - clears the AXI4-Lite slave and every control register to its reset
+       value, which sets ``CTRL.HOLD``. A frame in progress in the core
+       completes with the configuration copied at its start, and no later
+       frame is started until software clears ``CTRL.HOLD``. A pending
+       interrupt clear is lost.
+
+While ``rst_n`` is in effect, ``s_axis_tready``, ``res_valid`` and ``irq``
+are low, and every control access to a core resource (the registers marked
+*core* below and the three memory windows) is answered with SLVERR and has no
+effect. An access to a core resource that is outstanding when the core reset
+takes effect is completed with SLVERR, and any response that the core would
+have returned is discarded. A write answered that way may or may not have
+taken effect.
+
+While ``ctl_rst_n`` is in effect, every AXI4-Lite output is low. The core
+ignores the control domain until it has seen two ``ctl_clk`` phases after
+the control reset ends.
+
+A first access is accepted in the first cycle after either reset ends. After
+``rst_n`` ends, ``s_axis_tready`` rises in the first cycle in which the
+writer is ready, which is the second ``clk`` cycle after the synchronizer
+releases.
+
+Modes
+-----
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift
+mode both are 1, and ``clk`` and ``ctl_clk`` carry the 25 MHz scan clock.
+``test_mode`` bypasses the reset synchronizers so that every flop is
+controllable from ``rst_n`` and ``ctl_rst_n``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - description
+   * - ``s_axis_tdata``
+     - 32
+     - in
+     - ``clk``
+     - four pixels, pixel x in bits 7:0 and pixel x+3 in bits 31:24
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - beat accepted when high together with ``s_axis_tvalid``
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a line
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - ``clk``
+     - first beat of a frame
+   * - ``res_data``
+     - 64
+     - out
+     - ``clk``
+     - result record
+   * - ``res_valid``
+     - 1
+     - out
+     - ``clk``
+     - record valid
+   * - ``res_ready``
+     - 1
+     - in
+     - ``clk``
+     - record taken when high together with ``res_valid``
+   * - ``irq``
+     - 1
+     - out
+     - ``clk``
+     - interrupt, active high, level
+   * - ``s_axil_awaddr``
+     - 12
+     - in
+     - ``ctl_clk``
+     - write address (byte address, bits 1:0 ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1
+     - in, out
+     - ``ctl_clk``
+     - write address handshake
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - ``ctl_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - ``ctl_clk``
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1
+     - in, out
+     - ``ctl_clk``
+     - write data handshake
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - ``ctl_clk``
+     - write response, OKAY (00) or SLVERR (10)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1
+     - out, in
+     - ``ctl_clk``
+     - write response handshake
+   * - ``s_axil_araddr``
+     - 12
+     - in
+     - ``ctl_clk``
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1
+     - in, out
+     - ``ctl_clk``
+     - read address handshake
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - ``ctl_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - ``ctl_clk``
+     - read response, OKAY (00) or SLVERR (10)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1
+     - out, in
+     - ``ctl_clk``
+     - read data handshake
+   * - ``scan_en``
+     - 1
+     - in
+     - scan clock
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - reset synchronizer bypass
+   * - ``scan_in``
+     - 8
+     - in
+     - scan clock
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - scan clock
+     - scan chain outputs, low in the functional mode until the chains
+       are stitched
+
+Pixel stream
+------------
+
+A frame is 128 lines of 32 beats. Beat b of line y carries pixels x = 4b to
+4b + 3 of that line. ``s_axis_tuser`` marks the first beat of a frame and
+``s_axis_tlast`` the last beat of each line.
+
+The writer is idle after reset and after each frame. While idle it accepts
+and discards every beat until one with ``s_axis_tuser`` set, which becomes
+beat 0 of line 0. A line ends with the first beat that has ``s_axis_tlast``
+set. Beats of a line past its 32nd are accepted and discarded. The frame ends
+with the beat that ends line 127, which is the frame's last beat.
+
+Stream errors are handled as follows, and each one sets ``IRQ_STATUS.STREAM``
+and the record's error flag, and counts in ``ERR_COUNT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - short line (``s_axis_tlast`` before the 32nd beat, an extra
+       ``s_axis_tlast``)
+     - the line ends there; its missing pixels keep the buffer's old
+       contents, and the next beat starts the next line
+   * - long line (no ``s_axis_tlast`` on the 32nd beat, a missing
+       ``s_axis_tlast``)
+     - beats past the 32nd are discarded up to and including the one with
+       ``s_axis_tlast``
+   * - ``s_axis_tuser`` after beat 0 of line 0
+     - the frame so far is dropped and this beat becomes beat 0 of line 0 of
+       a new frame, in the same buffer
+
+The writer fills the free one of two frame buffers while the engine
+processes the other. It keeps ``s_axis_tready`` high except on a frame's last
+beat: there ``s_axis_tready`` is low until the engine can take the frame,
+which is when the engine is idle, ``CTRL.HOLD`` is clear, the reference means
+are valid and the result register can take a record. ``s_axis_tready`` is
+formed from registered state and ``s_axis_tlast`` only, and never depends on
+``s_axis_tvalid``. A frame starts processing in the cycle its last beat is
+accepted, so every frame has the same latency. No complete frame is ever
+queued. While ``CTRL.HOLD`` is set the stream stalls on the first waiting
+frame's last beat, so software must clear ``CTRL.HOLD`` without waiting for
+the frame transfer to finish.
+
+Result record
+-------------
+
+The record is held on ``res_data`` with ``res_valid`` high until
+``res_ready`` is high. It appears at most 45,000 ``clk`` cycles after the
+frame's last beat is accepted, with the lane count of this implementation.
+While the record waits, the engine cannot finish the next frame, and that
+frame's last beat stalls the stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 7:0
+     - ``ROT``
+     - rotation of the image against the reference, in steps of 360/256
+       degrees, counter-clockwise positive
+   * - 15:8
+     - ``TX``
+     - translation in x, in pixels, two's complement, -32 to 32
+   * - 23:16
+     - ``TY``
+     - translation in y, in pixels, two's complement, -32 to 32
+   * - 27:24
+     - ``SEQ``
+     - frame number modulo 16, counted from 0 after ``rst_n``
+   * - 28
+     - ``ERR``
+     - a stream error occurred in this frame
+   * - 31:29
+     -
+     - 0
+   * - 63:32
+     - ``PEAK``
+     - angular correlation peak, bits 39:8 of the 40-bit sum
+
+Registers
+---------
+
+Every register is 32 bits wide and is written with the byte strobes that
+``s_axil_wstrb`` gives. Reads of bits that are not listed return 0. The
+*core* registers are kept in the core domain and are subject to the core
+reset rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x5A4B0100
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - read, write
+     - 0x00000001
+     - 0 ``HOLD``: no frame is started while set; 1 ``PROFSEL``: selects
+       the profile window's content
+   * - 0x008
+     - ``STATUS``
+     - read
+     -
+     - 0 ``BUSY``: a frame is in progress; 1 ``READY``: the memory windows
+       are open (``HOLD`` set, engine idle, core out of reset); 2
+       ``CORE_RESET``: the core reset is in effect; 3 ``MEANS``: the
+       reference means are valid; 4 ``RESULT``: ``res_valid`` is high
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - read, write 1 to clear, core
+     - 0
+     - 0 ``DONE``: a record was presented; 1 ``STREAM``: a stream error
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - read, write
+     - 0
+     - 0 ``DONE``, 1 ``STREAM``
+   * - 0x014
+     - ``CENTRE``
+     - read, write
+     - 0x40004000
+     - 15:0 ``CX``, 31:16 ``CY``: centre of rotation, unsigned, 8
+       fractional bits, in pixels
+   * - 0x018
+     - ``SHIFT``
+     - read, write
+     - 0
+     - 4:0 ``ANG``: right shift of the angular profiles; 12:8 ``XY``: right
+       shift of the row and column projections
+   * - 0x01C
+     - ``FRAME_COUNT``
+     - read, core
+     - 0
+     - records presented since ``rst_n``
+   * - 0x020
+     - ``RESULT_LO``
+     - read, core
+     - 0
+     - bits 31:0 of the last record presented
+   * - 0x024
+     - ``RESULT_HI``
+     - read, core
+     - 0
+     - bits 63:32 of the last record presented
+   * - 0x028
+     - ``ERR_COUNT``
+     - read, core
+     - 0
+     - stream errors since ``rst_n``, saturating at 0xFFFFFFFF
+   * - 0x400 to 0x7FC
+     - ``REF_ANG``
+     - read, write, core, window
+     -
+     - reference angular profile, word j at 0x400 + 4j
+   * - 0x800 to 0xBFC
+     - ``REF_XY``
+     - read, write, core, window
+     -
+     - reference projections: words 0 to 127 the row projection, 128 to
+       255 the column projection
+   * - 0xC00 to 0xFFC
+     - ``PROFILE``
+     - read, core, window
+     -
+     - the last frame's profiles. With ``PROFSEL`` clear, the angular
+       profile. With ``PROFSEL`` set, words 0 to 127 hold the row
+       projection and words 128 to 255 the column projection
+
+Addresses 0x02C to 0x3FC read 0 and ignore writes, with an OKAY response.
+Reference and profile values are 32-bit two's complement.
+
+The memory windows are open only while ``STATUS.READY`` is set. An access to
+a window at any other time, a write to ``PROFILE``, or a window write whose
+strobes are not all set is answered with SLVERR and changes nothing. The
+reference means are summed from the reference memories whenever the engine
+is released: after ``CTRL.HOLD`` is cleared, and after every core reset while
+``CTRL.HOLD`` is clear. Frames wait until the sums are complete, which takes
+under 300 ``clk`` cycles.
+
+Control accesses
+----------------
+
+The slave serves one access at a time. A write needs both
+``s_axil_awvalid`` and ``s_axil_wvalid``; ``s_axil_awready`` and
+``s_axil_wready`` rise together for one cycle. A read raises
+``s_axil_arready`` for one cycle. When a write and a read are both pending in
+the same cycle, the write is served first. The response stays valid until it
+is taken. A register access responds in the cycle after the address is
+accepted. A window access responds within 8 ``ctl_clk`` cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a reference write against an engine read
+     - cannot meet: the windows are closed while the engine runs, and the
+       write is answered with SLVERR
+   * - a write that sets ``CTRL.HOLD`` while a frame starts
+     - the frame that started runs to its end, and no later frame starts
+   * - a write to ``CENTRE`` or ``SHIFT`` in a frame's first cycle
+     - the frame uses the values held by the register at the ``clk`` edge at
+       which its last beat is accepted. A write whose ``ctl_clk`` edge comes
+       later takes effect from the next frame
+   * - a W1C of ``IRQ_STATUS`` against a new interrupt of the same bit in
+       the same ``clk`` cycle
+     - the bit stays set
+   * - a stream beat against a frame hand-over
+     - the last beat is held until the engine takes the frame; the first
+       beat of the next frame goes into the other buffer in the following
+       cycle
+   * - a record waiting on ``res_ready`` when the next frame finishes
+     - the engine waits at the end of that frame; the next record follows the
+       first one's handshake
+   * - ``s_axis_tuser`` and ``s_axis_tlast`` on the same beat
+     - the beat starts a new frame and ends its line 0, which is short
+   * - a write and a read pending in the same ``ctl_clk`` cycle
+     - the write is served first
+
+Interrupt
+---------
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is registered in the core domain, one cycle after the
+status bit. It is low during the core reset.

@@ -1,0 +1,370 @@
+Zelkova-RAE plan
+================
+
+Zelkova-RAE is the rotational alignment engine of a wafer prealigner's vision
+processor. It takes a 128 x 128, 8-bit image of the wafer edge region and
+returns its rotation and translation against a stored reference. It is one
+flat block, ``zelkova_rae``, in IHP SG13G2 at 117.5 MHz, with 13 SRAM macros
+and about 33,000 standard-cell instances. This document is its
+specification: the algorithm and its number formats, the units and their
+interfaces, the clocking, the floorplan and the power grid. What is seen at
+the ports and registers is specified in the Zelkova-RAE interface document.
+
+Algorithm
+---------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic right shift, which
+rounds toward minus infinity, and ``&`` a bitwise and. A value stated as N
+bits wraps in N-bit two's complement.
+
+Tables
+~~~~~~
+
+``SIN[a] = floor(16384 * sin(2 * pi * a / 256) + 0.5)`` for a = 0 to 255, a
+16-bit signed value, and ``COS[a] = SIN[(a + 64) & 255]``.
+
+``RAD[i] = floor(1024 * 15 ** (i / 63) + 0.5)`` for i = 0 to 63, the log-polar
+radii in 1/256 pixel, from 1024 (4 pixels) to 15360 (60 pixels).
+
+Sampling
+~~~~~~~~
+
+A sample point (x, y) is given in 1/256 pixel as two 18-bit signed values.
+Its integer part is ``x0 = x >>> 8``, ``y0 = y >>> 8`` and its fraction
+``fx = x & 255``, ``fy = y & 255``. ``pix(i, j)`` is image pixel i of line j
+when both lie in 0 to 127, and 0 otherwise, so a neighbour outside the image
+has zero weight. The sample is
+
+::
+
+   p00 = pix(x0, y0)        p10 = pix(x0 + 1, y0)
+   p01 = pix(x0, y0 + 1)    p11 = pix(x0 + 1, y0 + 1)
+   top = p00 * (256 - fx) + p10 * fx
+   bot = p01 * (256 - fx) + p11 * fx
+   s   = (top * (256 - fy) + bot * fy) >> 12
+
+an unsigned 12-bit value from 0 to 4080.
+
+Pass 1: angular profile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each angle a from 0 to 255 in turn, and within it each radius i from 0
+to 63, the sample point is
+
+::
+
+   x = CX + ((RAD[i] * COS[a] + 8192) >>> 14)
+   y = CY + ((RAD[i] * SIN[a] + 8192) >>> 14)
+
+with ``CX`` and ``CY`` the centre copied at the frame's start. The angular
+profile is ``A[a]``, the sum of the 64 samples of angle a.
+
+Angular correlation
+~~~~~~~~~~~~~~~~~~~
+
+The means are ``MA = (A[0] + ... + A[255]) >>> 8`` and
+``MR = (R[0] + ... + R[255]) >>> 8``, with R the reference angular profile as
+32-bit signed words and the sum taken in 40 bits. A value v is normalized
+with mean m and shift sh as
+
+::
+
+   norm(v, m, sh) = sat16((v - m) >>> sh)
+
+where ``v - m`` is taken in 33 bits and sat16 limits to -32768 to 32767. The
+normalized profiles are ``P[j] = norm(A[j], MA, ANG)`` and
+``Q[j] = norm(R[j], MR, ANG)``, with ``ANG`` from ``SHIFT``. For each lag k
+from 0 to 255
+
+::
+
+   C[k] = sum over j = 0 to 255 of P[j] * Q[(j + k) & 255]
+
+in 40 bits. The peak lag ``k*`` is the smallest k with the largest C[k]. A
+rotation of the image by d steps turns the profile into ``A[j] = R[j - d]``,
+so the peak lies at ``k* = -d`` and the record gives ``ROT = (256 - k*) & 255``
+and ``PEAK = C[k*] >>> 8``.
+
+Pass 2: derotated projections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``C = COS[ROT]`` and ``S = SIN[ROT]``, the derotated pixel (u, v), for v
+from 0 to 127 in turn and within it u from 0 to 127, is sampled at
+
+::
+
+   X(0, 0) = (CX << 6) + ((S * CY - C * CX) >>> 8)
+   Y(0, 0) = (CY << 6) + ((-S * CX - C * CY) >>> 8)
+   X(u, v) = X(0, 0) + u * C - v * S
+   Y(u, v) = Y(0, 0) + u * S + v * C
+   x = X(u, v) >>> 6,  y = Y(u, v) >>> 6
+
+where X and Y are 24-bit values in 1/16384 pixel. The hardware steps X and Y
+by one addition per pixel and per line, which gives the same values. The
+row projection ``H[v]`` is the sum of the samples of row v, and the column
+projection ``V[u]`` that of column u.
+
+Translational correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows and columns are correlated alike. For the columns, the means are
+``MV = (V[0] + ... + V[127]) >>> 7`` and ``MG = (G[0] + ... + G[127]) >>> 7``,
+with G the reference column projection (reference words 128 to 255), and
+``P[i] = norm(V[i], MV, XY)``, ``Q[i] = norm(G[i], MG, XY)``, with ``XY``
+from ``SHIFT``. For each lag k from -32 to 32
+
+::
+
+   T[k] = sum over i = 0 to 127 of P[i] * Q'[i + k]
+
+where ``Q'[m]`` is ``Q[m]`` for m in 0 to 127 and 0 otherwise. The peak lag is
+the smallest k with the largest T[k], and ``TX = -k*``. The rows give ``TY``
+in the same way, from H and reference words 0 to 127.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``zelkova_rae``
+     - top: instances and wiring only
+   * - ``rae_pixel_writer``
+     - accepts the stream, checks line length and frame start, steers beats
+       to the free frame buffer, holds a frame's last beat until the engine
+       takes the frame
+   * - ``rae_image_store``
+     - eight 512x64 SRAMs in two frames of four parity planes, bit-masked
+       writes, read capture at the SRAM outputs, pixel select, frame select
+   * - ``rae_resampler``
+     - sample points: log-polar in pass 1, derotated raster in pass 2
+   * - ``rae_gather``
+     - per-plane addresses and pixel selects from the integer coordinate,
+       out-of-image flags, bank swap of the returned pixels, fraction
+       pipeline
+   * - ``rae_interp``
+     - bilinear blend of the four neighbours
+   * - ``rae_accum``
+     - angular profile, row projection and column projection in their
+       SRAMs, profile sums and means, profile read port
+   * - ``rae_correlator``
+     - reference SRAMs, reference sums, normalization, ``LANES`` MAC lanes,
+       reference shift register, peak search
+   * - ``rae_mac_lane``
+     - one lag: 16 x 16 multiply in two stages, 40-bit accumulator
+   * - ``rae_sequencer``
+     - frame hand-over, phase control, configuration copy, reference sum
+       control, result record, interrupt status and core-side registers
+   * - ``rae_ctl_bridge``
+     - core side of the control crossing: phase tracking, event strobes,
+       memory window accesses, read-back holding
+   * - ``rae_regfile``
+     - AXI4-Lite slave and control registers in the control domain
+   * - ``rae_sram_sp512x64``, ``rae_sram_sp256x32``, ``rae_sram_dp256x32``
+     - SRAM wrappers: BIST ports tied off, ``A_DLY`` and ``B_DLY`` tied to 1
+   * - ``rae_clock_gate``
+     - wrapper of the ``sg13g2_slgcp_1`` clock gate, test enable on
+       ``scan_en``
+   * - ``rae_reset_sync``
+     - two-stage reset synchronizer with the ``test_mode`` bypass
+
+``LANES`` is the sizing parameter of ``rae_correlator``, planned at 8. The
+requirements accept 6 to 10, but 7 lanes take 45,142 cycles and 6 take
+46,917, which is over the 45,000-cycle latency, so only 8, 9 and 10 are used.
+
+Sample path
+~~~~~~~~~~~
+
+The resampler issues one sample point a cycle, with no stall, for 16,384
+cycles in each pass. Each point carries an 18-bit tag through the gather,
+the image store and the interpolator to the accumulator, so the accumulator
+needs no count of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag bits
+     - pass 1
+     - pass 2
+   * - 7:0
+     - angle a
+     - row v
+   * - 14:8
+     - radius i (bits 13:8)
+     - column u
+   * - 15
+     - last radius of the angle
+     - last column of the row
+   * - 16
+     - 0
+     - first row (v = 0)
+   * - 17
+     - last point of the pass
+     - last point of the pass
+
+A point's sample leaves the interpolator a fixed number of cycles after the
+point leaves the resampler. Interfaces between units are registered at the
+sending side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``pt_valid``, ``pt_x[17:0]``, ``pt_y[17:0]``, ``pt_tag[17:0]``
+     - resampler, gather
+     - sample point
+   * - ``rd_valid``, ``rd_addr[4][8:0]``, ``rd_sel[4][2:0]``
+     - gather, image store
+     - plane p = 2 (y mod 2) + (x mod 2) is read at word ``{y[6:1], x[6:4]}``,
+       pixel ``x[3:1]`` of the word
+   * - ``rd_pix[4][7:0]``
+     - image store, gather
+     - pixels by plane, from the processing frame
+   * - ``nb_valid``, ``nb_pix[4][7:0]``, ``nb_fx``, ``nb_fy``, ``nb_tag``
+     - gather, interpolator
+     - neighbours p00, p10, p01, p11, zero outside the image
+   * - ``smp_valid``, ``smp[11:0]``, ``smp_tag[17:0]``
+     - interpolator, accumulator
+     - sample
+
+Bit 8b + k of a plane word holds bit b of pixel k, so selecting one pixel of
+a word is an 8:1 multiplexer local to each output bit. A beat of line y
+writes two pixels into each of the two planes of parity ``y mod 2``, with the
+bit mask selecting their 16 bits, so no word is packed in registers.
+
+Engine control
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``engine_free``
+     - sequencer, writer
+     - the engine can take a frame
+   * - ``frame_start``, ``frame_buf``, ``frame_err``
+     - writer, sequencer
+     - a frame's last beat was accepted in the previous cycle, with its
+       buffer and error flag
+   * - ``proc_frame``
+     - sequencer, image store
+     - the buffer being processed
+   * - ``pass1_start``, ``pass2_start``, ``pass_cx``, ``pass_cy``, ``pass_rot``
+     - sequencer, resampler
+     - pass starts, centre and rotation
+   * - ``pass1_done``, ``pass2_done``, ``mean_ang[31:0]``, ``mean_xy[31:0]``
+     - accumulator, sequencer and correlator
+     - last profile word written, and the profile means
+   * - ``prof_rd_*``
+     - correlator, accumulator
+     - profile read, data two cycles after the request
+   * - ``ref_sum_start``, ``ref_sum_done``
+     - sequencer, correlator
+     - reference means
+   * - ``ang_start``, ``ang_done``, ``rot[7:0]``, ``peak[31:0]``
+     - sequencer, correlator
+     - angular correlation
+   * - ``xy_start``, ``xy_done``, ``tx[7:0]``, ``ty[7:0]``
+     - sequencer, correlator
+     - translational correlation
+   * - ``mem_*``
+     - bridge, correlator and accumulator
+     - window accesses, data two cycles after the request
+
+The sequencer runs each frame through pass 1, the angular correlation, pass
+2, the translational correlation and the record. It takes a frame when it is
+idle, ``HOLD`` is clear, the reference means are valid and the result
+register is free.
+
+Correlator schedule
+~~~~~~~~~~~~~~~~~~~
+
+The lags are taken ``LANES`` at a time. A group with first lag k0 runs
+``N + LANES - 1`` cycles, with N = 256 for the angular and 128 for each
+translational correlation. In cycle t of the group, the reference value of
+index k0 + t (modulo 256 for the angular correlation, 0 outside 0 to 127 for
+the translational ones) enters a ``LANES``-deep shift register, and from
+cycle ``LANES - 1`` on the profile value of index ``t - LANES + 1`` is
+broadcast to every lane. Lane l multiplies it with the tap that entered
+``LANES - 1 - l`` cycles earlier, so it accumulates lag k0 + l. When a group
+ends, the lanes' sums are copied into a retire register and compared one a
+cycle, in lane order, during the next group, so the peak search needs no
+pass of its own. Lags past the last one (256, or 32 for the translations)
+are not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles at 8 lanes
+   * - pass 1: 256 angles x 64 radii
+     - 16,384
+   * - angular correlation: 32 groups of 263
+     - 8,416
+   * - pass 2: 128 x 128
+     - 16,384
+   * - translational correlation: 2 x 9 groups of 135
+     - 2,430
+   * - pipeline fill, means and record
+     - under 200
+   * - total
+     - about 43,800
+
+The requirements estimate 33,000 + 82,000 / ``LANES`` cycles. The result
+latency is counted from the handshake of a frame's last beat to
+``res_valid`` and must stay within 45,000 cycles for every frame.
+
+Clocks and resets
+-----------------
+
+``ctl_clk`` is divided from ``clk`` outside the block. Its rising edges follow
+every other rising edge of ``clk`` by 0 to 0.6 ns at the pins. The
+constraints time the two as synchronous clocks of one origin and put that
+window on ``ctl_clk`` as early and late source latency, so every path between
+the domains is an ordinary timed path and there is no synchronizer between
+them. The sign-off configuration lists the pair under ``related_clocks``.
+
+The core tracks the control clock's phase from a toggle flop in the control
+domain, which it samples every cycle. The phase is valid after two samples
+taken out of either reset, and the core ignores control events until then.
+A control event lasts one control cycle and is taken by the core in exactly
+one cycle. Core data read by the control domain changes only in the core
+cycle that follows a control edge, so it is stable for two core cycles
+around the next control edge.
+
+Each reset pin is sampled by a two-stage synchronizer of plain flops in its
+own domain, so assertion and release both reach the logic on timed edges.
+The synchronized reset drives the reset pins of the domain's flops. In
+``test_mode`` the synchronizer is bypassed. Each domain exports its
+synchronized reset state to the other as a timed signal.
+
+Floorplan
+---------
+
+The core is about 2,300 x 1,640 um (1.4:1, wider east to west), from about
+0.6 mm2 of standard cells and 1.50 mm2 of macros at 56% utilization. The
+image store is built as two tiles of two macro rows, with the pins of both
+rows facing a shared channel, and a spine between the two macro columns
+carries the channels' traffic and the clock trunk to the middle band. The
+east band holds the register file, the correlator and the reference SRAMs.
+The outline is fixed at RTL freeze.
+
+Power grid
+----------
+
+Metal1 rails feed the rows, TopMetal1 straps run north to south over the
+core, and Metal5 straps run east to west over every macro and over the
+correlator. Supply enters through five TopMetal2 taps per rail, three over the
+north edge at W/6, W/2 and 5W/6 and two over the south edge at W/3 and 2W/3.
+
+Test
+----
+
+Every flop is a scan flop, in 8 chains whose lengths differ by at most one.
+Clock gates take ``scan_en`` as their test enable.
