@@ -238,10 +238,16 @@ The writer is idle after reset and after each frame. While idle it accepts
 and discards every beat until one with ``s_axis_tuser`` set, which becomes
 beat 0 of line 0. A line ends with the first beat that has ``s_axis_tlast``
 set. Beats of a line past its 32nd are accepted and discarded. The frame ends
-with the beat that ends line 127, which is the frame's last beat.
+with the beat that ends line 127, which is the frame's last beat. A frame
+that lacks a line end stays incomplete until further lines complete it or the
+next ``s_axis_tuser`` restarts it.
 
-Stream errors are handled as follows, and each one sets ``IRQ_STATUS.STREAM``
-and the record's error flag, and counts in ``ERR_COUNT``.
+Stream errors are handled as follows. Each one sets ``IRQ_STATUS.STREAM``
+and the record's error flag, and counts once in ``ERR_COUNT``: a short line
+at its ``s_axis_tlast``, a long line at its 33rd beat, and a restart at its
+``s_axis_tuser``. The two pieces of a line split by an extra
+``s_axis_tlast`` count as two short lines. Beats discarded while the writer
+is idle are not errors.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +263,10 @@ and the record's error flag, and counts in ``ERR_COUNT``.
      - beats past the 32nd are discarded up to and including the one with
        ``s_axis_tlast``
    * - ``s_axis_tuser`` after beat 0 of line 0
-     - the frame so far is dropped and this beat becomes beat 0 of line 0 of
-       a new frame, in the same buffer
+     - this beat becomes beat 0 of line 0 of a new frame in the same buffer,
+       even on a beat that a long line would discard. Pixels written before
+       the restart stay in the buffer, and the new frame's record has its
+       error flag set
 
 The writer fills the free one of two frame buffers while the engine
 processes the other. It keeps ``s_axis_tready`` high except on a frame's last
@@ -289,11 +297,13 @@ frame's last beat stalls the stream.
      - description
    * - 7:0
      - ``ROT``
-     - rotation of the image against the reference, in steps of 360/256
-       degrees, counter-clockwise positive
+     - rotation of the image against the reference about the centre, in
+       steps of 360/256 degrees, positive from +x toward +y (clockwise as
+       displayed with line 0 at the top)
    * - 15:8
      - ``TX``
-     - translation in x, in pixels, two's complement, -32 to 32
+     - translation in x, in pixels, two's complement, -32 to 32, as seen
+       after derotation
    * - 23:16
      - ``TY``
      - translation in y, in pixels, two's complement, -32 to 32
@@ -308,7 +318,7 @@ frame's last beat stalls the stream.
      - 0
    * - 63:32
      - ``PEAK``
-     - angular correlation peak, bits 39:8 of the 40-bit sum
+     - angular correlation peak, bits 39:8 of the signed 40-bit sum
 
 Registers
 ---------

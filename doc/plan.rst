@@ -80,7 +80,9 @@ from 0 to 255
 
    C[k] = sum over j = 0 to 255 of P[j] * Q[(j + k) & 255]
 
-in 40 bits. The peak lag ``k*`` is the smallest k with the largest C[k]. A
+in 40 bits. The peak lag ``k*`` is the smallest k with the largest C[k].
+Pixel coordinates have x along a line and y down the lines, so a positive
+angle turns +x toward +y. A
 rotation of the image by d steps turns the profile into ``A[j] = R[j - d]``,
 so the peak lies at ``k* = -d`` and the record gives ``ROT = (256 - k*) & 255``
 and ``PEAK = C[k*] >>> 8``.
@@ -99,7 +101,9 @@ from 0 to 127 in turn and within it u from 0 to 127, is sampled at
    Y(u, v) = Y(0, 0) + u * S + v * C
    x = X(u, v) >>> 6,  y = Y(u, v) >>> 6
 
-where X and Y are 24-bit values in 1/16384 pixel. The hardware steps X and Y
+where X and Y are 24-bit values in 1/16384 pixel. The products of the start
+point fit in 32 bits and are summed exactly before the shift, and the sum is
+wrapped to 24 bits. Pass-1 coordinates never wrap. The hardware steps X and Y
 by one addition per pixel and per line, which gives the same values. The
 row projection ``H[v]`` is the sum of the samples of row v, and the column
 projection ``V[u]`` that of column u.
@@ -118,7 +122,9 @@ from ``SHIFT``. For each lag k from -32 to 32
    T[k] = sum over i = 0 to 127 of P[i] * Q'[i + k]
 
 where ``Q'[m]`` is ``Q[m]`` for m in 0 to 127 and 0 otherwise. The peak lag is
-the smallest k with the largest T[k], and ``TX = -k*``. The rows give ``TY``
+the smallest (most negative) k with the largest T[k], and ``TX = -k*``. An
+image that is the reference translated and then rotated about the centre
+gives that rotation and translation. The rows give ``TY``
 in the same way, from H and reference words 0 to 127.
 
 Units

@@ -1,0 +1,334 @@
+import math
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rae_model as model
+
+SIZE = model.SIZE
+CENTRE = 0x40004000
+EDGE_SHIFT = 0x0303
+OFF_CENTRE = (60.5, 70.25)
+SAT_SHIFT = 0x0101
+VIRUS_SHIFT = 0x0000
+
+# wafer scene
+WAFER_RADIUS = 160.0
+EDGE_GAP = 25.0
+EDGE_NORMAL = 150.0
+NOTCH_ANGLE = 12.0
+NOTCH_DEPTH = 9.0
+NOTCH_WIDTH = 6.0
+WAFER_LEVEL = 190.0
+CHUCK_LEVEL = 35.0
+STREET_DEPTH = 60.0
+STREET_WIDTH = 2.0
+STREET_CLEAR = 30.0
+STREETS_X = (9, 22, 41, 47, 70, 88, 97, 119, 140, -15)
+STREETS_Y = (5, 27, 36, 61, 80, 94, 115, 131, -10)
+
+
+def centre_word(cx, cy):
+    return round(cy * 256) << 16 | round(cx * 256)
+
+
+def wafer_scene(x, y):
+    normal = math.radians(EDGE_NORMAL)
+    wafer_x = 64 + (WAFER_RADIUS - EDGE_GAP) * math.cos(normal)
+    wafer_y = 64 + (WAFER_RADIUS - EDGE_GAP) * math.sin(normal)
+    radius = np.hypot(x - wafer_x, y - wafer_y)
+    direction = np.arctan2(y - wafer_y, x - wafer_x)
+    notch_direction = normal + math.pi + math.radians(NOTCH_ANGLE)
+    along = np.angle(np.exp(1j * (direction - notch_direction))) * WAFER_RADIUS
+    notch = np.clip(NOTCH_DEPTH * (1 - np.abs(along) / NOTCH_WIDTH), 0, None)
+    inside = radius < WAFER_RADIUS - notch
+
+    # die streets, left out near the centre to keep the angular profile steady under translation
+    street = np.zeros(x.shape, dtype=bool)
+    for position in STREETS_X:
+        street |= np.abs(x - position) < STREET_WIDTH / 2
+    for position in STREETS_Y:
+        street |= np.abs(y - position) < STREET_WIDTH / 2
+    street &= np.hypot(x - 64, y - 64) > STREET_CLEAR
+
+    chuck = CHUCK_LEVEL + 10 * np.sin(x / 9.0) * np.cos(y / 13.0)
+    return np.where(inside, WAFER_LEVEL - STREET_DEPTH * street, chuck)
+
+
+def symmetric_scene(x, y):
+    # bar and blobs with two-fold symmetry about (64, 64)
+    dx = x - 64
+    dy = y - 64
+    angle = math.radians(20)
+    along = dx * math.cos(angle) + dy * math.sin(angle)
+    across = -dx * math.sin(angle) + dy * math.cos(angle)
+    value = 40 + 120 * ((np.abs(across) < 6) & (np.abs(along) < 50))
+    for bx, by, level in ((30, -18, 90), (-12, 40, 60)):
+        value = value + level * np.exp(-((dx - bx) ** 2 + (dy - by) ** 2) / 60)
+        value = value + level * np.exp(-((dx + bx) ** 2 + (dy + by) ** 2) / 60)
+    return value
+
+
+def split_scene(x, y):
+    # bright and dark half planes with a ramp between them
+    direction = np.arctan2(y - 64, x - 64) - math.pi / 4
+    return 127.5 + 127.5 * np.clip(3 * np.sin(direction), -1, 1)
+
+
+def render(scene, rot=0, translation=(0.0, 0.0), centre=(64.0, 64.0)):
+    # each pixel averages 4 x 4 points of the scene translated, then rotated about the centre
+    theta = 2 * math.pi * rot / 256
+    offsets = (np.arange(4) - 1.5) / 4
+    line, column = np.mgrid[0:SIZE, 0:SIZE].astype(float)
+    total = np.zeros((SIZE, SIZE))
+    for dv in offsets:
+        for du in offsets:
+            qx = column + du - centre[0]
+            qy = line + dv - centre[1]
+            sx = centre[0] + math.cos(theta) * qx + math.sin(theta) * qy - translation[0]
+            sy = centre[1] - math.sin(theta) * qx + math.cos(theta) * qy - translation[1]
+            total += scene(sx, sy)
+    return np.clip(np.floor(total / 16 + 0.5), 0, 255).astype(np.uint8)
+
+
+def make_symmetric(image):
+    image = image.copy()
+    for j in range(1, SIZE):
+        for i in range(1, SIZE):
+            if (j, i) > (SIZE - j, SIZE - i):
+                image[j, i] = image[SIZE - j, SIZE - i]
+    return image
+
+
+# random pixels
+
+def splitmix64(seed):
+    state = seed & 0xFFFFFFFFFFFFFFFF
+    while True:
+        state = (state + 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF
+        z = state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & 0xFFFFFFFFFFFFFFFF
+        yield z ^ (z >> 31)
+
+
+def random_image(seed):
+    words = splitmix64(seed)
+    data = b"".join(next(words).to_bytes(8, "little") for _ in range(SIZE * SIZE // 8))
+    return np.frombuffer(data, dtype=np.uint8).reshape(SIZE, SIZE).copy()
+
+
+# power virus
+
+def bilinear_matrix(x, y):
+    # rows: sample points, columns: pixels, entries: weight of the pixel in 1/65536
+    x = np.asarray(x, dtype=np.int64).ravel()
+    y = np.asarray(y, dtype=np.int64).ravel()
+    x0 = x >> 8
+    y0 = y >> 8
+    fx = x & 255
+    fy = y & 255
+    matrix = np.zeros((x.size, SIZE * SIZE))
+    rows = np.arange(x.size)
+    for di, dj, weight in ((0, 0, (256 - fx) * (256 - fy)), (1, 0, fx * (256 - fy)),
+                           (0, 1, (256 - fx) * fy), (1, 1, fx * fy)):
+        i = x0 + di
+        j = y0 + dj
+        inside = (i >= 0) & (i < SIZE) & (j >= 0) & (j < SIZE)
+        np.add.at(matrix, (rows[inside], (j * SIZE + i)[inside]), weight[inside] / 65536)
+    return matrix
+
+
+def virus_constraints():
+    x, y = model.polar_points(CENTRE & 0xFFFF, CENTRE >> 16)
+    samples = bilinear_matrix(x, y) * 16
+    angular = samples.reshape(model.ANGLES, model.RADII, SIZE * SIZE).sum(axis=1)
+    angular -= angular.mean(axis=0)
+
+    pixels = np.arange(SIZE * SIZE)
+    rows = np.zeros((SIZE, SIZE * SIZE))
+    rows[pixels // SIZE, pixels] = 16
+    columns = np.zeros((SIZE, SIZE * SIZE))
+    columns[pixels % SIZE, pixels] = 16
+    rows -= rows.mean(axis=0)
+    columns -= columns.mean(axis=0)
+
+    sign = np.where(np.arange(model.ANGLES) % 2 == 0, 1.0, -1.0)
+    gradient = np.concatenate([angular * sign[:, None], rows * sign[:SIZE, None], columns * sign[:SIZE, None]])
+    target = np.full(gradient.shape[0], 32768.0 * 1.03)
+    target[model.ANGLES:] *= 1 << (VIRUS_SHIFT >> 8)
+    return gradient, target
+
+
+def virus_image():
+    # start from the pixels that favour alternation most, then raise a smoothed count of
+    # full-scale values while holding every value to the alternating sign
+    gradient, target = virus_constraints()
+    scale = np.abs(gradient).sum(axis=1)
+    pull = np.full(gradient.shape[0], 10.0)
+    pull[model.ANGLES:] = 1.0
+    pixels = np.where(gradient[:model.ANGLES].sum(axis=0) > 0, 255.0, 0.0)
+    momentum = np.zeros_like(pixels)
+    variance = np.zeros_like(pixels)
+    width = 1.0
+    for iteration in range(600):
+        margin = gradient @ pixels
+        full = 1 / (1 + np.exp(-np.clip((margin - target) / scale / width, -50, 50)))
+        signed = 1 / (1 + np.exp(-np.clip((margin - target / 4) / scale / width, -50, 50)))
+        ascent = ((full * (1 - full) + pull * signed * (1 - signed)) / scale / width) @ gradient
+        momentum = 0.9 * momentum + 0.1 * ascent
+        variance = 0.999 * variance + 0.001 * ascent * ascent
+        pixels = np.clip(pixels + 4.0 * momentum / (np.sqrt(variance / (1 - 0.999 ** (iteration + 1))) + 1e-12), 0, 255)
+        if iteration % 150 == 149:
+            width /= 2
+    return np.floor(pixels + 0.5).astype(np.uint8).reshape(SIZE, SIZE)
+
+
+def virus_reference():
+    alternating = np.where(np.arange(256) % 2 == 0, 0x10000, -0x10000)
+    return np.concatenate([alternating, alternating[:SIZE], alternating[:SIZE]]) & 0xFFFFFFFF
+
+
+# file formats
+
+def hex_lines(values, digits):
+    return "".join(f"{int(v) & ((1 << (4 * digits)) - 1):0{digits}x}\n" for v in values)
+
+
+def image_text(image):
+    words = image.reshape(SIZE * model.BEATS, 4).astype(np.uint32)
+    words = words[:, 0] | words[:, 1] << 8 | words[:, 2] << 16 | words[:, 3] << 24
+    return hex_lines(words, 8)
+
+
+def expected_text(result):
+    record = model.pack_record(result.rot, result.tx, result.ty, result.peak)
+    return f"{record:016x}\n" + hex_lines(result.angular, 8) + hex_lines(result.rows, 8) + hex_lines(result.columns, 8)
+
+
+def stream_text(beats):
+    words = [tuser << 33 | tlast << 32 | data for data, tuser, tlast in beats]
+    return f"{len(words):08x}\n" + hex_lines(words, 9)
+
+
+# stream errors
+
+def frame_lines(image):
+    beats = list(model.frame_beats(image))
+    return [beats[y * model.BEATS:(y + 1) * model.BEATS] for y in range(SIZE)]
+
+
+def err_short_beats(image):
+    lines = frame_lines(image)
+    lines[5] = lines[5][:19] + [(lines[5][19][0], 0, 1)]
+    lines[40][10] = (lines[40][10][0], 0, 1)
+    return [beat for line in lines for beat in line]
+
+
+def err_long_beats(image):
+    lines = frame_lines(image)
+    lines[10][31] = (lines[10][31][0], 0, 0)
+    lines[10] += [(0xFFFFFFFF, 0, 0)] * 7 + [(0xFFFFFFFF, 0, 1)]
+    lines[70][31] = (lines[70][31][0], 0, 0)
+
+    # one more line, since the missing tlast joins two lines into one
+    lines.append([(0x80808080, 0, int(b == model.BEATS - 1)) for b in range(model.BEATS)])
+    return [beat for line in lines for beat in line]
+
+
+def err_tuser_beats(dropped, image):
+    beats = [(0x01010101 * (k + 1), 0, 0) for k in range(5)]
+    beats += list(model.frame_beats(dropped))[:60 * model.BEATS + 10]
+    beats += list(model.frame_beats(image))
+    return beats
+
+
+# cases
+
+def generate():
+    files = {}
+    records = {}
+
+    def add(name, image, reference, centre, shift):
+        result = model.process_frame(image, reference, centre, shift)
+        files[f"{name}.img"] = image_text(image)
+        files[f"{name}.ref"] = hex_lines(reference, 8)
+        files[f"{name}.cfg"] = hex_lines([centre, shift], 8)
+        files[f"{name}.exp"] = expected_text(result)
+        records[name] = result
+        return result
+
+    def add_stream(name, beats, reference, centre, shift, preload):
+        outcome = model.write_stream(beats, preload)
+        files[f"{name}.stream"] = stream_text(beats)
+        files[f"{name}.ref"] = hex_lines(reference, 8)
+        files[f"{name}.cfg"] = hex_lines([centre, shift], 8)
+        single = len(outcome.frames) == 1
+        for number, frame in enumerate(outcome.frames, 1):
+            result = model.process_frame(frame.image, reference, centre, shift)
+            result.err = frame.err
+            label = name if single else f"{name}.{number}"
+            files[f"{label}.exp"] = expected_text(result)
+            records[label] = result
+        return outcome
+
+    edge = render(wafer_scene)
+    reference = model.reference_from(model.process_frame(edge, np.zeros(512), CENTRE, EDGE_SHIFT))
+    add("edge_r0", edge, reference, CENTRE, EDGE_SHIFT)
+    rand0 = random_image(0x5A4B0000)
+    add("rand0", rand0, reference, CENTRE, EDGE_SHIFT)
+    add("rand1", random_image(0x5A4B0001), reference, CENTRE, EDGE_SHIFT)
+    add("rand2", random_image(0x5A4B0002), reference, CENTRE, EDGE_SHIFT)
+
+    edge_r9 = render(wafer_scene, 9)
+    edge_r200_t = render(wafer_scene, 200, (3, -5))
+    add("edge_r9", edge_r9, reference, CENTRE, EDGE_SHIFT)
+    add("edge_r200_t", edge_r200_t, reference, CENTRE, EDGE_SHIFT)
+    add("edge_r100", render(wafer_scene, 100), reference, CENTRE, EDGE_SHIFT)
+
+    off_centre = centre_word(*OFF_CENTRE)
+    off_reference = model.reference_from(
+        model.process_frame(render(wafer_scene, 0, centre=OFF_CENTRE), np.zeros(512), off_centre, EDGE_SHIFT))
+    add("edge_offc", render(wafer_scene, 37, centre=OFF_CENTRE), off_reference, off_centre, EDGE_SHIFT)
+
+    symmetric = make_symmetric(render(symmetric_scene))
+    tie_reference = model.reference_from(model.process_frame(symmetric, np.zeros(512), CENTRE, EDGE_SHIFT))
+    add("tie", make_symmetric(render(symmetric_scene, 30)), tie_reference, CENTRE, EDGE_SHIFT)
+
+    # extreme reference words check the 33-bit difference and saturation both ways
+    split = render(split_scene)
+    sat_reference = model.reference_from(model.process_frame(split, np.zeros(512), CENTRE, SAT_SHIFT))
+    sat_reference[[3, 130, 256 + 20, 384 + 90]] = 0x7FFFFFFF
+    sat_reference[[4, 131, 256 + 21, 384 + 91]] = 0x80000000
+    add("sat", render(split_scene, 9), sat_reference, CENTRE, SAT_SHIFT)
+
+    virus = virus_image()
+    add("virus", virus, virus_reference(), CENTRE, VIRUS_SHIFT)
+    add("wl_rand0", random_image(0x5A4B0010), virus_reference(), CENTRE, VIRUS_SHIFT)
+    add("wl_rand1", random_image(0x5A4B0011), virus_reference(), CENTRE, VIRUS_SHIFT)
+
+    preload = [edge, rand0]
+    add_stream("err_short", err_short_beats(edge_r9), reference, CENTRE, EDGE_SHIFT, preload)
+    add_stream("err_long", err_long_beats(edge_r200_t), reference, CENTRE, EDGE_SHIFT, preload)
+    add_stream("err_tuser", err_tuser_beats(random_image(0x5A4B0020), edge_r9), reference, CENTRE, EDGE_SHIFT, preload)
+    return files, records
+
+
+def main(arguments):
+    target = Path(arguments[0]) if arguments else model.CASE_DIR
+    start = time.time()
+    files, records = generate()
+    target.mkdir(parents=True, exist_ok=True)
+    for name, text in sorted(files.items()):
+        (target / name).write_text(text)
+    for name, result in records.items():
+        print(f"{name:14s} {result.record:016x} rot {result.rot:3d} tx {result.tx:3d} ty {result.ty:3d} err {result.err} peak {result.peak & 0xFFFFFFFF:08x}")
+    print(f"{len(files)} files in {target}, {time.time() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
