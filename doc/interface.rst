@@ -246,8 +246,9 @@ Stream errors are handled as follows. Each one sets ``IRQ_STATUS.STREAM``
 and the record's error flag, and counts once in ``ERR_COUNT``: a short line
 at its ``s_axis_tlast``, a long line at its 33rd beat, and a restart at its
 ``s_axis_tuser``. The two pieces of a line split by an extra
-``s_axis_tlast`` count as two short lines. Beats discarded while the writer
-is idle are not errors.
+``s_axis_tlast`` count as two short lines. At most one error counts on a
+beat, so a restart that also ends line 0 counts once. Beats discarded while
+the writer is idle are not errors.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +275,8 @@ beat: there ``s_axis_tready`` is low until the engine can take the frame,
 which is when the engine is idle, ``CTRL.HOLD`` is clear, the reference means
 are valid and the result register can take a record. ``s_axis_tready`` is
 formed from registered state and ``s_axis_tlast`` only, and never depends on
-``s_axis_tvalid``. A frame starts processing in the cycle its last beat is
+``s_axis_tvalid``. While line 127 is being received, every beat with
+``s_axis_tlast`` waits the same way, including one that restarts the frame. A frame starts processing in the cycle its last beat is
 accepted, so every frame has the same latency. No complete frame is ever
 queued. While ``CTRL.HOLD`` is set the stream stalls on the first waiting
 frame's last beat, so software must clear ``CTRL.HOLD`` without waiting for

@@ -302,7 +302,8 @@ broadcast to every lane. Lane l multiplies it with the tap that entered
 ends, the lanes' sums are copied into a retire register and compared one a
 cycle, in lane order, during the next group, so the peak search needs no
 pass of its own. Lags past the last one (256, or 32 for the translations)
-are not compared.
+are not compared. The row correlation runs first and the column correlation
+follows it with no gap.
 
 .. list-table::
    :header-rows: 1

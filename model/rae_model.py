@@ -212,11 +212,12 @@ def write_stream(beats, buffers):
     err = 0
 
     for data, tuser, tlast in beats:
+        beat_error = False
         if tuser:
             if idle:
                 err = 0
             else:
-                errors += 1
+                beat_error = True
                 err = 1
             idle = False
             line = 0
@@ -228,16 +229,19 @@ def write_stream(beats, buffers):
             for k in range(4):
                 buffers[target][line, 4 * beat + k] = data >> (8 * k) & 255
         elif beat == BEATS:
-            errors += 1
+            beat_error = True
             err = 1
         beat += 1
 
         if tlast:
             if beat < BEATS:
-                errors += 1
+                beat_error = True
                 err = 1
             line += 1
             beat = 0
+        # at most one error counts on a beat
+        errors += beat_error
+        if tlast:
             if line == SIZE:
                 frames.append(Frame(target, err, buffers[target].copy()))
                 target ^= 1

@@ -325,6 +325,9 @@ def writer_tuser_with_tlast():
     check(frame.err == 1, "line 0 is short")
     check(list(frame.image[0, :4]) == [0x11, 0x22, 0x33, 0x44] and np.array_equal(frame.image[0, 4:], old[0, 4:]), "line 0")
     check(np.array_equal(frame.image[1:], image[1:]), "later lines")
+    restart = beats_of(old)[:300] + beats
+    outcome = model.write_stream(restart, [old, old])
+    check(outcome.errors == 1, "a restart that also ends line 0 counts once")
 
 
 @test
