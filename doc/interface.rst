@@ -76,10 +76,13 @@ While ``ctl_rst_n`` is in effect, every AXI4-Lite output is low. The core
 ignores the control domain until it has seen two ``ctl_clk`` phases after
 the control reset ends.
 
-A first access is accepted in the first cycle after either reset ends. After
-``rst_n`` ends, ``s_axis_tready`` rises in the first cycle in which the
-writer is ready, which is the second ``clk`` cycle after the synchronizer
-releases.
+The control port accepts an access in the first cycle after either reset
+ends. After ``rst_n`` ends, an access to a core resource is answered with
+SLVERR until ``STATUS.CORE_RESET`` reads 0, which is at most 6 ``clk`` cycles
+after the core synchronizer releases. ``s_axis_tready`` rises in the second
+``clk`` cycle after the synchronizer releases. A control reset during a
+window access loses the response, and a write so interrupted may or may not
+have taken effect.
 
 Modes
 -----
@@ -353,8 +356,10 @@ reset rules above.
      - ``STATUS``
      - read
      -
-     - 0 ``BUSY``: a frame is in progress; 1 ``READY``: the memory windows
-       are open (``HOLD`` set, engine idle, core out of reset); 2
+     - 0 ``BUSY``: a frame is in progress, from the cycle after its last
+       beat is accepted; 1 ``READY``: the memory windows
+       are open (``HOLD`` set, engine idle, no frame being taken, core out of
+       reset); 2
        ``CORE_RESET``: the core reset is in effect; 3 ``MEANS``: the
        reference means are valid; 4 ``RESULT``: ``res_valid`` is high
    * - 0x00C
@@ -418,7 +423,12 @@ reset rules above.
        profile. With ``PROFSEL`` set, words 0 to 127 hold the row
        projection and words 128 to 255 the column projection
 
-Addresses 0x02C to 0x3FC read 0 and ignore writes, with an OKAY response.
+Addresses 0x02C to 0x3FC read 0 and ignore writes, with an OKAY response, as
+do writes to the read-only registers. Single-bit fields take byte 0 of the
+write, and ``SHIFT`` takes bytes 0 and 1. ``STATUS`` is a control register
+and stays readable during the core reset. The core registers change only in
+the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
+``ERR_COUNT`` and ``res_valid`` can follow their event by one extra cycle.
 Reference and profile values are 32-bit two's complement.
 
 The memory windows are open only while ``STATUS.READY`` is set. An access to
@@ -464,9 +474,9 @@ Where requests meet
      - the last beat is held until the engine takes the frame; the first
        beat of the next frame goes into the other buffer in the following
        cycle
-   * - a record waiting on ``res_ready`` when the next frame finishes
-     - the engine waits at the end of that frame; the next record follows the
-       first one's handshake
+   * - a record waiting on ``res_ready`` while the next frame arrives
+     - the engine takes no frame while the result register is full, so the
+       next frame's last beat stalls the stream until the record is taken
    * - ``s_axis_tuser`` and ``s_axis_tlast`` on the same beat
      - the beat starts a new frame and ends its line 0, which is short
    * - a write and a read pending in the same ``ctl_clk`` cycle
