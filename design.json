@@ -22,18 +22,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "ctl_clk", "period_ns": 17.02, "target_ns": 17.02}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 17.02,
+      "target_ns": 17.02
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "zelkova_rae_tb",
-    "files": ["tb/zelkova_rae_tb.sv"],
+    "files": [
+      "tb/zelkova_rae_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=poses +ctl_delay_ns=0.6",
+      "+test=stream +seed=11",
+      "+test=backpressure +ctl_delay_ns=0.6 +seed=12",
+      "+test=axi +seed=13",
+      "+test=axi +ctl_delay_ns=0.6 +seed=14",
+      "+test=races +ctl_delay_ns=0.6 +seed=15",
+      "+test=races +seed=16",
+      "+test=resets +seed=17",
+      "+test=resets +ctl_delay_ns=0.6 +seed=18"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rae_model.py",
@@ -43,7 +77,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

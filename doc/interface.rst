@@ -50,8 +50,9 @@ low, and ends two cycles after the pin is sampled high.
      - effect
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - clears the pixel writer (a partial frame is dropped and both frame
-       buffers become free), the sequencer (a frame in progress is
+     - clears the pixel writer (a partial frame is dropped, both frame
+       buffers become free and the next frame goes to buffer 0), the
+       sequencer (a frame in progress is
        abandoned), the result register (``res_valid`` falls), the interrupt
        status, the frame and error counters and the reference means. SRAM
        contents, including the reference profiles, are kept. The control
@@ -187,7 +188,7 @@ Ports
      - 12
      - in
      - ``ctl_clk``
-     - read address
+     - read address (byte address, bits 1:0 ignored)
    * - ``s_axil_arvalid``, ``s_axil_arready``
      - 1
      - in, out

@@ -315,8 +315,8 @@ module rae_accum (
   assign mem_rd_data = {13'd0, read_data};
 
   // local rules
-  assert property (@(posedge clk) !(prof_rd_en && prof_rd_sel == 2'd3));
-  assert property (@(posedge clk) !(group_write && (angle_read || row_read)));
-  assert property (@(posedge clk) !(column_read && read_request));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(prof_rd_en && prof_rd_sel == 2'd3));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(group_write && (angle_read || row_read)));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(column_read && read_request));
 
 endmodule

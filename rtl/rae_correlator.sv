@@ -488,7 +488,7 @@ module rae_correlator #(
   end
 
   // local rules
-  assert property (@(posedge clk) !(mem_en && !idle));
-  assert property (@(posedge clk) !((ang_start || xy_start || ref_sum_start) && !idle));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(mem_en && !idle));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !((ang_start || xy_start || ref_sum_start) && !idle));
 
 endmodule

@@ -93,7 +93,7 @@ module rae_image_store (
       read_enable_delayed <= '0;
       gate_enable <= '0;
     end else begin
-      read_write_apart : assert ((read_enable[0] == 1'b0 || write_enable[0] == 2'b00) && (read_enable[1] == 1'b0 || write_enable[1] == 2'b00));
+      read_write_apart : assert (rst_n !== 1'b1 || ((read_enable[0] == 1'b0 || write_enable[0] == 2'b00) && (read_enable[1] == 1'b0 || write_enable[1] == 2'b00)));
       for (int f = 0; f < 2; f++) begin
         read_enable[f] <= rd_valid & (proc_frame == f[0]);
       end

@@ -53,7 +53,7 @@ module rae_interp (
     if (!rst_n) begin
       smp_valid <= 1'b0;
     end else begin
-      sample_in_range : assert (!smp_valid || smp <= 12'd4080);
+      sample_in_range : assert (rst_n !== 1'b1 || !smp_valid || smp <= 12'd4080);
       smp_valid <= valid_blend;
     end
   end

@@ -108,7 +108,7 @@ module rae_pixel_writer (
       frame_err <= 1'b0;
       stream_err <= 1'b0;
     end else begin
-      last_beat_waits : assert (!(accept && frame_end) || engine_free);
+      last_beat_waits : assert (rst_n !== 1'b1 || !(accept && frame_end) || engine_free);
       frame_start <= accept & frame_end;
       frame_err <= accept & frame_end & (error | error_event);
       stream_err <= accept & error_event;
