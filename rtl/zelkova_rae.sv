@@ -41,7 +41,7 @@ module zelkova_rae (
   output logic [7:0]  scan_out
 );
 
-  localparam int LANES = 8;
+  localparam int LANES = 10;
 
   logic                core_reset_n;
   logic                control_reset_n;
