@@ -1,0 +1,144 @@
+Zelkova-RAE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete case
+through the plan, and the plan was changed as stated. No requirement was
+eased. A second reading of the plan gave findings S1 to S4, which changed the
+reset scheme and the hold rules, and they were handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two frames streamed back to back: the second one's last beat is taken
+       while the engine is busy with the first, and its result comes about
+       83,500 cycles after its last pixel.
+     - high
+     - The writer holds ``s_axis_tready`` low on a frame's last beat until
+       the engine takes the frame, so every frame has the same latency.
+       ``result_latency_cycles`` is the largest over the workload's frames.
+     - bench run ``workload`` (four back-to-back frames, latency of each)
+   * - R2
+     - A first synthesis slightly over 33,000 cells at 8 lanes would have
+       chosen 7 lanes, which take 45,142 cycles against the 45,000 limit.
+     - high
+     - ``LANES`` is 8, 9 or 10 only, and 8 stays if 8 overshoots.
+     - trial-synthesis record in runs/, cycle figures of ``workload``
+   * - R3
+     - ``ctl_rst_n`` falling just before a ``clk`` edge during a bridged
+       reference write clears its address inside the core's setup window.
+       ``rst_n`` alone lets a reference write be accepted while the core is
+       in reset.
+     - high
+     - Registers feeding the other domain reset only on timed edges (S1
+       makes this hold for every flop). Each domain exports its reset state,
+       and the control port answers core accesses with SLVERR while the core
+       is in reset.
+     - bench run ``resets`` (each reset alone in each cycle of a window
+       access)
+   * - R4
+     - Software reloads the reference while a frame's last pixel arrives,
+       and the correlator reads a mix of old and new words.
+     - high
+     - ``CTRL.HOLD`` stops new frames. The windows open only while held and
+       idle; other accesses get SLVERR. Configuration is copied at frame
+       start, and the reference means are summed on release.
+     - bench run ``races``
+   * - R5
+     - Pass-2 coordinates outside the image wrapped: a one-step rotation
+       about (64, 64) maps pixel (0, 0) to (1.59, -1.55), which read row
+       126.
+     - medium
+     - Neighbours outside 0 to 127 take 0 in both passes and for any
+       centre, in the RTL and in the model.
+     - bench run ``poses`` (rotations up to 200 steps, an off-centre origin)
+   * - R6
+     - The ``ctl_clk`` edge was taken to coincide with ``clk``. An outside
+       divider adds its clock-to-output, so a crossing path with 0.2 ns of
+       data delay passes sign-off hold and fails on the chip.
+     - medium
+     - The interface document fixes a 0 to 0.6 ns arrival window, which the
+       constraints apply as source latency on ``ctl_clk``.
+     - sign-off timing of ``func`` at both corners
+   * - R7
+     - After a core reset alone the core decodes a control edge one cycle
+       early, so an interrupt clear or a reference write is taken twice or
+       missed.
+     - medium
+     - The phase is valid only after two samples out of reset, and control
+       events are ignored until then.
+     - bench run ``resets`` (core reset released in both ``ctl_clk``
+       phases, access in the first cycle)
+   * - R8
+     - Pass 2 reads four 512x64 words a cycle in one macro column, more
+       SRAM power than the virus, so the virus maps understate the image
+       store.
+     - medium
+     - Sign-off stays at the virus. The project's IR script also analyses
+       the pass-2 window of the workload run against the same limits.
+     - IR script on both windows (not built yet)
+   * - R9
+     - Packed plane words through the 60 um spine come to about 185 nets
+       against about 250 tracks, before the clock trunk and the grid.
+     - medium
+     - Stream beats go through the spine and each channel writes its planes
+       with bit masks, so no packed word crosses it.
+     - trial placement and global-route congestion map (not run yet)
+   * - R10
+     - The crossings check would treat ``clk`` and ``ctl_clk``, created on
+       separate ports, as unrelated and fail every bridge register.
+     - medium
+     - The sign-off configuration lists the pair under ``related_clocks``.
+     - sign-off crossings check (first full pass)
+   * - R11
+     - SRAM input hold was stated only at the fast corner; at the slow
+       corner it is 0.85 ns (address) to 1.05 ns (data).
+     - low
+     - The plan budgets about one delay cell per SRAM input at both corners.
+     - hold at both corners in the first full pass
+   * - S1
+     - ``ctl_rst_n`` falls 50 ps before a ``ctl_clk`` edge. An asynchronously
+       cleared synchronizer drops its output at once, and the bridge and
+       configuration registers see a change inside their setup window, as
+       do SRAM address flops cleared by ``rst_n``. Timing covers only the
+       synchronizer's own path.
+     - high
+     - The synchronizers are plain flops that sample the pin, so assertion
+       and release both reach the logic on timed edges. Nothing is cleared
+       from a pin outside ``test_mode``. The minimum reset lengths include
+       the two added cycles.
+     - sign-off timing (recovery and removal from the synchronizers), bench
+       run ``resets`` at minimum length
+   * - S2
+     - A core reset alone clears the reference means while ``HOLD`` stays
+       clear, so the next frame uses a mean of 0 and reports a false
+       translation in a record that looks valid.
+     - high
+     - The means are summed whenever the engine is released: after ``HOLD``
+       is cleared and after every core reset while ``HOLD`` is clear.
+       Frames wait for the sums.
+     - bench run ``resets`` (a frame after a core reset alone)
+   * - S3
+     - A core reset while a window read is outstanding clears the request
+       in the core, and ``s_axil_rvalid`` never rises.
+     - medium
+     - An access outstanding when the core reset takes effect completes
+       with SLVERR, and a late response is discarded. A write answered so
+       may or may not have taken effect.
+     - bench run ``resets``
+   * - S4
+     - The plan let frames wait in the buffers under ``HOLD``, but the
+       writer holds a frame's last beat, so a user waiting for the transfer
+       to finish before releasing ``HOLD`` deadlocks.
+     - medium
+     - Under ``HOLD`` the stream stalls on the first waiting frame's last
+       beat and no complete frame is queued. Software clears ``HOLD``
+       without waiting for the transfer.
+     - bench run ``races``

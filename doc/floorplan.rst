@@ -1,0 +1,422 @@
+Zelkova-RAE floorplan and power grid
+====================================
+
+The block is a 1.4:1 rectangle. The image store fills the west 1,630 um as
+two tiles of four 512x64 SRAMs, one tile along the north edge and one along
+the south edge, with frame 0 in the west column and frame 1 in the east one.
+The middle band between the tiles holds the pixel writer at the west edge,
+the resampler, the gather at the spine between the two columns, the
+interpolator and the accumulator with its three SRAMs. The east band holds the
+register file under the control port, the correlator lanes between the two
+reference SRAMs, the peak search and the result record. Supply enters only at
+ten TopMetal2 landings on the north and south edges.
+
+The scripts in flow/ find every object by query. They compute the outline and
+the macro places from the netlist and the macros' LEF sizes, so the figures
+below are those of the current netlist (27,348 instances) and will move with
+it until the outline is fixed at RTL freeze.
+
+Outline
+-------
+
+Utilization is the area of the synthesized netlist's standard cells, with
+every plain flop counted at the area of its scan twin, plus the macros' area,
+over the core area. The floorplan script sizes the core for 56% at 1.4:1 and
+rounds it to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, scan flops in place
+     - 486,502 um2
+   * - macros (8 x 512x64, 4 x 256x32, 1 x two-port 256x32)
+     - 1,495,040 um2
+   * - core for 56%
+     - 3,538,468 um2
+   * - core, 421 rows of 3.78 um and 4,642 sites of 0.48 um
+     - 2,228.16 x 1,591.38 um, 55.88%
+   * - margin east and west, north and south
+     - 10.56 um, 7.56 um
+   * - die
+     - 2,249.28 x 1,606.50 um, ratio 1.4001
+
+The margins hold the pins and the first wire from each. They stand in the
+ratio of the outline, 22 sites against 2 rows, so that the die keeps the
+core's shape and its corner stays on the site and track grid. The grid needs
+no ring, because it is fed from above at the landings.
+
+Metal1 to Metal5 carry tracks every 0.48 um in x and 0.42 um in y, which is
+the cells' pin grid. Signals are routed on Metal2 to Metal5.
+
+Macros
+------
+
+Each SG13G2 SRAM has all signal pins on Metal2 along one long edge, and
+blocks Metal1 to Metal4 over its area. In R0 the pins face south, in MX north.
+No macro is rotated, so the Metal4 supply pins stay upright for the Metal5
+stripes that cross them. Every macro is fixed with its lower-left corner on
+the site and row grid and a 40 um halo on every side, inside which no row is
+left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_store.u_f0_p0.u_macro``, ``u_store.u_f1_p0.u_macro``
+     - 512x64
+     - R0
+     - (10.56, 1406.16), (855.36, 1406.16)
+     - channel X
+   * - ``u_store.u_f0_p1.u_macro``, ``u_store.u_f1_p1.u_macro``
+     - 512x64
+     - MX
+     - (10.56, 1092.42), (855.36, 1092.42)
+     - channel X
+   * - ``u_store.u_f0_p2.u_macro``, ``u_store.u_f1_p2.u_macro``
+     - 512x64
+     - R0
+     - (10.56, 321.30), (855.36, 321.30)
+     - channel Y
+   * - ``u_store.u_f0_p3.u_macro``, ``u_store.u_f1_p3.u_macro``
+     - 512x64
+     - MX
+     - (10.56, 7.56), (855.36, 7.56)
+     - channel Y
+   * - ``u_accum.u_ang.u_macro``, ``u_accum.u_row.u_macro``
+     - 256x32
+     - R0
+     - (995.52, 929.88), (1452.48, 929.88)
+     - accumulator channel
+   * - ``u_accum.u_col.u_macro``
+     - two-port 256x32
+     - MX
+     - (1165.92, 555.66)
+     - accumulator channel
+   * - ``u_corr.u_ref_xy.u_macro``
+     - 256x32
+     - R0
+     - (1822.08, 1092.42)
+     - correlator lanes
+   * - ``u_corr.u_ref_ang.u_macro``
+     - 256x32
+     - MX
+     - (1822.08, 393.12)
+     - correlator lanes
+
+Rows A and D lie against the north and south edges of the core, so only the
+channels and the middle band are open to logic. The widths follow from the
+halo and from the logic that each space holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - width
+     - derivation
+   * - channel X and channel Y, pin edge to pin edge
+     - 122.40 um
+     - two 40 um halos and 10 rows between them (0.062 mm2 over the 1,629 um
+       of the channel) for the image store's cells, 0.047 mm2 over both
+       channels, so that each channel is under 40% full
+   * - spine between the frame columns
+     - 60.32 um
+     - the two halos overlap, so the spine has no rows and keeps about 250
+       vertical tracks on Metal2 and Metal4 for the channels' traffic and
+       the clock trunk
+   * - middle band, row C to row B
+     - 579.78 um
+     - what the outline leaves between the tiles
+   * - rows between the spine and ``u_ang``
+     - 100.16 um
+     - room for the gather at the spine
+   * - accumulator channel, ``u_col`` to ``u_ang`` and ``u_row``
+     - 237.25 um
+     - what the middle band leaves after the three SRAMs and their halos
+   * - east band, halo of frame 1 to the core edge
+     - 558.88 um
+     - what the outline leaves east of the image store
+   * - correlator region between the reference SRAMs
+     - 329.60 x 500.52 um
+     - east of the accumulator SRAMs' halos, between the reference SRAMs'
+       halos
+
+Row pieces shorter than 50 um are removed after the rows are cut, because
+they could miss the TopMetal1 straps of one net.
+
+Pins
+----
+
+Pins are spread evenly over the stretch of edge given below, in the order
+listed, from west to east on the north and south edges and from south to
+north on the west and east edges. Buses run in bit order, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - stretch (um)
+     - order
+   * - pixel stream
+     - west, Metal3
+     - y = 552.64 to 1052.42, the middle band
+     - ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tlast``, ``s_axis_tuser``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+   * - result record and interrupt
+     - east, Metal3
+     - y = 7.56 to 353.12, below ``u_ref_ang``
+     - ``res_data[0]`` to ``[63]``, ``res_valid``, ``res_ready``, ``irq``
+   * - clocks and resets
+     - north, Metal4
+     - x = 795.04 to 855.36, the spine
+     - ``rst_n``, ``clk``, ``ctl_clk``, ``ctl_rst_n``
+   * - control port
+     - north, Metal4
+     - x = 1679.84 to 2238.72, the east band
+     - the AW, W, B, AR and R channels in turn, each with its address or
+       data bits, then valid and ready
+   * - test
+     - south, Metal4
+     - x = 1679.84 to 2238.72, the east band
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+
+The floorplan step writes the pin order for the chip to
+``build/zelkova_rae/2_floorplan/pin_order.txt``, one port a line with its
+edge, layer and centre in um.
+
+Power grid
+----------
+
+The grid has two nets, VDD and VSS. TopMetal1 straps carry the current north
+and south from the landings, Metal5 spreads it east and west over the macros
+and over the east band, and the Metal1 rails feed the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch of each net
+     - extent
+   * - Metal1
+     - rails on the rows
+     - 0.44 um
+     - 7.56 um, VDD and VSS alternating every 3.78 um
+     - every row
+   * - Metal5
+     - SRAM stripes, east to west
+     - 4.0 um
+     - 25 um, VSS 12.5 um above VDD
+     - over every macro, crossing its Metal4 pins ``VDD!``, ``VDDARRAY!``
+       and ``VSS!``
+   * - Metal5
+     - east band straps, each on a rail of its own net
+     - 3.0 um
+     - 22.68 um, every third pair of rails
+     - rows east of x = 1679.84
+   * - TopMetal1
+     - straps, north to south
+     - 8.0 um
+     - 31.24 um, VSS 15.62 um east of VDD
+     - the whole die height
+   * - TopMetal2
+     - tap landings only
+     - 150 x 30 um
+     -
+     - the ten rectangles below
+
+The rails reach TopMetal1 through stacked vias at every crossing, held to two
+cuts a row so that each stack blocks about two Metal2 and two Metal4 tracks.
+The east band straps join the grid through those same stacks. The SRAM
+stripes have full via arrays down to the macro pins and up to TopMetal1, and
+each landing has an array of TopVia2 cuts on every strap of its net under it.
+The flow stops if any supply pin shape of an SRAM has no via from the grid.
+
+The TopMetal1 pitch is the tap spacing W/6 (374.88 um) divided by 12, so
+every tap sees the same straps. A VDD strap stands three quarters of a pitch
+west of each tap and a VSS strap as far east, and each landing lies on five
+straps of its net. TopMetal1 covers 51% of its layer, under the LEF maximum of
+70%.
+
+Tap landings
+~~~~~~~~~~~~
+
+Each tap is a VDD landing and a VSS landing side by side, 10 um apart, VDD to
+the west, reaching from the die edge 30 um into the block. These ten
+rectangles are the block's only supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - x (um)
+     - VDD rectangle (um)
+     - VSS rectangle (um)
+   * - north, W/6
+     - 374.88
+     - (219.88, 1576.50) to (369.88, 1606.50)
+     - (379.88, 1576.50) to (529.88, 1606.50)
+   * - north, W/2
+     - 1124.64
+     - (969.64, 1576.50) to (1119.64, 1606.50)
+     - (1129.64, 1576.50) to (1279.64, 1606.50)
+   * - north, 5W/6
+     - 1874.40
+     - (1719.40, 1576.50) to (1869.40, 1606.50)
+     - (1879.40, 1576.50) to (2029.40, 1606.50)
+   * - south, W/3
+     - 749.76
+     - (594.76, 0.00) to (744.76, 30.00)
+     - (754.76, 0.00) to (904.76, 30.00)
+   * - south, 2W/3
+     - 1499.52
+     - (1344.52, 0.00) to (1494.52, 30.00)
+     - (1504.52, 0.00) to (1654.52, 30.00)
+
+Static drop
+~~~~~~~~~~~
+
+The strap widths and pitches come from OpenROAD's ``analyze_power_grid`` on
+the first placement of the current netlist, with the landings as the only
+sources and the kit's layer and via resistances. The power-virus workload
+does not run yet, so the cell powers are a model of it: 60 mW at the slow
+corner, of which 9 mW goes to the SRAMs (0.75 mW to each 512x64 and 0.6 mW
+to each of the others), 30 mW to the correlator's cells (the instances under
+``u_corr``, 0.124 mm2) and 21 mW to the other cells by area. Each row below changes one thing from the chosen grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+   * - chosen grid
+     - 0.84%
+     - 0.61%
+   * - no east band straps
+     - 2.00%
+     - 1.01%
+   * - east band straps on every fourth pair of rails
+     - 0.95%
+     - 0.65%
+   * - east band straps on every second pair of rails
+     - 0.75%
+     - 0.57%
+   * - TopMetal1 6 um
+     - 0.97%
+     - 0.73%
+   * - TopMetal1 10 um
+     - 0.77%
+     - 0.53%
+   * - landings 100 um wide
+     - 0.89%
+     - 0.74%
+   * - landings 50 um deep
+     - 0.82%
+     - 0.59%
+   * - stacked vias of four cuts a row
+     - 0.83%
+     - 0.60%
+
+The correlator lanes stand 550 um and more south of the 5W/6 tap, and
+without Metal5 in the east band their current reaches few TopMetal1 straps.
+Straps on every third pair of rails take 26% of the band's Metal5 and bring
+the VDD drop from 2.00% to 0.84%, while every second pair would take 40% for
+another 0.09 points.
+TopMetal1 at 10 um would cover 64% of its layer, close to the maximum, and a
+wider landing costs no routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - VDD drop
+     - VSS drop
+     - worst place
+   * - power-virus model
+     - 60 mW
+     - 0.84% (9.1 mV)
+     - 0.61% (6.5 mV)
+     - correlator flops in the east band
+   * - pass-2 model: 26 mW in the frame 0 SRAMs, 10 mW in ``u_col``
+     - 60 mW
+     - 0.30%
+     - 0.52%
+     - west end of channel Y
+   * - the flow's power, input activity 0.5, no clock tree
+     - 28 mW
+     - 0.23%
+     - 0.22%
+     - east band
+
+All these figures are estimates. The cell powers are a model and not the
+workload's, the placement has no clock tree, and the SRAM power is spread
+over each macro's area. The drop is linear in power, so the limit of 1.6% per
+rail is reached at about 114 mW with the power-virus model's distribution.
+The drop at the clock buffers (limit 1.2%) is not measured until the tree is
+built. Current density is not checked.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a DEF and the flow's settings to the
+targets above. It prints one line per check and exits with 1 if any fails.
+Its ``--stage`` option names the DEF's stage. The floorplan stage is the
+database after the scan swap and the power grid. The scan chains are stitched
+after the first global placement, so they are checked from the placed stage
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - utilization
+     - within 1 point of 56% at the floorplan stage, and reported later
+   * - outline
+     - die ratio within 1% of 1.4
+   * - keep-outs
+     - 13 macros inside the core, each with a halo of at least 40 um, no
+       macro in another's halo, no row in a halo, and from the placed stage
+       no cell in a halo
+   * - orientation
+     - every macro as in the table above, the two frames of a plane side by
+       side, rows A to D from north to south, and the pin edges of each pair
+       at least two halos apart across their channel
+   * - pin sides
+     - every signal port on its interface's edge, the control port over the
+       east band and the clocks and resets above the spine
+   * - routing layers
+     - no signal layer above Metal5 in the flow's settings, on a signal pin
+       or in a routed wire, and at least one such setting found
+   * - supply pins
+     - VDD and VSS pins on TopMetal2 only
+   * - taps
+     - five landings per net, each tap a VDD landing west of a VSS landing,
+       centred on its sixth of the die width
+   * - scan flops
+     - no instance of a Liberty flop without a test cell
+   * - scan chains
+     - 8 chains from ``scan_in`` to ``scan_out`` through buffers, inverters
+       and lockup latches, lengths differing by at most one, every scan flop
+       on a chain
+
+Open points
+-----------
+
+The spine and the channels have not been judged by a global route yet, and
+the halo and channel widths stand until they are. The read-capture flops are
+not placed next to the DOUT pins by these scripts. TopMetal2 has a minimum
+density of 25% that the landings alone do not meet, and Metal5 and TopMetal1
+also have density windows, which are left to the fill step. The landing
+rectangles above are this block's proposal and must agree with the chip's
+power plan.

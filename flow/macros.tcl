@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set halo 40.0
+
+proc grid_down {value origin pitch} {
+  expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+proc grid_up {value origin pitch} {
+  expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^$pattern\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {pattern} {
+  set master [[find_macro $pattern] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc place_sram {pattern x y orientation halo} {
+  set inst [find_macro $pattern]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# image store
+# frame 0 is the west column and frame 1 the east one, with the spine between
+# them. Rows A and B (planes 0 and 1) face channel X, rows C and D (planes 2
+# and 3) face channel Y. R0 puts the pins on the south edge, MX on the north.
+lassign [macro_size u_store.u_f0_p0.u_macro] store_width store_height
+set spine 60.0
+set channel 120.0
+set frame_x(0) $core_x0
+set frame_x(1) [grid_up [expr {$core_x0 + $store_width + $spine}] $core_x0 $site_width]
+set plane_y(3) $core_y0
+set plane_y(2) [grid_up [expr {$core_y0 + $store_height + $channel}] $core_y0 $row_height]
+set plane_y(0) [grid_down [expr {$core_y1 - $store_height}] $core_y0 $row_height]
+set plane_y(1) [grid_down [expr {$plane_y(0) - $channel - $store_height}] $core_y0 $row_height]
+foreach plane {0 1 2 3} orientation {R0 MX R0 MX} {
+  foreach frame {0 1} {
+    place_sram u_store.u_f${frame}_p${plane}.u_macro $frame_x($frame) $plane_y($plane) $orientation $halo
+  }
+}
+set middle_y0 [expr {$plane_y(2) + $store_height}]
+set middle_y1 $plane_y(1)
+
+# accumulator SRAMs
+# u_ang and u_row face south and u_col north, across the channel that holds
+# the accumulator logic. The gather keeps 100 um of rows east of the spine.
+lassign [macro_size u_accum.u_ang.u_macro] profile_width profile_height
+set column_width [lindex [macro_size u_accum.u_col.u_macro] 0]
+set angle_x [grid_up [expr {$frame_x(1) + $halo + 100.0}] $core_x0 $site_width]
+set row_x [grid_up [expr {$angle_x + $profile_width + $halo}] $core_x0 $site_width]
+set profile_y [grid_down [expr {$middle_y1 - $halo - $profile_height}] $core_y0 $row_height]
+place_sram u_accum.u_ang.u_macro $angle_x $profile_y R0 $halo
+place_sram u_accum.u_row.u_macro $row_x $profile_y R0 $halo
+set column_x [grid_down [expr {$row_x + $profile_width - $column_width}] $core_x0 $site_width]
+set column_y [grid_up [expr {$middle_y0 + $halo}] $core_y0 $row_height]
+place_sram u_accum.u_col.u_macro $column_x $column_y MX $halo
+
+# reference SRAMs
+# both stand at the east edge with their pins toward the correlator lanes,
+# which fill the east band between them at the height of the middle band.
+set reference_x [grid_down [expr {$core_x1 - $profile_width}] $core_x0 $site_width]
+place_sram u_corr.u_ref_xy.u_macro $reference_x [grid_up $middle_y1 $core_y0 $row_height] R0 $halo
+place_sram u_corr.u_ref_ang.u_macro $reference_x \
+  [grid_down [expr {$middle_y0 - $profile_height}] $core_y0 $row_height] MX $halo
+
+# rows clear of the halos
+# row pieces under 50 um are dropped, since they can miss the TopMetal1
+# straps of one net.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 50

@@ -1,0 +1,54 @@
+include = "signoff/zelkova_rae.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/zelkova_rae/1_synth/zelkova_rae.v"
+def = "build/zelkova_rae/6_final/zelkova_rae.def"
+gds = "build/zelkova_rae/6_final/zelkova_rae.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's own views: the platform's copy of the 512x64 view gives A_DOUT a
+# capacitance limit that reads as zero
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every flop"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after a first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
