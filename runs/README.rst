@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty. Until
+the clock tree exists, placed timing uses ideal clocks and wires estimated
+from placement. Area is the standard-cell area of the stage's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, 8 lanes
+     - 30916e8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 426,012
+     - `first synthesis`_
+   * - first placement, 8 lanes
+     - 30916e8
+     - placement
+     - +0.305
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+     - `first placement`_
+   * - placement, 10 lanes
+     - 89f44a7
+     - placement
+     - +0.636
+     - 0
+     - not run
+     - not run
+     - not run
+     - 472,108
+     - `first placement`_
+
+.. _first synthesis: first_synthesis.rst
+.. _first placement: first_placement.rst
