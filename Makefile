@@ -13,7 +13,7 @@ FLOORPLAN := $(BUILD)/2_floorplan
 SCAN := $(BUILD)/3_scan
 PLACE := $(BUILD)/4_place
 
-.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check
+.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check
 
 # synthesis
 synth: $(SYNTH)/$(DESIGN).v
@@ -43,7 +43,7 @@ $(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(SCAN_SCRIPTS) flow/common.tc
 # placement
 place: $(PLACE)/$(DESIGN).odb
 
-$(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb flow/place.tcl flow/common.tcl
+$(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/common.tcl
 	$(call layout_step,$@,$<,flow/place.tcl)
 
 # checks
@@ -73,7 +73,13 @@ early: ci-flow
 floorplan-check: place
 	python3 scripts/check_floorplan.py $(PLACE)/$(DESIGN).def --stage placed
 
-ci: model-test bench ci-flow eqcheck early floorplan-check
+scan-shift: place
+	python3 scripts/scan_shift.py $(PLACE)/$(DESIGN).v --out $(BUILD)/scan_shift
+
+reset-check: synth
+	python3 scripts/reset_check.py rtl $(SYNTH)/$(DESIGN).v --out $(BUILD)/reset_check
+
+ci: model-test bench ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 clean:

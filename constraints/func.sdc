@@ -50,6 +50,15 @@ set_output_delay {*}$core -min 0.0 $result_out
 set_input_delay {*}$core -max 4.25 [get_ports res_ready]
 set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 
+# scan ports
+# the chains stay stitched in the functional mode, where scan_in is not
+# selected and scan_out follows the last flop of its chain. They are held to
+# the result record's budget, since the scan pins have no functional budget.
+set_input_delay {*}$core -max 4.25 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4.25 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
 # control port
 set control [at_mean_arrival ctl_clk]
 set control_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]

@@ -13,6 +13,9 @@ buffer_ports
 # the SRAMs short and leaves room for repair and the clock tree.
 global_placement -timing_driven -density 0.60
 
+# scan chains
+apply {{script} {source $script}} [file join [file dirname [info script]] stitch.tcl]
+
 # electrical repair
 # the repair leaves the nets of ports under case analysis alone. It is
 # lifted for the repair, so that scan_en, which reaches every flop, and
