@@ -50,5 +50,16 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 472,108
      - `first placement`_
 
+   * - placement with stitched chains
+     - e0f2c8e
+     - placement
+     - +0.593
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+     - `first placement`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
