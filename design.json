@@ -63,7 +63,7 @@
       "+test=axi +seed=13",
       "+test=axi +ctl_delay_ns=0.6 +seed=14",
       "+test=races +ctl_delay_ns=0.6 +seed=15",
-      "+test=races +seed=16",
+      "+test=races +seed=16 +hold_lead=1",
       "+test=resets +seed=17",
       "+test=resets +ctl_delay_ns=0.6 +seed=18"
     ],

@@ -362,7 +362,8 @@ reset rules above.
        are open (``HOLD`` set, engine idle, no frame being taken, core out of
        reset); 2
        ``CORE_RESET``: the core reset is in effect; 3 ``MEANS``: the
-       reference means are valid; 4 ``RESULT``: ``res_valid`` is high
+       reference means are valid, which is never the case while ``HOLD`` is
+       set; 4 ``RESULT``: ``res_valid`` is high
    * - 0x00C
      - ``IRQ_STATUS``
      - read, write 1 to clear, core
@@ -463,7 +464,10 @@ Where requests meet
      - cannot meet: the windows are closed while the engine runs, and the
        write is answered with SLVERR
    * - a write that sets ``CTRL.HOLD`` while a frame starts
-     - the frame that started runs to its end, and no later frame starts
+     - the frame that started runs to its end, and no later frame starts.
+       ``HOLD`` stops every frame whose last beat comes one ``ctl_clk``
+       cycle or more after the write's response; a last beat accepted
+       earlier may still start its frame
    * - a write to ``CENTRE`` or ``SHIFT`` in a frame's first cycle
      - the frame uses the values held by the register at the ``clk`` edge at
        which its last beat is accepted. A write whose ``ctl_clk`` edge comes

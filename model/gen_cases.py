@@ -14,6 +14,16 @@ EDGE_SHIFT = 0x0303
 OFF_CENTRE = (60.5, 70.25)
 SAT_SHIFT = 0x0101
 VIRUS_SHIFT = 0x0000
+CORNER = (1.25, 126.5)
+
+# the angular and translational shifts differ
+SPLIT_SHIFT = 0x0401
+CORNER_SHIFT = 0x0205
+
+# reference offsets that exact mean removal cancels
+ANGLE_OFFSET = 0x00312345
+ROW_OFFSET = -0x00800000
+COLUMN_OFFSET = 0x01000000
 
 # wafer scene
 WAFER_RADIUS = 160.0
@@ -187,6 +197,23 @@ def virus_image():
     return np.floor(pixels + 0.5).astype(np.uint8).reshape(SIZE, SIZE)
 
 
+def lag_reference(image, angular_roll, row_roll, column_roll, shift=EDGE_SHIFT):
+    # the image's own profiles, rolled so that each peak falls on a chosen lag
+    own = model.process_frame(image, np.zeros(512), CENTRE, shift)
+    angular = np.roll(own.angular, angular_roll)
+    turned = model.process_frame(image, np.concatenate([angular, own.rows, own.columns]) & 0xFFFFFFFF, CENTRE, shift)
+    rows, columns = model.projections(image, CENTRE & 0xFFFF, CENTRE >> 16, turned.rot)
+    return np.concatenate([angular, np.roll(rows, row_roll), np.roll(columns, column_roll)]).astype(np.int64) & 0xFFFFFFFF
+
+
+def offset_reference(reference):
+    words = model.signed32(reference).copy()
+    words[:256] += ANGLE_OFFSET
+    words[256:384] += ROW_OFFSET
+    words[384:] += COLUMN_OFFSET
+    return words & 0xFFFFFFFF
+
+
 def virus_reference():
     alternating = np.where(np.arange(256) % 2 == 0, 0x10000, -0x10000)
     return np.concatenate([alternating, alternating[:SIZE], alternating[:SIZE]]) & 0xFFFFFFFF
@@ -304,6 +331,15 @@ def generate():
     sat_reference[[3, 130, 256 + 20, 384 + 90]] = 0x7FFFFFFF
     sat_reference[[4, 131, 256 + 21, 384 + 91]] = 0x80000000
     add("sat", render(split_scene, 9), sat_reference, CENTRE, SAT_SHIFT)
+
+    add("ref_offset", edge_r200_t, offset_reference(reference), CENTRE, EDGE_SHIFT)
+
+    # peaks on the first and last lags, and beyond the last one
+    lag_images = [random_image(0x5A4B0030 + k) for k in range(3)]
+    add("lag_ends", lag_images[0], lag_reference(lag_images[0], -1, 32, -32), CENTRE, EDGE_SHIFT)
+    add("lag_ends_b", lag_images[1], lag_reference(lag_images[1], -128, -32, 32), CENTRE, EDGE_SHIFT)
+    add("lag_beyond", lag_images[2], lag_reference(lag_images[2], -64, 33, 35, SPLIT_SHIFT), CENTRE, SPLIT_SHIFT)
+    add("corner", random_image(0x5A4B0040), reference, centre_word(*CORNER), CORNER_SHIFT)
 
     virus = virus_image()
     add("virus", virus, virus_reference(), CENTRE, VIRUS_SHIFT)

@@ -108,6 +108,94 @@ def translational_tie_takes_smallest_lag():
     check(best == -10, f"lag {best}, expected -10 before +10")
 
 
+# reference means
+
+def peak_lag(profile, reference, reference_mean, shift, lags):
+    normalized = model.normalize(profile, model.mean(profile, 7), shift)
+    normalized_reference = model.normalize(reference, reference_mean, shift)
+    sums = []
+    for k in lags:
+        total = 0
+        for i in range(model.SIZE):
+            if 0 <= i + k < model.SIZE:
+                total += int(normalized[i]) * int(normalized_reference[i + k])
+        sums.append(total)
+    return lags[int(np.argmax(sums))]
+
+
+@test
+def reference_offsets_cancel():
+    _, result = single("ref_offset")
+    _, plain = single("edge_r200_t")
+    check(result.record == plain.record, "offsets change the record")
+    reference = model.signed32(model.read_hex(model.CASE_DIR / "ref_offset.ref"))
+    _, shift = model.read_hex(model.CASE_DIR / "ref_offset.cfg")
+    rows = reference[256:384]
+    columns = reference[384:]
+    xy_shift = shift >> 8 & 31
+    lags = list(range(-model.MAX_LAG, model.MAX_LAG + 1))
+    check(-peak_lag(result.rows, rows, model.mean(rows, 7), xy_shift, lags) == result.ty, "row lag with the row mean")
+    check(-peak_lag(result.columns, columns, model.mean(columns, 7), xy_shift, lags) == result.tx, "column lag with the column mean")
+
+    # the case must tell a swapped or missing mean from the right one
+    check(-peak_lag(result.columns, columns, model.mean(rows, 7), xy_shift, lags) != result.tx, "column lag blind to the row mean")
+    check(-peak_lag(result.rows, rows, model.mean(columns, 7), xy_shift, lags) != result.ty, "row lag blind to the column mean")
+    angular = model.normalize(result.angular, model.mean(result.angular, 8), shift & 31)
+    unmeaned = model.normalize(reference[:256], 0, shift & 31)
+    index = (np.arange(256)[None, :] + np.arange(256)[:, None]) & 255
+    check((256 - int(np.argmax((angular[None, :] * unmeaned[index]).sum(axis=1)))) & 255 != result.rot, "rotation blind to the angle mean")
+
+
+# lags at the ends of the search
+
+@test
+def peaks_on_end_lags():
+    expected = {"lag_ends": (1, 32, -32), "lag_ends_b": (128, -32, 32)}
+    for name, pose in expected.items():
+        _, result = single(name)
+        check((result.rot, result.tx, result.ty) == pose, f"{name}: ({result.rot}, {result.tx}, {result.ty}), expected {pose}")
+        for sums in (result.angular_sums, result.row_sums, result.column_sums):
+            check(int((sums == sums.max()).sum()) == 1, f"{name}: the peak is not unique")
+
+
+@test
+def peaks_beyond_last_lag_are_not_taken():
+    _, result = single("lag_beyond")
+    reference = model.signed32(model.read_hex(model.CASE_DIR / "lag_beyond.ref"))
+    _, shift = model.read_hex(model.CASE_DIR / "lag_beyond.cfg")
+    xy_shift = shift >> 8 & 31
+    wide = list(range(-model.MAX_LAG, model.MAX_LAG + 6))
+    check(peak_lag(result.rows, reference[256:384], model.mean(reference[256:384], 7), xy_shift, wide) == 33, "row peak at lag 33")
+    check(peak_lag(result.columns, reference[384:], model.mean(reference[384:], 7), xy_shift, wide) == 35, "column peak at lag 35")
+    check(abs(result.tx) <= model.MAX_LAG and abs(result.ty) <= model.MAX_LAG, "translation within the lags")
+
+
+@test
+def shift_fields_are_told_apart():
+    for name in ("lag_beyond", "corner"):
+        image = model.read_image(model.CASE_DIR / f"{name}.img")
+        reference = model.read_hex(model.CASE_DIR / f"{name}.ref")
+        centre, shift = model.read_hex(model.CASE_DIR / f"{name}.cfg")
+        swapped = (shift & 31) << 8 | (shift >> 8 & 31)
+        check(swapped != shift, f"{name}: SHIFT.ANG equals SHIFT.XY")
+        _, result = single(name)
+        check(model.process_frame(image, reference, centre, swapped).record != result.record, f"{name}: swapped shifts give the same record")
+
+
+@test
+def corner_case_crosses_edges():
+    centre, _ = model.read_hex(model.CASE_DIR / "corner.cfg")
+    cx = centre & 0xFFFF
+    cy = centre >> 16
+    _, result = single("corner")
+    for x, y in (model.polar_points(cx, cy), model.derotated_points(cx, cy, result.rot)):
+        x0 = x >> 8
+        y0 = y >> 8
+        check((x0 == -1).any() and (x0 < -1).any(), "samples across and beyond the left edge")
+        check((y0 == 127).any() and (y0 > 127).any(), "samples across and beyond the bottom edge")
+    check((result.angular > 0).any() and (result.angular == 0).any(), "angles in and out of the image")
+
+
 # normalization
 
 @test

@@ -69,6 +69,11 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are word aligned and the control port ignores address bits 1:0"
 
+[[coverage.exclude]]
+module = "rae_sequencer"
+text = ["error_count <= error_sum[32] ? 32'hFFFFFFFF : error_sum[31:0];"]
+reason = "ERR_COUNT saturates only after 2^32 stream errors, over 4.3e9 cycles, which no simulation reaches"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -440,15 +440,17 @@ module zelkova_rae_tb;
       writer_errors[model]++;
   endfunction
 
+  // at most one error counts on a beat
   function automatic void writer_step(input int model, input bit user, input bit last);
+    bit beat_error;
     writer_completed[model] = 0;
     writer_started[model] = 0;
     writer_written[model] = -1;
+    beat_error = 0;
     if (user) begin
       // a restart drops the frame so far and counts against the new one
       writer_frame_error[model] = 0;
-      if (writer_in_frame[model])
-        writer_error(model);
+      beat_error = writer_in_frame[model];
       writer_in_frame[model] = 1;
       writer_started[model] = 1;
       writer_line[model] = 0;
@@ -461,13 +463,18 @@ module zelkova_rae_tb;
       writer_written[model] = writer_line[model] * 32 + writer_beat[model];
       if (last) begin
         if (writer_beat[model] < 31)
-          writer_error(model);
-      end else if (writer_beat[model] == 31) begin
-        writer_error(model);
-        writer_discard[model] = 1;
-      end else
+          beat_error = 1;
+      end else begin
+        writer_discard[model] = writer_beat[model] == 31;
         writer_beat[model]++;
+      end
+    end else if (writer_beat[model] == 32) begin
+      // a long line counts at its 33rd beat
+      beat_error = 1;
+      writer_beat[model]++;
     end
+    if (beat_error)
+      writer_error(model);
     if (last) begin
       writer_discard[model] = 0;
       writer_beat[model] = 0;
@@ -542,6 +549,7 @@ module zelkova_rae_tb;
   int unsigned irq_rise_edge = 0;
   int unsigned irq_fall_edge = 0;
   int unsigned irq_changes = 0;
+  int unsigned tready_excused_until = 0;
 
   function automatic void core_state_reset();
     if (!core_in_reset && pending_slot.size() > 0)
@@ -637,7 +645,7 @@ module zelkova_rae_tb;
           pending_error.push_back(writer_frame_error[0]);
           pending_edge.push_back(core_edge);
         end
-      end else if (must_be_ready && s_axis_tready !== 1'b1 && !writer_frame_last(0, s_axis_tlast === 1'b1)) begin
+      end else if (must_be_ready && core_edge > tready_excused_until && s_axis_tready !== 1'b1 && !writer_frame_last(0, s_axis_tlast === 1'b1)) begin
         fail($sformatf("s_axis_tready low on line %0d beat %0d, which is not a frame's last beat", writer_line[0], writer_beat[0]));
       end
 
@@ -1644,28 +1652,110 @@ module zelkova_rae_tb;
     $display("FIGURE pass2_to_ns %0d", $rtoi(edge_ns(pass2_to)));
   endtask
 
-  // posed and special images: records and profile read-back
+  // W1C of IRQ_STATUS.DONE timed against the next record, which comes a known latency after its
+  // frame starts. offset is the cycle of the clear's update of the bit less that of the record's.
+  task automatic done_race(input int unsigned frame_edge, input int unsigned latency, input int unsigned done_delay,
+                           input int unsigned fall_delay, input int offset, output bit placed);
+    int unsigned record_edge;
+    int unsigned double_target;
+    int unsigned changes_before;
+    int unsigned records_before;
+    bit          expected;
+    logic [31:0] status;
+    logic [1:0]  response;
+    placed = 0;
+    record_edge = frame_edge + latency;
+    double_target = record_edge + done_delay + offset - fall_delay + 1;
+    if (double_target % 2 != 0)
+      return;
+    check(irq === 1'b1 && model_done_flag, "IRQ_STATUS.DONE set before the DONE race");
+    records_before = records_total;
+    changes_before = irq_changes;
+    write_at(ADDR_IRQ_STATUS, IRQ_DONE, double_target / 2, placed);
+    wait_records(records_before + 1);
+    core_wait(20);
+    check(record_rise_edges[records_before] == record_edge,
+          $sformatf("DONE race %0d: record at cycle %0d, planned %0d", offset, record_rise_edges[records_before], record_edge));
+    expected = offset <= 0;
+    axi_read(ADDR_IRQ_STATUS, status, response);
+    check(response === RESP_OKAY && status[0] === expected,
+          $sformatf("a clear %0d cycles after a new record leaves IRQ_STATUS.DONE %b, expected %b", offset, status[0], expected));
+    check(irq === expected, $sformatf("DONE race %0d: irq %b", offset, irq));
+    if (offset == 0)
+      check(irq_changes == changes_before, "a clear in the cycle of a new record leaves irq high throughout");
+    if (offset < 0)
+      check(irq_changes == changes_before + 2, $sformatf("DONE race %0d: irq changed %0d times, expected a fall and a rise", offset, irq_changes - changes_before));
+    if (verbose)
+      $display("DONE race %0d: record at %0d, clear accepted at %0d, irq changes %0d", offset, record_edge, core_edge_of_ctl(axi_last_aw_edge), irq_changes - changes_before);
+    model_done_flag = expected;
+  endtask
+
+  // posed and special images: records and profile read-back, enough frames from one reset for SEQ to wrap
+  localparam int POSE_FRAMES = 17;
+
   task automatic run_poses();
-    string       names [7];
-    int          slots [7];
+    string       names [POSE_FRAMES];
+    int          slots [POSE_FRAMES];
     int unsigned release_edge;
-    names = '{"edge_r0", "edge_r9", "edge_r200_t", "edge_offc", "edge_r100", "tie", "sat"};
-    for (int i = 0; i < 7; i++)
+    int unsigned frame_edge;
+    int unsigned handshake;
+    int unsigned latency [2];
+    bit          latency_known [2];
+    int unsigned done_delay;
+    int unsigned fall_delay;
+    int          race_offsets [3];
+    int          races;
+    bit          placed;
+    names = '{"edge_r0", "edge_r9", "edge_r200_t", "edge_r100", "rand1", "rand2", "corner", "ref_offset", "edge_offc",
+              "tie", "sat", "lag_ends", "lag_ends_b", "lag_beyond", "wl_rand0", "wl_rand1", "rand0"};
+    race_offsets = '{-2, 0, 2};
+    races = 0;
+    latency_known = '{0, 0};
+    done_delay = 0;
+    fall_delay = 0;
+    for (int i = 0; i < POSE_FRAMES; i++)
       slots[i] = case_slot(names[i]);
+    calibrate_accept_latency();
+    write_reg(ADDR_IRQ_ENABLE, IRQ_DONE);
     prepare(slots[0]);
     stream_frame(slots[0]);
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < POSE_FRAMES; i++) begin
       wait_frames(i + 1);
+      frame_edge = last_frame_edge;
       hold_engine();
       expect_reg(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_READY, {names[i], " in progress"});
-      if (i + 1 < 7)
+      if (i == 1) begin
+        expect_response(1, reference_address(300), 32'h0BAD_F00D, 4'hF, RESP_SLVERR, "reference write with HOLD set while a frame runs");
+        expect_response(0, reference_address(7), 32'h0, 4'hF, RESP_SLVERR, "reference read with HOLD set while a frame runs");
+        expect_response(0, ADDR_PROFILE + 12'h3FC, 32'h0, 4'hF, RESP_SLVERR, "PROFILE read with HOLD set while a frame runs");
+      end
+      if (i + 1 < POSE_FRAMES)
         stream_frame(slots[i + 1]);
+      if (i >= 2 && races < 3 && latency_known[frame_edge % 2]) begin
+        done_race(frame_edge, latency[frame_edge % 2], done_delay, fall_delay, race_offsets[races], placed);
+        if (placed)
+          races++;
+      end
       wait_records(i + 1);
       wait_taken(i + 1);
+      latency[frame_edge % 2] = record_latencies[i];
+      latency_known[frame_edge % 2] = 1;
+
+      // irq delays from the first record and a clear
+      if (i == 0) begin
+        core_wait(8);
+        check(irq === 1'b1, "irq follows IRQ_STATUS.DONE");
+        done_delay = irq_rise_edge - record_rise_edges[0];
+        clear_interrupts(IRQ_DONE);
+        handshake = core_edge_of_ctl(axi_last_aw_edge);
+        core_wait(8);
+        check(irq === 1'b0 && irq_fall_edge > handshake, "the clear of DONE lowers irq");
+        fall_delay = irq_fall_edge - handshake;
+      end
       wait_ready();
       check_core_registers(names[i]);
       check_profile(slots[i], names[i]);
-      if (i + 1 < 7) begin
+      if (i + 1 < POSE_FRAMES) begin
         wait_beats((i + 2) * FRAME_BEATS - 1);
         check(frames_total == i + 1, {names[i + 1], " waits on its last beat while the engine is held"});
         wait_ready();
@@ -1678,11 +1768,12 @@ module zelkova_rae_tb;
               $sformatf("%s started %0d cycles after the release", names[i + 1], last_frame_edge - release_edge));
       end
     end
+    check(races == 3, $sformatf("%0d DONE races placed", races));
+    check(records_total == POSE_FRAMES && model_last_record[27:24] == 4'd0, "SEQ wraps to 0 on the 17th record after a reset");
   endtask
 
   // a frame that starts with TUSER and TLAST together, a restart, short and long lines
   function automatic void queue_damaged(input int slot);
-    queue_junk(20, 30);
     push_beat({1'b1, 1'b1, case_image[slot][0]});
     for (int i = 32; i < 6 * 32; i++)
       push_beat({1'b0, i % 32 == 31, ~case_image[slot][i]});
@@ -1702,6 +1793,24 @@ module zelkova_rae_tb;
           push_beat({line == 0 && b == 0, b == 31, case_image[slot][line * 32 + b]});
       end
     end
+  endfunction
+
+  // errors on back-to-back beats: ten one-beat lines, then a long line cut by a restart among its discarded beats
+  function automatic void queue_error_burst(input int slot);
+    push_beat({1'b1, 1'b0, case_image[slot][0]});
+    push_beat({1'b0, 1'b1, case_image[slot][1]});
+    for (int line = 1; line < 10; line++)
+      push_beat({1'b0, 1'b1, case_image[slot][line * 32]});
+    for (int b = 0; b < 32; b++)
+      push_beat({1'b0, 1'b0, case_image[slot][10 * 32 + b]});
+    for (int b = 0; b < 4; b++)
+      push_beat({1'b0, 1'b0, $urandom()});
+    push_beat({1'b1, 1'b0, case_image[slot][0]});
+
+    // a whole line 0, then a restart on the 33rd beat of line 1, which counts once
+    for (int i = 1; i < 64; i++)
+      push_beat({1'b0, i == 31, case_image[slot][i]});
+    push_beat({1'b1, 1'b0, case_image[slot][0]});
   endfunction
 
   task automatic check_error_state(input string label);
@@ -1744,9 +1853,11 @@ module zelkova_rae_tb;
 
   // stream errors, loose beats, ERR_COUNT, IRQ_STATUS.STREAM and recovery
   task automatic run_stream();
-    int    edge0;
-    int    random0;
-    string cases [3];
+    int          edge0;
+    int          random0;
+    string       cases [3];
+    int unsigned beats_before;
+    int unsigned errors_before;
     edge0 = case_slot("edge_r0");
     random0 = case_slot("rand0");
     cases = '{"err_short", "err_long", "err_tuser"};
@@ -1776,6 +1887,14 @@ module zelkova_rae_tb;
         hold_engine();
         prepare(random0);
         announce(random0, "rand0 with TUSER and TLAST together, a restart, short and long lines");
+        beats_before = beats_total;
+        errors_before = writer_errors[0];
+        queue_junk(20, 30);
+        queue_error_burst(random0);
+        wait_stream_empty();
+        check(beats_total == beats_before + 132 && writer_errors[0] == errors_before + 13, $sformatf("the error burst counted %0d errors", writer_errors[0] - errors_before));
+        core_wait(8);
+        expect_reg(ADDR_ERR_COUNT, writer_errors[0], 32'hFFFF_FFFF, "after the error burst");
         stream_gap_percent = 25;
         queue_damaged(random0);
         wait_next_record(3 * LATENCY_LIMIT);
@@ -1795,6 +1914,22 @@ module zelkova_rae_tb;
     stream_frame(random0, "rand0 after the stream cases");
     wait_next_record(2 * LATENCY_LIMIT);
     check_error_state("rand0 after the stream cases");
+
+    // a restart with TLAST on line 127 waits like a frame's last beat
+    hold_engine();
+    wait_ready();
+    beats_before = beats_total;
+    announce(random0, "rand0 restarted on line 127");
+    queue_image(random0, 0, 127 * 32 + 5);
+    push_beat({1'b1, 1'b1, case_image[random0][0]});
+    wait_beats(beats_before + 127 * 32 + 5);
+    core_wait(300);
+    check(beats_total == beats_before + 127 * 32 + 5, "a restart with TLAST on line 127 waits while the engine is held");
+    prepare(random0);
+    queue_image(random0, 32, FRAME_BEATS - 32);
+    wait_next_record(2 * LATENCY_LIMIT);
+    check(pending_error.size() == 0, "rand0 restarted on line 127 is reported");
+    check_error_state("rand0 restarted on line 127");
   endtask
 
   // result back-pressure
@@ -2063,7 +2198,7 @@ module zelkova_rae_tb;
     foreach (read_only[i]) begin
       axi_read(read_only[i], old_value, response);
       axi_write(read_only[i], ~old_value, 4'hF, response);
-      check(response === RESP_OKAY || response === RESP_SLVERR, $sformatf("write to read-only 0x%03h answered %s", read_only[i], response_name(response)));
+      check(response === RESP_OKAY, $sformatf("write to read-only 0x%03h answered %s", read_only[i], response_name(response)));
       expect_reg(read_only[i], old_value, 32'hFFFF_FFFF, "read-only register after a write");
     end
     write_reg(ADDR_IRQ_STATUS, 32'h0);
@@ -2229,9 +2364,12 @@ module zelkova_rae_tb;
     int unsigned frames_before;
     bit          placed;
     bit          started;
+    int          hold_lead;
     virus = case_slot("virus");
     pose = case_slot("edge_r9");
     off_centre = case_slot("edge_offc");
+    if (!$value$plusargs("hold_lead=%d", hold_lead))
+      hold_lead = 0;
     calibrate_accept_latency();
 
     // reference reload against a frame's last pixel
@@ -2294,10 +2432,12 @@ module zelkova_rae_tb;
     announce(off_centre, "edge_offc against HOLD");
     stream_not_before = last_edge;
     queue_image(off_centre, FRAME_BEATS - 1, 1);
-    write_at(ADDR_CTRL, 32'h1, (last_edge + 1) / 2, placed);
+    write_at(ADDR_CTRL, 32'h1, (last_edge + 1) / 2 - hold_lead, placed);
     core_wait(40);
     started = frames_total != frames_before;
     $display("HOLD race: the frame %s", started ? "started" : "waited");
+    if (hold_lead > 0)
+      check(!started, $sformatf("a frame started with HOLD set %0d control cycles before its last beat", hold_lead));
     if (started) begin
       check(last_frame_edge == last_edge, "a frame started against HOLD starts in its planned cycle");
       wait_records(records_total + 1);
@@ -2327,21 +2467,22 @@ module zelkova_rae_tb;
   endtask
 
   // the control reset at its minimum, then a read held from the release
-  task automatic ctl_reset_and_access(input string label);
+  task automatic ctl_reset_and_access(input string label, input int cycles = CTL_RESET_MINIMUM, input logic [11:0] address = ADDR_CTRL,
+                                      input logic [31:0] expected = 32'h1, input logic [31:0] mask = 32'hFFFF_FFFF);
     int unsigned release_edge;
     int unsigned ar_before;
     int unsigned r_before;
     axi_acquire();
     ctl_step();
     ctl_rst_n = 1'b0;
-    repeat (CTL_RESET_MINIMUM)
+    repeat (cycles)
       ctl_step();
     ctl_rst_n = 1'b1;
     shadow_control_reset();
     release_edge = ctl_edge + 1;
     ar_before = axi_ar_count;
     r_before = axi_r_count;
-    s_axil_araddr = ADDR_CTRL;
+    s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b1;
     for (int cycle = 0; cycle < 8 && axi_ar_count == ar_before; cycle++)
@@ -2354,7 +2495,69 @@ module zelkova_rae_tb;
     -> request_event;
     check(axi_ar_count != ar_before && (axi_last_ar_edge == release_edge + 2 || axi_last_ar_edge == release_edge + 3),
           $sformatf("%s: first read accepted %0d control cycles after the pin rose", label, axi_last_ar_edge - release_edge));
-    check(axi_r_count != r_before && axi_last_rresp === RESP_OKAY && axi_last_rdata === 32'h1, $sformatf("%s: first read gave CTRL 0x%08h", label, axi_last_rdata));
+    check(axi_r_count != r_before && axi_last_rresp === RESP_OKAY && (axi_last_rdata & mask) === (expected & mask),
+          $sformatf("%s: first read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", label, address, axi_last_rdata, expected, mask));
+  endtask
+
+  // a core reset long enough to read STATUS inside it, which must show the reset and nothing else
+  task automatic core_reset_with_status(input int cycles, input string label);
+    logic [31:0] status;
+    logic [1:0]  response;
+    core_step();
+    rst_n = 1'b0;
+    fork
+      core_wait(cycles);
+      begin
+        core_wait(CORE_RESET_MINIMUM);
+        axi_read(ADDR_STATUS, status, response);
+        check(response === RESP_OKAY && status === STATUS_CORE_RESET, $sformatf("%s: STATUS reads 0x%08h during the core reset", label, status));
+      end
+    join
+    rst_n = 1'b1;
+  endtask
+
+  // the means are invalid when the reset ends and are summed again while HOLD is clear
+  task automatic means_after_reset(input string label);
+    logic [31:0] status;
+    int unsigned start;
+    while (rst_n !== 1'b1 || core_in_reset)
+      core_step();
+    start = core_edge;
+    do
+      read_status(status);
+    while ((status & STATUS_CORE_RESET) != 0 && core_edge - start < 64);
+    check((status & (STATUS_CORE_RESET | STATUS_MEANS)) == 0, $sformatf("%s: first STATUS out of the core reset reads 0x%08h", label, status));
+    if (!shadow_ctrl[0])
+      wait_status(STATUS_MEANS, STATUS_MEANS, MEANS_CYCLES + 64, {label, ": means summed again"});
+  endtask
+
+  // a glitch on both reset pins between clock edges, which only the test_mode bypass passes on
+  task automatic reset_glitch(input bit bypass, input string label);
+    logic [31:0] centre;
+    centre = 32'h2468_1357;
+    write_reg(ADDR_CENTRE, centre);
+    check(writer_errors[0] > 0, {label, ": ERR_COUNT is not zero before the glitch"});
+    check_core_registers({label, " before the glitch"});
+    core_step();
+    test_mode = bypass;
+    core_wait(2);
+    tready_excused_until = core_edge + 3;
+    #(1ns);
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    #(1ns);
+    check(s_axis_tready === !bypass, $sformatf("%s: s_axis_tready %b during the glitch", label, s_axis_tready));
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    core_wait(2);
+    test_mode = 1'b0;
+    if (bypass) begin
+      core_state_reset();
+      shadow_control_reset();
+    end
+    core_wait(8);
+    expect_reg(ADDR_CENTRE, bypass ? CENTRE_RESET : centre, 32'hFFFF_FFFF, label);
+    check_core_registers(label);
   endtask
 
   // a window write in the first control cycle after the core reset ends
@@ -2543,8 +2746,13 @@ module zelkova_rae_tb;
     int unsigned offsets [5];
     string       phases [5];
     int unsigned records_before;
+    int          offset_case;
+    int unsigned frame_edge;
+    int unsigned ctl_offsets [4];
     edge0 = case_slot("edge_r0");
     off_centre = case_slot("edge_offc");
+    offset_case = case_slot("ref_offset");
+    phases = '{"pass 1", "angular correlation", "pass 2", "translational correlation", "result"};
     calibrate_accept_latency();
 
     // control reset while a frame runs and the next one streams
@@ -2573,8 +2781,48 @@ module zelkova_rae_tb;
     check(records_taken == 1, "the waiting record is dropped by the core reset");
     check_core_registers("after a reset with a waiting record");
 
+    // STATUS in a core reset with the means valid, then resets across the summation
+    wait_status(STATUS_MEANS, STATUS_MEANS, MEANS_CYCLES + 64, "means before a core reset");
+    core_reset_with_status(40, "idle with the means valid");
+    means_after_reset("after a reset with the means valid");
+    for (int offset = 110; offset <= 160; offset++) begin
+      core_wait(offset);
+      core_reset(CORE_RESET_MINIMUM);
+    end
+    means_after_reset("after resets across the summation");
+
+    // window accesses and a frame that needs every reference mean
+    prepare(offset_case);
+    stream_frame(offset_case, "ref_offset after resets across the summation");
+    wait_next_record(2 * LATENCY_LIMIT);
+    check_core_registers("ref_offset after resets across the summation");
+
+    // control resets in each phase of a frame, the last one across its record
+    set_ready(0);
+    prepare(edge0);
+    stream_frame(edge0, "edge_r0 across control resets");
+    wait_frames(frames_total + 1);
+    frame_edge = last_frame_edge;
+    records_before = records_total;
+    ctl_offsets = '{3000, PASS1_CYCLES + 1500, latency - 18000, latency - 1000};
+    for (int p = 0; p < 4; p++) begin
+      wait_until_edge(frame_edge + ctl_offsets[p]);
+      ctl_reset_and_access({"control reset in ", phases[p]});
+    end
+    wait_until_edge(frame_edge + latency - 150);
+    ctl_reset_and_access("control reset across the record", 200, ADDR_STATUS, STATUS_READY | STATUS_RESULT,
+                         STATUS_BUSY | STATUS_READY | STATUS_CORE_RESET | STATUS_RESULT);
+    check_core_registers("after a control reset across the record");
+    check(records_total == records_before + 1, "the record is presented during the control reset");
+    check(record_latencies[$] + 1 >= latency && record_latencies[$] <= latency + 1,
+          $sformatf("a record presented during a control reset came %0d cycles after its last beat, against %0d", record_latencies[$], latency));
+    core_reset_with_status(40, "a record waiting with HOLD set");
+    set_ready(100);
+    wait_out_of_reset();
+    check_core_registers("after a core reset with a record waiting");
+    prepare(edge0);
+
     // the core reset in each phase of a frame
-    phases = '{"pass 1", "angular correlation", "pass 2", "translational correlation", "result"};
     offsets = '{3000, PASS1_CYCLES + 1500, latency - 18000, latency - 1000, latency - 3};
     for (int p = 0; p < 5; p++) begin
       records_before = records_total;
@@ -2609,6 +2857,12 @@ module zelkova_rae_tb;
     core_reset_and_access(1, "core reset released with clk odd");
     window_reset_sweep();
     random_resets(8, edge0);
+
+    // pin glitches between clock edges, with and without the test_mode bypass
+    push_beat({1'b1, 1'b1, 32'h0});
+    wait_stream_empty();
+    reset_glitch(0, "a reset glitch in the functional mode");
+    reset_glitch(1, "a reset glitch in test_mode");
 
     // both resets at their minimum together, then a frame
     both_reset(0);
@@ -2714,7 +2968,7 @@ module zelkova_rae_tb;
     longint limit_cycles;
     read_timing();
     if (!$value$plusargs("watchdog_cycles=%d", limit_cycles))
-      limit_cycles = 1_000_000;
+      limit_cycles = 3_000_000;
     #(limit_cycles * period_ns * 1ns);
     abort_run($sformatf("watchdog: the run did not end within %0d cycles", limit_cycles));
   end
