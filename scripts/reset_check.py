@@ -17,6 +17,7 @@ def main():
                         help='rtl, or a netlist (default: rtl and the synthesized netlist)')
     parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae/reset_check'))
     options = parser.parse_args()
+    options.out = os.path.abspath(options.out)
     designs = options.designs or ['rtl', os.path.join(ROOT, 'build/zelkova_rae/1_synth/zelkova_rae.v')]
     sources = json.load(open(os.path.join(ROOT, 'design.json')))['files']
 

@@ -58,6 +58,8 @@ def main():
     parser.add_argument('netlist', nargs='?', default=os.path.join(ROOT, 'build/zelkova_rae/4_place/zelkova_rae.v'))
     parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae/scan_shift'))
     options = parser.parse_args()
+    options.out = os.path.abspath(options.out)
+    options.netlist = os.path.abspath(options.netlist)
     os.makedirs(options.out, exist_ok=True)
 
     outputs = read_directions(CELL_MODELS)
