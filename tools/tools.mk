@@ -26,6 +26,21 @@ define layout_step
 	  || { tail -30 $(dir $(1))$(DESIGN).log; false; }
 endef
 
+# clock tree
+# the router's own tree builder spends skew on timing unless -max_skew
+# bounds it. The bound leaves room for the clock gates, whose clock pins
+# come about 0.25 ns ahead of their registers, and for routing, within the
+# 0.6 ns over all sinks.
+export CTS_ARGS = -max_skew 0.2
+
+# reports
+# $(1) is a report script, which runs alone in a session of the router and
+# takes its inputs from the environment, and $(2) the file for its output.
+define layout_report
+	$(PNR_EXE) -no_splash -no_init -threads $(NUM_CORES) -exit $(abspath $(1)) > $(2) 2>&1 \
+	  || { tail -15 $(2); false; }
+endef
+
 # equivalence
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs in in/. The
