@@ -46,6 +46,71 @@ place: $(PLACE)/$(DESIGN).odb
 $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/common.tcl
 	$(call layout_step,$@,$<,flow/place.tcl)
 
+# clock trees and their repair
+CTS := $(BUILD)/5_cts
+ROUTE := $(BUILD)/6_route
+FINAL := $(BUILD)/7_final
+
+.PHONY: cts route final clock-report
+
+cts: $(CTS)/$(DESIGN).odb
+
+$(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb flow/cts.tcl flow/common.tcl
+	$(call layout_step,$@,$<,flow/cts.tcl)
+	cat $(CTS)/summary.txt
+
+# routing, antennas and fill
+# the detailed router runs on 8 threads.
+route: $(ROUTE)/$(DESIGN).odb
+
+$(ROUTE)/$(DESIGN).odb: private NUM_CORES = 8
+$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/route.tcl flow/common.tcl
+	$(call layout_step,$@,$<,flow/route.tcl)
+	cat $(ROUTE)/global_route.txt
+
+# final database, netlist and GDS
+# the cells' and SRAMs' layouts from the kit are merged into the final DEF
+# with the kit's layer map, each cell kept as an instance. The technology
+# file is made in the DEF's folder, because KLayout counts its LEF paths
+# from there and, where they miss, drops the vias with only a warning.
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(patsubst $(SRAM_DIR)/lef/%.lef,$(SRAM_DIR)/gds/%.gds,$(ADDITIONAL_LEFS))
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+final: $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/final.tcl flow/common.tcl
+	$(call layout_step,$@,$<,flow/final.tcl)
+	cat $(FINAL)/summary.txt
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(FINAL)) RESULTS_DIR=$(abspath $(FINAL)) > /dev/null
+	echo 'klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(FINAL))/$(DESIGN).def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(FINAL))/klayout.lyt -rd layer_map=$(LAYER_MAP) -r $$UTILS_DIR/def2stream.py' \
+	  | $(ORFS) bash > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; false; }
+
+# clock report
+# insertion delay and skew of clk from the final database, extracted, in a
+# session for each corner. The limits are the specification's and can be
+# given on the command line.
+CLOCK_INSERTION_LIMIT ?= 3.0
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_CORNERS := slow typical fast
+slow_libraries := $(SLOW_LIB_FILES)
+fast_libraries := $(FAST_LIB_FILES)
+typical_libraries := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(patsubst %_slow_1p08V_125C.lib,%_typ_1p20V_25C.lib,$(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES)))
+
+clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+
+clock-report-%: $(FINAL)/$(DESIGN).odb scripts/clock_report.tcl
+	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' \
+	  SPEF_FILE=$(abspath $(FINAL))/$(DESIGN)_$*.spef \
+	  INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
+	  $(call layout_report,scripts/clock_report.tcl,$(FINAL)/clock_$*.txt)
+	sed -n '/^clock clk/,$$p' $(FINAL)/clock_$*.txt
+
 # checks
 # every layout step fails on a constraint that matches nothing and on an
 # illegal macro, the scan stage on a miss of the floorplan targets, and

@@ -27,6 +27,13 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# resets during shift
+# with test_mode set the reset pins reach every flop past the synchronizers,
+# so the tester holds them inactive for the whole shift. Their pins would
+# otherwise be hold-checked against the synchronizers' data inputs, which the
+# scan enable leaves unused.
+set_case_analysis 1 [get_ports {rst_n ctl_rst_n}]
+
 # port electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -35,7 +42,7 @@ source /opt/signoff/sdc.tcl
 
 # scan chains and core ports
 set core [at_mean_arrival clk]
-set core_in [get_ports {scan_in[*] rst_n s_axis_tdata[*] s_axis_tvalid s_axis_tlast
+set core_in [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast
   s_axis_tuser res_ready}]
 set core_out [get_ports {scan_out[*] s_axis_tready res_data[*] res_valid irq}]
 set_input_delay {*}$core -max 10.0 $core_in
@@ -45,7 +52,7 @@ set_output_delay {*}$core -min 0.0 $core_out
 
 # control ports
 set control [at_mean_arrival ctl_clk]
-set control_in [get_ports {ctl_rst_n s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*]
+set control_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*]
   s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid
   s_axil_rready}]
 set control_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid

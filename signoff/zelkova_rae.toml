@@ -2,10 +2,14 @@ include = "signoff/zelkova_rae.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
+[vars]
+final = "build/zelkova_rae/7_final"
+window = "virus"
+
 [files]
 synth = "build/zelkova_rae/1_synth/zelkova_rae.v"
-def = "build/zelkova_rae/6_final/zelkova_rae.def"
-gds = "build/zelkova_rae/6_final/zelkova_rae.gds"
+def = "$final/zelkova_rae.def"
+gds = "$final/zelkova_rae.gds"
 
 [[mode]]
 name = "func"
@@ -77,5 +81,5 @@ reason = "ERR_COUNT saturates only after 2^32 stream errors, over 4.3e9 cycles, 
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+from_ns = "${window}_from_ns"
+to_ns = "${window}_to_ns"

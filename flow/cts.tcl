@@ -1,0 +1,220 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock gates at the leaves
+# each clock gate is copied until every copy drives at most eight registers
+# within 40 um. A gate in front of a subtree of its own reaches its clock
+# pin up to 0.85 ns before its registers, more than the skew over all sinks
+# of clk can carry, and one gate cell can drive no larger group at the edge
+# rate of the tree.
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$count == 1 || ($groups == 1 && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set groups [expr {max($groups, 2)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [split_sinks [lrange $sorted 0 $first-1] $size $span] \
+    [split_sinks [lrange $sorted $first end] $size $span]
+}
+
+set group_span [expr {round(40.0 * $dbu)}]
+foreach cell [get_cells * -filter "is_clock_gate == 1"] {
+  set gate [$block findInst [get_full_name $cell]]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gated_net [$iterm getNet]
+    }
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks 8 $group_span] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        $pin connect $copy_net
+      } else {
+        $pin connect $net
+      }
+    }
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement
+
+# enables of the copies
+# the gates' enables and scan_en now have many more loads. scan_en is under
+# case analysis, which keeps the repair off its net unless it is lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# clock trees
+# the builder gets only the nets of the clock ports, so that it leaves the
+# gates' own nets unbuffered. Its root runs from the clk pin down the spine
+# and first branches in the middle band, which is the trunk of the plan, so
+# the builder's trunk is kept and given the wide rule below. The SRAM clock
+# pins come out a little ahead of the registers, as the plan allows.
+set clock_nets [lmap port {clk ctl_clk} {[[$block findBTerm $port] getNet] getName}]
+clock_tree_synthesis -clk_nets $clock_nets -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
+
+# trunk
+# the nets from the clk pin that have a single buffer as their load lead
+# down the spine to the first branch point. They get no layer range of
+# their own, because a clock range binds every upper net of the tree, and
+# those that pass between the macros then go round them, which took the
+# skew over 0.6 ns. Routed, the trunk lies on Metal4 down the spine and on
+# Metal5 across.
+create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
+  -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+set net [[$block findBTerm clk] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![get_property [get_cells [[lindex $loads 0] getName]] is_buffer]} {
+    break
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  foreach iterm [[lindex $loads 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+}
+
+# control clock latency
+# buffers at the root bring the ctl_clk tree to the core tree's mean
+# latency at the registers that exchange data, so that paths between the
+# domains meet hold with little repair.
+proc mean_latency {clock pins} {
+  set origin [get_property [get_ports $clock] arrival_max_rise]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise] - $origin}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+foreach {from to} {ctl_clk clk clk ctl_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_register_clock]} {
+      dict set exchange($from) [get_full_name $start] 1
+    }
+    dict set exchange($to) [get_full_name [get_property $path endpoint_clock_pin]] 1
+  }
+}
+set core_latency [mean_latency clk [dict keys $exchange(clk)]]
+set control_net [[[$block findBTerm ctl_clk] getNet] getName]
+for {set delays 0} {$delays < 20} {incr delays} {
+  if {[mean_latency ctl_clk [dict keys $exchange(ctl_clk)]] + 0.05 >= $core_latency} {
+    break
+  }
+  set_dont_touch [insert_buffer -net $control_net -buffer_cell sg13g2_buf_2 \
+    -buffer_name ctl_clk_delay -net_name ctl_clk_delay]
+}
+set control_latency [mean_latency ctl_clk [dict keys $exchange(ctl_clk)]]
+puts [format "cts: ctl_clk at %.3f ns behind %d buffers, clk at %.3f ns, at the registers that exchange data" \
+  $control_latency $delays $core_latency]
+detailed_placement
+
+# constraints behind the tree
+# port budgets count from the tree's mean arrival, so the constraints are
+# read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# repair
+# hold into the SRAMs is repaired with 0.1 ns more margin than at other
+# ends. The margin is put on their clock pins as hold uncertainty, for the
+# repair alone, so that paths between registers, where a delay cell also
+# lengthens the setup path, get only the 0.03 ns margin.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+set sram_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_property $pin instance] is_memory]} {
+    lappend sram_clocks $pin
+  }
+}
+set_clock_uncertainty -hold 0.12 $sram_clocks
+
+# outputs on ctl_clk
+# the router's timer gives the ctl_clk arrival window back on output paths
+# that count from a reference pin, and sign-off's timer does not. For the
+# repair these outputs get a minimum output delay 0.7 ns lower, the window
+# and the common part of the tree, and the constraints are read again after.
+set control_outputs {}
+foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+  if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
+    lappend control_outputs [get_property $path endpoint]
+  }
+}
+set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+repair_timing -hold -hold_margin 0.03
+read_sdc $::env(SDC_FILE)
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set summary [open $::env(RESULTS_DIR)/summary.txt w]
+foreach corner {slow fast} {
+  foreach {side check} {max setup min hold} {
+    utl::teeStringBegin
+    report_checks -path_delay $side -corner $corner -format slack_only
+    set table [utl::teeStringEnd]
+    puts $summary "$check at the $corner corner\n$table"
+  }
+}
+close $summary
+report_tns -digits 3 >> $::env(RESULTS_DIR)/summary.txt
+report_tns -min -digits 3 >> $::env(RESULTS_DIR)/summary.txt
+report_design_area >> $::env(RESULTS_DIR)/summary.txt
+report_clock_latency -digits 3 > $::env(RESULTS_DIR)/clock_latency.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} \
+  > $::env(RESULTS_DIR)/paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $::env(RESULTS_DIR)/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/electrical.txt

@@ -1,0 +1,83 @@
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# global route
+# Metal2 and Metal3 are derated less than the 0.65 and 0.5 common on this
+# kit, because with those the narrow channels beside the macros were left
+# with more wires than tracks after repair.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -format slack_only
+report_tns -digits 3
+
+# repair on global routes
+# nets that wind round the macros come out over a nanosecond late here, and
+# routed, such nets have up to 40% more load than their global routes give,
+# so slew and load are repaired with 30% in hand. Rerouting the repaired
+# nets can send others round the macros, so the repair runs again, up to
+# three times, until setup is within 0.1 ns. Hold is repaired as in the
+# clock tree step.
+set sram_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_property $pin instance] is_memory]} {
+    lappend sram_clocks $pin
+  }
+}
+set control_outputs {}
+foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+  if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
+    lappend control_outputs [get_property $path endpoint]
+  }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -skip_pin_swap
+  set_clock_uncertainty -hold 0.12 $sram_clocks
+  set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+  repair_timing -hold -hold_margin 0.03
+  read_sdc $::env(SDC_FILE)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  puts [format "route: repair round %d leaves a setup slack of %.3f ns" $round $worst]
+  if {$worst > -0.1} {
+    break
+  }
+}
+
+# global route reports
+estimate_parasitics -global_routing
+set summary [open $::env(RESULTS_DIR)/global_route.txt w]
+foreach corner {slow fast} {
+  foreach {side check} {max setup min hold} {
+    utl::teeStringBegin
+    report_checks -path_delay $side -corner $corner -format slack_only
+    set table [utl::teeStringEnd]
+    puts $summary "$check at the $corner corner\n$table"
+  }
+}
+close $summary
+report_tns -digits 3 >> $::env(RESULTS_DIR)/global_route.txt
+report_tns -min -digits 3 >> $::env(RESULTS_DIR)/global_route.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {capacitance fanout} \
+  > $::env(RESULTS_DIR)/paths.txt
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+
+# detailed route
+detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt -verbose 1
+
+# fill
+# fill cells alone, since the kit's decap cells can break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt
