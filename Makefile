@@ -13,7 +13,7 @@ FLOORPLAN := $(BUILD)/2_floorplan
 SCAN := $(BUILD)/3_scan
 PLACE := $(BUILD)/4_place
 
-.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check
+.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image
 
 # synthesis
 synth: $(SYNTH)/$(DESIGN).v
@@ -129,8 +129,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 model-test:
 	python3 model/test_model.py
 
+# coverage is held from RTL freeze on
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
@@ -146,6 +147,23 @@ reset-check: synth
 
 ci: model-test bench ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
+
+# sign-off
+# the whole run at the virus window, then power and drop at the pass-2
+# window of the same workload run, each with the drop at the clock-tree
+# cells, and the project's checks of the final layout and netlist.
+signoff: final clock-report reset-check
+	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --stage routed
+	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --out $(BUILD)/scan_shift_final
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN)
+	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/$(DESIGN)/ir
+	signoff run signoff/$(DESIGN).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
+	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
+
+# layout picture for the README
+image: $(FINAL)/$(DESIGN).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(FINAL)/$(DESIGN).def \
+	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(FINAL)/image.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -354,13 +354,34 @@ synchronized reset state to the other as a timed signal.
 Floorplan
 ---------
 
-The core is about 2,300 x 1,640 um (1.4:1, wider east to west), from about
-0.6 mm2 of standard cells and 1.50 mm2 of macros at 56% utilization. The
-image store is built as two tiles of two macro rows, with the pins of both
-rows facing a shared channel, and a spine between the two macro columns
+The outline is fixed at RTL freeze (commit 81170ff, the last change to the
+RTL). The frozen netlist has 537,763 um2 of standard cells with every flop
+counted as its scan flop, and 1,495,040 um2 of macros, so 56% utilization at
+1.4:1 gives a core of 2,254.56 x 1,610.28 um (426 rows of 4,697 sites, 3.630
+mm2) and a die of 2,275.68 x 1,625.40 um (3.699 mm2). The core starts at
+55.99% and ends at 58.8% once the scan chains, the clock trees and the
+repairs are in.
+
+The image store is built as two tiles of two macro rows, with the pins of
+both rows facing a shared channel, and a spine between the two macro columns
 carries the channels' traffic and the clock trunk to the middle band. The
 east band holds the register file, the correlator and the reference SRAMs.
-The outline is fixed at RTL freeze.
+The Zelkova-RAE floorplan document gives the macro places, the channel
+widths and the tap landings.
+
+Clock tree
+----------
+
+Each clock gate is copied until every copy drives at most eight registers
+within 40 um, and each copy sits at the centre of its registers, so the gates
+are leaves of the tree and need no subtree of their own. Both trees are then
+built from the clock ports with a skew bound of 0.2 ns. The nets from the
+``clk`` pin down to the first branch run down the spine to the middle band
+and are routed with twice the width and spacing on Metal4 and Metal5. The
+SRAM clock pins may be reached a little before the registers, within the skew
+limit. Insertion delay and skew of ``clk`` over every sink, SRAM clock pins
+included, are measured by the project's clock report at each corner from the
+extracted final database against 3.0 ns and 0.6 ns.
 
 Power grid
 ----------
@@ -369,6 +390,17 @@ Metal1 rails feed the rows, TopMetal1 straps run north to south over the
 core, and Metal5 straps run east to west over every macro and over the
 correlator. Supply enters through five TopMetal2 taps per rail, three over the
 north edge at W/6, W/2 and 5W/6 and two over the south edge at W/3 and 2W/3.
+
+Static drop is linear in current, so the requirement of 2% at 1.25 times the
+power-virus power is 1.6% at that power, and the 1.5% limit at clock-tree
+buffers is 1.2%. The power virus makes every lane's multiplier inputs
+alternate in sign on every cycle of the angular correlation while the next
+frame streams in with random pixels. The reference words are full scale. The
+measured profile alternates at all 256 angles but is full scale at only 12,
+with a mean magnitude of 19,613, because neighbouring angles share most of
+their bilinear neighbours at the inner radii, and no image can do better.
+The same analysis is run at the pass-2 window of the workload run, where the
+image store reads four 512x64 words a cycle.
 
 Test
 ----

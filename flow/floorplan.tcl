@@ -20,12 +20,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core at 56% utilization and 1.4:1
+# core at 1.4:1
+# the outline is fixed at RTL freeze: 426 rows of 4,697 sites give 56% for
+# the frozen netlist (537,763 um2 of cells with scan flops, 1,495,040 um2 of
+# macros). The area above is printed so that a later netlist shows its own
+# utilization against the frozen core.
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / 0.56}]
-set rows [expr {round(sqrt($core_area / 1.4) / $row_height)}]
-set sites [expr {round(1.4 * $rows * $row_height / $site_width)}]
+set rows 426
+set sites 4697
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

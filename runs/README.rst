@@ -61,5 +61,17 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 
      - `first placement`_
 
+   * - first full sign-off
+     - 1e3bc84
+     - GDS, sign-off
+     - +0.129
+     - 0
+     - -0.436
+     - not recorded
+     - 0
+     - 640,017
+     - `first sign-off`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
+.. _first sign-off: first_signoff.rst
