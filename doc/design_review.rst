@@ -66,7 +66,8 @@ reset scheme and the hold rules, and they were handled the same way.
      - medium
      - The interface document fixes a 0 to 0.6 ns arrival window, which the
        constraints apply as source latency on ``ctl_clk``.
-     - sign-off timing of ``func`` at both corners
+     - first full sign-off: every crossing path meets setup and hold at
+       all three corners; the control outputs miss hold, which is open
    * - R7
      - After a core reset alone the core decodes a control edge one cycle
        early, so an interrupt clear or a reference write is taken twice or
@@ -83,26 +84,28 @@ reset scheme and the hold rules, and they were handled the same way.
      - medium
      - Sign-off stays at the virus. The project's IR script also analyses
        the pass-2 window of the workload run against the same limits.
-     - IR script on both windows (not built yet)
+     - first full sign-off at the virus window (0.34%) and its pass-2 run
+       (0.20%), with the clock-tree drop script on both
    * - R9
      - Packed plane words through the 60 um spine come to about 185 nets
        against about 250 tracks, before the clock trunk and the grid.
      - medium
      - Stream beats go through the spine and each channel writes its planes
        with bit masks, so no packed word crosses it.
-     - trial placement and global-route congestion map (not run yet)
+     - routed layout: the router left no marker and no open (first full
+       sign-off); the congestion map of the spine was not reviewed
    * - R10
      - The crossings check would treat ``clk`` and ``ctl_clk``, created on
        separate ports, as unrelated and fail every bridge register.
      - medium
      - The sign-off configuration lists the pair under ``related_clocks``.
-     - sign-off crossings check (first full pass)
+     - crossings check in the first full sign-off (passed)
    * - R11
      - SRAM input hold was stated only at the fast corner; at the slow
        corner it is 0.85 ns (address) to 1.05 ns (data).
      - low
      - The plan budgets about one delay cell per SRAM input at both corners.
-     - hold at both corners in the first full pass
+     - first full sign-off: hold into every SRAM pin met at all corners
    * - S1
      - ``ctl_rst_n`` falls 50 ps before a ``ctl_clk`` edge. An asynchronously
        cleared synchronizer drops its output at once, and the bridge and
@@ -114,8 +117,8 @@ reset scheme and the hold rules, and they were handled the same way.
        and release both reach the logic on timed edges. Nothing is cleared
        from a pin outside ``test_mode``. The minimum reset lengths include
        the two added cycles.
-     - sign-off timing (recovery and removal from the synchronizers), bench
-       run ``resets`` at minimum length
+     - recovery and removal met in the first full sign-off; bench run
+       ``resets`` at minimum length
    * - S2
      - A core reset alone clears the reference means while ``HOLD`` stays
        clear, so the next frame uses a mean of 0 and reports a false

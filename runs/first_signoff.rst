@@ -38,6 +38,9 @@ routing (no marker), antennas, the grid, power, IR, DRC and LVS. Three fail.
      - 0.341% VDD, 0.332% VSS, limit 1.2%
    * - clock latency, skew (sign-off)
      - 1.93 ns, 0.26 ns
+   * - power and IR drop at the pass-2 window (same layout, ``-D window=pass2``)
+     - 56.1 mW (macros 32.2 mW), 0.20% VDD, 0.19% VSS; at clock-tree cells
+       0.196% and 0.193%
    * - utilization, final
      - 58.8%
    * - wire length, vias
