@@ -46,12 +46,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each sampled by its own domain's two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that scan controls every flop"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
