@@ -72,6 +72,18 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 640,017
      - `first sign-off`_
 
+   * - second full sign-off
+     - 85bfa29
+     - GDS, sign-off
+     - +0.375
+     - 0
+     - +0.026
+     - 117 edges after repair, none in detail
+     - 0
+     - 647,282
+     - `second sign-off`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
+.. _second sign-off: second_signoff.rst
