@@ -31,7 +31,7 @@ with ``--record``.
      - 640,017 um2, 58.8%
      - 647,282 um2, 59.0%
 
-Every check that ran before the design-rule check passed, apart from the
+Every check passed, DRC (main and extra rules) and LVS included, apart from the
 pending rows that no longer had a failure under them and the shift-mode
 reset crossing entry, which matched nothing once the shift constraints held
 both resets constant. Both were removed at the next commit, and a run of
@@ -47,3 +47,7 @@ Weak points left: the fast-corner hold margin at the SRAM inputs is 26 ps,
 global routing first overflowed 1,613 derated edges around the accumulator
 SRAMs and west of row B and C before repair, and logic south of the
 angular reference SRAM detours by up to 1.5 mm.
+
+The run wrote ``runs/signoff.csv`` for the record check. Its own record item
+then failed only on the pending row for the record, which was removed.
+A whole run with the corrected configuration has not been made yet.
