@@ -84,3 +84,14 @@ max = 45000
 [[goal]]
 figure = "bench_frame_cycles"
 max = 45000
+
+# outline fixed at RTL freeze: 56% starting utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 3698900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.399
+max = 1.401
