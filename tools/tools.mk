@@ -1,6 +1,13 @@
 NUM_CORES ?= 4
 PNR_EXE := $(shell command -v laypnr)
 
+# versions
+# each enters the input stamps of the stages that its tool runs
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+LAYOUT_VERSION := $(shell $(PNR_EXE) -version 2>&1 | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+SIM_VERSION := $(shell poppy --version 2>&1 | head -1)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES)
 
