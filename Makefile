@@ -6,6 +6,7 @@ BUILD := build/zelkova_rae
 
 include flow/config.mk
 include tools/tools.mk
+-include flow/views.mk
 
 DESIGN := $(DESIGN_NAME)
 SYNTH := $(BUILD)/1_synth
@@ -13,12 +14,46 @@ FLOORPLAN := $(BUILD)/2_floorplan
 SCAN := $(BUILD)/3_scan
 PLACE := $(BUILD)/4_place
 
-.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image
+.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image stamps
+
+# input stamps
+# each stage depends on a stamp of its inputs' content, the tool versions and
+# the settings that reach it, besides the previous stage's output. A stamp
+# is rewritten only when that content changes, so a fresh checkout over a
+# kept build folder redoes only the stages whose inputs changed. The
+# settings go to a file beside the stamp, which shows what was counted.
+STAMPS := $(BUILD)/stamps
+$(shell mkdir -p $(STAMPS))
+KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+# the functional constraints source sign-off's port budget procedures
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+FLOW_SETTINGS = $(foreach name,DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
+  SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
+
+# $(1) the stage's own files, $(2) its tool's version and command, $(3) its
+# thread count
+define stamp
+	$(file >$@.settings,$(2) cores=$(3) $(FLOW_SETTINGS))
+	python3 scripts/stamp.py $@ $(1) constraints/func.sdc $(SIGNOFF_SDC) $(STAMPS)/kit --settings $@.settings
+endef
+
+$(STAMPS)/kit: FORCE
+	python3 scripts/stamp.py $@ $(KIT_FILES)
+
+stamps: $(addprefix $(STAMPS)/,kit synth floorplan scan place cts route final gds)
+
+FORCE:
+.PHONY: FORCE
 
 # synthesis
 synth: $(SYNTH)/$(DESIGN).v
 
-$(SYNTH)/$(DESIGN).v: $(VERILOG_FILES) $(SDC_FILE) flow/config.mk tools/synth.tcl
+$(STAMPS)/synth: FORCE | $(STAMPS)/kit
+	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize),$(NUM_CORES))
+
+$(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
 	$(call synthesize,$(SYNTH))
 	cp $(SDC_FILE) $(SYNTH)/$(DESIGN).sdc
 
@@ -27,7 +62,10 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
 
-$(FLOORPLAN)/$(DESIGN).odb: $(SYNTH)/$(DESIGN).v $(FLOORPLAN_SCRIPTS) flow/common.tcl
+$(STAMPS)/floorplan: FORCE | $(STAMPS)/kit
+	$(call stamp,$(FLOORPLAN_SCRIPTS) flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+
+$(FLOORPLAN)/$(DESIGN).odb: $(SYNTH)/$(DESIGN).v $(STAMPS)/floorplan
 	$(call layout_step,$@,$<,$(FLOORPLAN_SCRIPTS))
 
 # scan flops, then the power grid
@@ -35,7 +73,10 @@ SCAN_SCRIPTS := flow/scan.tcl flow/pdn.tcl
 
 scan: $(SCAN)/$(DESIGN).odb
 
-$(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(SCAN_SCRIPTS) flow/common.tcl scripts/check_floorplan.py
+$(STAMPS)/scan: FORCE | $(STAMPS)/kit
+	$(call stamp,$(SCAN_SCRIPTS) flow/common.tcl scripts/check_floorplan.py,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+
+$(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/scan
 	$(call layout_step,$@,$<,$(SCAN_SCRIPTS))
 	python3 scripts/check_floorplan.py $(SCAN)/$(DESIGN).def --stage floorplan > $(SCAN)/floorplan_check.txt \
 	  || { grep FAIL $(SCAN)/floorplan_check.txt; false; }
@@ -43,7 +84,10 @@ $(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(SCAN_SCRIPTS) flow/common.tc
 # placement
 place: $(PLACE)/$(DESIGN).odb
 
-$(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/common.tcl
+$(STAMPS)/place: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+
+$(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 	$(call layout_step,$@,$<,flow/place.tcl)
 
 # clock trees and their repair
@@ -55,7 +99,10 @@ FINAL := $(BUILD)/7_final
 
 cts: $(CTS)/$(DESIGN).odb
 
-$(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb flow/cts.tcl flow/common.tcl
+$(STAMPS)/cts: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/cts.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+
+$(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/cts
 	$(call layout_step,$@,$<,flow/cts.tcl)
 	cat $(CTS)/summary.txt
 
@@ -63,8 +110,13 @@ $(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb flow/cts.tcl flow/common.tcl
 # the detailed router runs on 8 threads.
 route: $(ROUTE)/$(DESIGN).odb
 
-$(ROUTE)/$(DESIGN).odb: private NUM_CORES = 8
-$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/route.tcl flow/common.tcl
+ROUTE_CORES := 8
+
+$(STAMPS)/route: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/route.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+
+$(ROUTE)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
+$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route
 	$(call layout_step,$@,$<,flow/route.tcl)
 	cat $(ROUTE)/global_route.txt
 
@@ -76,14 +128,21 @@ $(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/route.tcl flow/common.tcl
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(patsubst $(SRAM_DIR)/lef/%.lef,$(SRAM_DIR)/gds/%.gds,$(ADDITIONAL_LEFS))
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KLAYOUT_VERSION := $(shell klayout -v 2>&1)
 
 final: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/final.tcl flow/common.tcl
+$(STAMPS)/final: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+
+$(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb $(STAMPS)/final
 	$(call layout_step,$@,$<,flow/final.tcl)
 	cat $(FINAL)/summary.txt
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+$(STAMPS)/gds: FORCE | $(STAMPS)/kit
+	$(call stamp,$(KIT_GDS) $(LAYER_MAP) $(FLOW_HOME)/util/def2stream.py,$(KLAYOUT_VERSION),1)
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb $(STAMPS)/gds
 	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(FINAL)) RESULTS_DIR=$(abspath $(FINAL)) > /dev/null
 	echo 'klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(FINAL))/$(DESIGN).def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(abspath $@) \
@@ -102,14 +161,19 @@ fast_libraries := $(FAST_LIB_FILES)
 typical_libraries := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(patsubst %_slow_1p08V_125C.lib,%_typ_1p20V_25C.lib,$(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES)))
 
-clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+clock-report: $(addprefix $(FINAL)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+	for corner in $(CLOCK_CORNERS); do sed -n '/^clock clk/,$$p' $(FINAL)/clock_$$corner.txt; done
 
-clock-report-%: $(FINAL)/$(DESIGN).odb scripts/clock_report.tcl
+$(STAMPS)/clock-report: FORCE | $(STAMPS)/kit
+	$(call stamp,scripts/clock_report.tcl $(typical_libraries),$(LAYOUT_VERSION) $(value layout_report) \
+	  $(CLOCK_INSERTION_LIMIT) $(CLOCK_SKEW_LIMIT),$(NUM_CORES))
+
+# the report is kept only where it passed, so a miss is reported again
+$(FINAL)/clock_%.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/clock-report
 	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' \
 	  SPEF_FILE=$(abspath $(FINAL))/$(DESIGN)_$*.spef \
 	  INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
-	  $(call layout_report,scripts/clock_report.tcl,$(FINAL)/clock_$*.txt)
-	sed -n '/^clock clk/,$$p' $(FINAL)/clock_$*.txt
+	  $(call layout_report,scripts/clock_report.tcl,$@)
 
 # checks
 # every layout step fails on a constraint that matches nothing and on an
@@ -120,7 +184,10 @@ ci-flow: place
 
 eqcheck: $(BUILD)/equivalence/report.json
 
-$(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(VERILOG_FILES)
+$(STAMPS)/eqcheck: FORCE | $(STAMPS)/kit
+	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(value prove_equal),$(NUM_CORES))
+
+$(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
 
 # continuous integration
