@@ -11,10 +11,9 @@ register file under the control port, the correlator lanes between the two
 reference SRAMs, the peak search and the result record. Supply enters only at
 ten TopMetal2 landings on the north and south edges.
 
-The scripts in flow/ find every object by query. They compute the outline and
-the macro places from the netlist and the macros' LEF sizes, so the figures
-below are those of the current netlist (27,348 instances) and will move with
-it until the outline is fixed at RTL freeze.
+The scripts in flow/ find every object by query. They compute the macro
+places from the outline and the macros' LEF sizes. The outline was fixed at
+RTL freeze for the frozen netlist of 29,752 instances.
 
 Outline
 -------

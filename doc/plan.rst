@@ -5,7 +5,10 @@ Zelkova-RAE is the rotational alignment engine of a wafer prealigner's vision
 processor. It takes a 128 x 128, 8-bit image of the wafer edge region and
 returns its rotation and translation against a stored reference. It is one
 flat block, ``zelkova_rae``, in IHP SG13G2 at 117.5 MHz, with 13 SRAM macros
-and about 33,000 standard-cell instances. This document is its
+and 29,752 standard-cell instances, the logic cells of the synthesized
+netlist at 10 lanes. The requirements estimated about 33,000, and the
+planned size was corrected to the measured count at RTL freeze, with
+nothing added and nothing removed. This document is its
 specification: the algorithm and its number formats, the units and their
 interfaces, the clocking, the floorplan and the power grid. What is seen at
 the ports and registers is specified in the Zelkova-RAE interface document.
@@ -179,6 +182,9 @@ Units
 ``LANES`` is the sizing parameter of ``rae_correlator``, planned at 8. The
 requirements accept 6 to 10, but 7 lanes take 45,142 cycles and 6 take
 46,917, which is over the 45,000-cycle latency, so only 8, 9 and 10 are used.
+Trial synthesis gave 26,563 logic cells at 8 lanes, 28,311 at 9 and 29,752
+at 10. Even 10 lanes stay under the estimate of about 33,000, so 10 lanes
+were chosen, as the count nearest to it, and the planned size is 29,752.
 
 Sample path
 ~~~~~~~~~~~
