@@ -228,9 +228,35 @@ signoff: final clock-report reset-check
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
 
 # layout picture for the README
+# the cells are drawn by unit from the final DEF, since the router's viewer
+# colours a highlight only in a few fixed colours.
 image: $(FINAL)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(FINAL)/$(DESIGN).def \
-	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(FINAL)/image.log 2>&1
+	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(FINAL)/image.log 2>&1 \
+	  || { tail -5 $(FINAL)/image.log; false; }
+
+# slack by path group
+# each mode and corner is timed in a session of its own on the parasitics of
+# a sign-off run, whose report the worst slack is checked against.
+MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+MARGIN_TOLERANCE ?= 0.003
+MARGIN_SESSIONS := func-slow func-fast shift-slow shift-fast
+slow_signoff_corner := slow_1p08V_125C
+fast_signoff_corner := fast_1p32V_m40C
+margin_mode = $(firstword $(subst -, ,$*))
+margin_corner = $(lastword $(subst -, ,$*))
+
+.PHONY: margins
+
+margins: $(addprefix margins-,$(MARGIN_SESSIONS))
+
+margins-%: $(FINAL)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/report.json
+	LAYOUT_DB=$(abspath $<) TIMING_MODE=$(margin_mode) TIMING_CORNER=$($(margin_corner)_signoff_corner) \
+	  CORNER_LIB_FILES='$($(margin_corner)_libraries)' SDC_FILE=$(abspath constraints/$(margin_mode).sdc) \
+	  SPEF_FILE=$(abspath $(MARGIN_SIGNOFF))/parasitics/$($(margin_corner)_signoff_corner).spef \
+	  SIGNOFF_REPORT=$(abspath $(MARGIN_SIGNOFF))/report.json MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
+	  $(call layout_report,scripts/path_groups.tcl,$(FINAL)/margins_$*.txt)
+	sed -n '/^slack by/,$$p' $(FINAL)/margins_$*.txt
 
 clean:
 	rm -rf $(BUILD)
