@@ -226,6 +226,20 @@ signoff: final clock-report reset-check
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/$(DESIGN)/ir
 	signoff run signoff/$(DESIGN).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
+	$(MAKE) --no-print-directory ir-maps margins
+
+# IR maps and power by unit
+# the pictures in doc/ are drawn from the two sign-off runs of the final
+# layout, at 1.25 times their power, and name the commit they were made at.
+COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+IR_RUNS := --run virus $(SIGNOFF_OUT)/$(DESIGN) $(FINAL)/$(DESIGN).def \
+  --run pass2 $(SIGNOFF_OUT)/pass2 $(FINAL)/$(DESIGN).def
+
+.PHONY: ir-maps
+
+ir-maps:
+	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out doc --table $(BUILD)/ir_regions.rst
+	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(BUILD)/power_by_unit.rst
 
 # layout picture for the README
 # the cells are drawn by unit from the final DEF, since the router's viewer
