@@ -70,47 +70,55 @@ left.
    * - ``u_store.u_f0_p0.u_macro``, ``u_store.u_f1_p0.u_macro``
      - 512x64
      - R0
-     - (10.56, 1406.16), (855.36, 1406.16)
+     - (24.96, 1425.06), (884.64, 1425.06)
      - channel X
    * - ``u_store.u_f0_p1.u_macro``, ``u_store.u_f1_p1.u_macro``
      - 512x64
      - MX
-     - (10.56, 1092.42), (855.36, 1092.42)
+     - (24.96, 1111.32), (884.64, 1111.32)
      - channel X
    * - ``u_store.u_f0_p2.u_macro``, ``u_store.u_f1_p2.u_macro``
      - 512x64
      - R0
-     - (10.56, 321.30), (855.36, 321.30)
+     - (24.96, 321.30), (884.64, 321.30)
      - channel Y
    * - ``u_store.u_f0_p3.u_macro``, ``u_store.u_f1_p3.u_macro``
      - 512x64
      - MX
-     - (10.56, 7.56), (855.36, 7.56)
+     - (24.96, 7.56), (884.64, 7.56)
      - channel Y
    * - ``u_accum.u_ang.u_macro``, ``u_accum.u_row.u_macro``
      - 256x32
      - R0
-     - (995.52, 929.88), (1452.48, 929.88)
+     - (1024.80, 948.78), (1481.76, 948.78)
      - accumulator channel
    * - ``u_accum.u_col.u_macro``
      - two-port 256x32
      - MX
-     - (1165.92, 555.66)
+     - (1024.80, 555.66)
      - accumulator channel
    * - ``u_corr.u_ref_xy.u_macro``
      - 256x32
      - R0
-     - (1822.08, 1092.42)
+     - (1848.48, 1307.88)
      - correlator lanes
    * - ``u_corr.u_ref_ang.u_macro``
      - 256x32
      - MX
-     - (1822.08, 393.12)
+     - (1848.48, 7.56)
      - correlator lanes
 
 Rows A and D lie against the north and south edges of the core, so only the
-channels and the middle band are open to logic. The widths follow from the
-halo and from the logic that each space holds.
+channels and the middle band are open to logic. The channels reach the middle
+band only through the spine and the passage west of the rows, which together
+carry the read data of the frame 0 planes and the stream beats. Frame 0
+therefore stands 14.40 um off the west edge of the core. The accumulator
+SRAMs are kept west of the east band, except for 58 um of ``u_col`` and
+229 um of ``u_row``, and the reference SRAMs stand at the east edge of the
+core, ``u_ref_ang`` on its south edge and ``u_ref_xy`` under the register
+rows, so that the correlator fills the east band between their pin edges and
+no logic lies behind either of them. The widths follow from the halo and from
+the logic that each space holds.
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +132,14 @@ halo and from the logic that each space holds.
        of the channel) for the image store's cells, 0.047 mm2 over both
        channels, so that each channel is under 40% full
    * - spine between the frame columns
-     - 60.32 um
-     - the two halos overlap, so the spine has no rows and keeps about 250
-       vertical tracks on Metal2 and Metal4 for the channels' traffic and
-       the clock trunk
+     - 75.20 um
+     - the two halos overlap, so the spine has no rows. At 60 um its Metal2
+       and Metal4 tracks, after the router's derating, fell short of the
+       read data and the clock trunk by up to 11 tracks
+   * - passage west of frame 0
+     - 14.40 um, plus the 10.56 um margin
+     - no rows. With the macros on the core edge the margin alone fell short
+       by up to 14 vertical tracks beside rows B and C
    * - middle band, row C to row B
      - 579.78 um
      - what the outline leaves between the tiles
@@ -135,15 +147,19 @@ halo and from the logic that each space holds.
      - 100.16 um
      - room for the gather at the spine
    * - accumulator channel, ``u_col`` to ``u_ang`` and ``u_row``
-     - 237.25 um
+     - 256.15 um
      - what the middle band leaves after the three SRAMs and their halos
    * - east band, halo of frame 1 to the core edge
-     - 558.88 um
+     - 556.00 um
      - what the outline leaves east of the image store
    * - correlator region between the reference SRAMs
-     - 329.60 x 500.52 um
-     - east of the accumulator SRAMs' halos, between the reference SRAMs'
-       halos
+     - 556.00 x 1,101.54 um
+     - between the reference SRAMs' halos, less the east ends of ``u_row``
+       and ``u_col``, which is room for the lanes (0.36 mm2 of cells) at the
+       placement density of 0.60
+   * - register rows above ``u_ref_xy``
+     - 151.18 um
+     - the register file and the control port's logic under its pins
 
 Row pieces shorter than 50 um are removed after the rows are cut, because
 they could miss the TopMetal1 straps of one net.
@@ -169,7 +185,7 @@ north on the west and east edges. Buses run in bit order, bit 0 first.
        ``s_axis_tvalid``, ``s_axis_tready``
    * - result record and interrupt
      - east, Metal3
-     - y = 7.56 to 353.12, below ``u_ref_ang``
+     - y = 166.34 to 1267.88, between the reference SRAMs
      - ``res_data[0]`` to ``[63]``, ``res_valid``, ``res_ready``, ``irq``
    * - clocks and resets
      - north, Metal4
@@ -177,12 +193,12 @@ north on the west and east edges. Buses run in bit order, bit 0 first.
      - ``rst_n``, ``clk``, ``ctl_clk``, ``ctl_rst_n``
    * - control port
      - north, Metal4
-     - x = 1679.84 to 2238.72, the east band
+     - x = 1709.12 to 2265.12, the east band
      - the AW, W, B, AR and R channels in turn, each with its address or
        data bits, then valid and ready
    * - test
      - south, Metal4
-     - x = 1679.84 to 2238.72, the east band
+     - x = 1709.12 to 1808.48, west of ``u_ref_ang``
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
        ``scan_out[0]`` to ``[7]``
 
@@ -359,10 +375,99 @@ wider landing costs no routing.
 
 All these figures are estimates. The cell powers are a model and not the
 workload's, the placement has no clock tree, and the SRAM power is spread
-over each macro's area. The drop is linear in power, so the limit of 1.6% per
-rail is reached at about 114 mW with the power-virus model's distribution.
-The drop at the clock buffers (limit 1.2%) is not measured until the tree is
-built. Current density is not checked.
+over each macro's area. Current density is not checked.
+
+Planning model against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's static analysis of the routed layout gives 0.354% (3.82 mV) on VDD
+and 0.339% on VSS at 61.28 mW in the power-virus window, where the study
+above gave 0.84% and 0.61% at 60 mW. Both used the kit's layer and via
+resistances, and feeding the landings as pins or as 10 um points over them
+gives the same drop. The gap was taken apart by repeating the VDD analysis on
+the routed layout with one input changed at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - layout
+     - cell powers
+     - VDD drop
+   * - the router's own power-grid analysis (the study above)
+     - first placement
+     - model, 60 mW
+     - 0.84%
+   * - the router's own power-grid analysis
+     - routed
+     - model, 60 mW
+     - 0.66%
+   * - the same, without the east band straps
+     - routed
+     - model, 60 mW
+     - 1.10%
+   * - OpenROAD's ``analyze_power_grid``, as sign-off runs it
+     - routed
+     - model, 60 mW
+     - 0.41%
+   * - the same, without the east band straps
+     - routed
+     - model, 60 mW
+     - 0.52%
+   * - the same
+     - routed
+     - workload, 61.28 mW
+     - 0.35%, as sign-off
+
+Most of the gap is the analysis itself. On the same layout and powers the
+router's analysis gives 1.6 times the drop that sign-off's gives. The excess is
+an even offset over the east band (10.3 mV against 5.3 mV along a correlator
+row without the straps) that hardly changes along a row in either analysis,
+so it comes from the via stacks and straps above the rails and not from the
+Metal1 rail model.
+It also credits the east band straps with 0.44 points, where sign-off's
+analysis credits them with 0.11. The routed layout, whose named correlator
+cells cover 0.167 mm2 against 0.124 mm2 at the first placement, takes the
+study's figure from 0.84% to 0.66%. The power model accounts
+for the last 0.06 points. It put 30 mW on the correlator's named cells and 9 mW
+on the SRAMs, while the workload gives 23.35 mW to the correlator's logic,
+20.11 mW to the SRAMs (15.09 mW of it in the image store, which writes the
+next frame during the window) and 10.50 mW to the clock trees, spread over
+the whole block.
+
+A new grid is therefore planned with OpenROAD's ``analyze_power_grid``, fed
+at the landing rectangles as pins, and with per-instance power from the
+workload's virus window where a database with a clock tree exists, or else
+with the unit shares above. ``scripts/ir_maps.py`` draws the maps and the
+drop by region from a sign-off output folder, at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power
+     - VDD, at 1.25 times the power
+     - VSS, at 1.25 times the power
+     - clock-tree cells, at 1.25 times the power
+   * - power virus
+     - 61.28 mW
+     - 0.442% (limit 2%)
+     - 0.424%
+     - 0.442% (limit 1.5%)
+   * - pass 2, on an earlier routed layout
+     - 56.15 mW
+     - 0.245%
+     - 0.241%
+     - 0.245%
+
+The drop is linear in power, so with the workload's distribution the limit
+of 1.6% per rail at the analysed power is reached at about 277 mW, and the
+clock-cell limit of 1.2% at about 208 mW. The worst drop lies on a broad
+plateau over the east band, south of ``u_ref_ang`` and among the correlator
+lanes, and no bin of 10 um rises more than 0.10 points above the median of
+the 200 um around it, so the maps show no hot spot. Because sign-off's
+analysis credits the east band straps with only 0.11 points, they can be
+thinned if the correlator's routing needs Metal5 tracks.
 
 Floorplan check
 ---------------
@@ -412,8 +517,9 @@ on.
 Open points
 -----------
 
-The spine and the channels have not been judged by a global route yet, and
-the halo and channel widths stand until they are. The read-capture flops are
+The spine, the west passage and the channels were sized from the missing
+tracks at global route, as the run record on congestion gives, and the
+first global route now has no overflow. The read-capture flops are
 not placed next to the DOUT pins by these scripts. TopMetal2 has a minimum
 density of 25% that the landings alone do not meet, and Metal5 and TopMetal1
 also have density windows, which are left to the fill step. The landing

@@ -142,7 +142,11 @@ foreach {from to} {ctl_clk clk clk ctl_clk} {
     if {[get_property $start is_register_clock]} {
       dict set exchange($from) [get_full_name $start] 1
     }
-    dict set exchange($to) [get_full_name [get_property $path endpoint_clock_pin]] 1
+    # a path to a port, such as a chain's end at scan_out, has no clock pin
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin ne ""} {
+      dict set exchange($to) [get_full_name $clock_pin] 1
+    }
   }
 }
 set core_latency [mean_latency clk [dict keys $exchange(clk)]]

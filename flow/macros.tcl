@@ -50,11 +50,15 @@ proc place_sram {pattern x y orientation halo} {
 # frame 0 is the west column and frame 1 the east one, with the spine between
 # them. Rows A and B (planes 0 and 1) face channel X, rows C and D (planes 2
 # and 3) face channel Y. R0 puts the pins on the south edge, MX on the north.
+# The channels reach the middle band only down the spine and past the west
+# end of the rows, so frame 0 stands 14.4 um off the core edge and the spine
+# is 75 um wide. Both passages overflowed by up to 14 vertical tracks at
+# global route when frame 0 stood on the core edge and the spine was 60 um.
 lassign [macro_size u_store.u_f0_p0.u_macro] store_width store_height
-set spine 60.0
+set spine 75.0
 set channel 120.0
-set frame_x(0) $core_x0
-set frame_x(1) [grid_up [expr {$core_x0 + $store_width + $spine}] $core_x0 $site_width]
+set frame_x(0) [expr {$core_x0 + 30 * $site_width}]
+set frame_x(1) [grid_up [expr {$frame_x(0) + $store_width + $spine}] $core_x0 $site_width]
 set plane_y(3) $core_y0
 set plane_y(2) [grid_up [expr {$core_y0 + $store_height + $channel}] $core_y0 $row_height]
 set plane_y(0) [grid_down [expr {$core_y1 - $store_height}] $core_y0 $row_height]
@@ -70,24 +74,28 @@ set middle_y1 $plane_y(1)
 # accumulator SRAMs
 # u_ang and u_row face south and u_col north, across the channel that holds
 # the accumulator logic. The gather keeps 100 um of rows east of the spine.
+# u_col is aligned with u_ang, not u_row, so that it reaches the east band
+# by under 60 um and leaves the correlator its rows.
 lassign [macro_size u_accum.u_ang.u_macro] profile_width profile_height
-set column_width [lindex [macro_size u_accum.u_col.u_macro] 0]
 set angle_x [grid_up [expr {$frame_x(1) + $halo + 100.0}] $core_x0 $site_width]
 set row_x [grid_up [expr {$angle_x + $profile_width + $halo}] $core_x0 $site_width]
 set profile_y [grid_down [expr {$middle_y1 - $halo - $profile_height}] $core_y0 $row_height]
 place_sram u_accum.u_ang.u_macro $angle_x $profile_y R0 $halo
 place_sram u_accum.u_row.u_macro $row_x $profile_y R0 $halo
-set column_x [grid_down [expr {$row_x + $profile_width - $column_width}] $core_x0 $site_width]
 set column_y [grid_up [expr {$middle_y0 + $halo}] $core_y0 $row_height]
-place_sram u_accum.u_col.u_macro $column_x $column_y MX $halo
+place_sram u_accum.u_col.u_macro $angle_x $column_y MX $halo
 
 # reference SRAMs
 # both stand at the east edge with their pins toward the correlator lanes,
-# which fill the east band between them at the height of the middle band.
+# which fill the east band between them. u_ref_ang lies on the south edge of
+# the core, so that no logic is left south of it to reach its pins the long
+# way round, and u_ref_xy leaves 150 um of rows under the control port for
+# the register file.
 set reference_x [grid_down [expr {$core_x1 - $profile_width}] $core_x0 $site_width]
-place_sram u_corr.u_ref_xy.u_macro $reference_x [grid_up $middle_y1 $core_y0 $row_height] R0 $halo
-place_sram u_corr.u_ref_ang.u_macro $reference_x \
-  [grid_down [expr {$middle_y0 - $profile_height}] $core_y0 $row_height] MX $halo
+set register_rows 150.0
+place_sram u_corr.u_ref_xy.u_macro $reference_x \
+  [grid_down [expr {$core_y1 - $register_rows - $halo - $profile_height}] $core_y0 $row_height] R0 $halo
+place_sram u_corr.u_ref_ang.u_macro $reference_x $core_y0 MX $halo
 
 # rows clear of the halos
 # row pieces under 50 um are dropped, since they can miss the TopMetal1

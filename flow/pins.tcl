@@ -4,7 +4,6 @@ set die [$block getDieArea]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
 set halo 40.0
 
 proc macro_box {pattern} {
@@ -59,10 +58,12 @@ lassign [macro_box u_store.u_f0_p2.u_macro] - - - band_bottom
 set stream [concat [bus s_axis_tdata] s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready]
 place_edge west Metal3 $stream [expr {$band_bottom + $halo}] [expr {$band_top - $halo}]
 
-# result record and interrupt on the east, below the reference SRAMs
-lassign [macro_box u_corr.u_ref_ang.u_macro] - reference_bottom
+# result record and interrupt on the east, between the reference SRAMs
+# beside the peak search
+lassign [macro_box u_corr.u_ref_ang.u_macro] - - - result_bottom
+lassign [macro_box u_corr.u_ref_xy.u_macro] - result_top
 set result [concat [bus res_data] res_valid res_ready irq]
-place_edge east Metal3 $result $core_y0 [expr {$reference_bottom - $halo}]
+place_edge east Metal3 $result [expr {$result_bottom + $halo}] [expr {$result_top - $halo}]
 
 # clocks and resets on the north, above the spine
 lassign [macro_box u_store.u_f0_p0.u_macro] - - spine_west
@@ -77,9 +78,10 @@ foreach port {awaddr awvalid awready wdata wstrb wvalid wready bresp bvalid brea
 }
 place_edge north Metal4 $control [expr {[lindex [macro_box u_store.u_f1_p0.u_macro] 2] + $halo}] $core_x1
 
-# test ports on the south, under the east band
+# test ports on the south, under the east band west of u_ref_ang
 set test [concat test_mode scan_en [bus scan_in] [bus scan_out]]
-place_edge south Metal4 $test [expr {[lindex [macro_box u_store.u_f1_p3.u_macro] 2] + $halo}] $core_x1
+place_edge south Metal4 $test [expr {[lindex [macro_box u_store.u_f1_p3.u_macro] 2] + $halo}] \
+  [expr {[lindex [macro_box u_corr.u_ref_ang.u_macro] 0] - $halo}]
 
 # every port placed
 foreach bterm [$block getBTerms] {
