@@ -216,13 +216,14 @@ ci: model-test bench ci-flow eqcheck early floorplan-check scan-shift reset-chec
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
-# the whole run at the virus window, then power and drop at the pass-2
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures. The whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
 # cells, and the project's checks of the final layout and netlist.
 signoff: final clock-report reset-check
 	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --out $(BUILD)/scan_shift_final
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/$(DESIGN)/ir
 	signoff run signoff/$(DESIGN).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
