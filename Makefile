@@ -6,7 +6,6 @@ BUILD := build/zelkova_rae
 
 include flow/config.mk
 include tools/tools.mk
--include flow/views.mk
 
 DESIGN := $(DESIGN_NAME)
 SYNTH := $(BUILD)/1_synth
@@ -216,10 +215,11 @@ ci: model-test bench ci-flow eqcheck early floorplan-check scan-shift reset-chec
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures. The whole run at the virus window, then power and drop at the pass-2
+# the whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
-# cells, and the project's checks of the final layout and netlist.
+# cells, the project's checks of the final layout and netlist, the IR maps,
+# the slack by path group and the hand-off views. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 signoff: final clock-report reset-check
 	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --out $(BUILD)/scan_shift_final
@@ -227,7 +227,7 @@ signoff: final clock-report reset-check
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/$(DESIGN)/ir
 	signoff run signoff/$(DESIGN).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
 	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
-	$(MAKE) --no-print-directory ir-maps margins
+	$(MAKE) --no-print-directory ir-maps margins views
 
 # IR maps and power by unit
 # the pictures in doc/ are drawn from the two sign-off runs of the final
@@ -272,6 +272,9 @@ margins-%: $(FINAL)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/repo
 	  SIGNOFF_REPORT=$(abspath $(MARGIN_SIGNOFF))/report.json MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
 	  $(call layout_report,scripts/path_groups.tcl,$(FINAL)/margins_$*.txt)
 	sed -n '/^slack by/,$$p' $(FINAL)/margins_$*.txt
+
+# hand-off views
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,39 +1,286 @@
 Zelkova-RAE integration notes
 =============================
 
-These notes give what the chip top must provide and what it receives. The
-behaviour at the ports and registers is specified in the Zelkova-RAE
-interface document, and the outline, macro places and tap landings in the
-Zelkova-RAE floorplan document.
+Zelkova-RAE is handed to the chip top as a hardened block with its own
+supply landings, two synchronous clocks and a scan port. The behaviour at the
+ports and registers is specified in the Zelkova-RAE interface document, and
+the outline, macro places and grid in the Zelkova-RAE floorplan document.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/zelkova_rae/views`` (``$(BUILD)/views``) and checks the timing models
+and the abstract before it ends. The rules are in ``flow/views.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``views/``
+     - made from
+   * - layout
+     - ``zelkova_rae.gds``
+     - a copy of ``7_final/zelkova_rae.gds`` (``make final``)
+   * - abstract
+     - ``zelkova_rae.lef``
+     - the final database, by ``flow/views_abstract.tcl``
+   * - netlist
+     - ``zelkova_rae.v``
+     - a copy of ``7_final/zelkova_rae.v``, without supply pins or fill cells
+   * - timing models
+     - ``zelkova_rae_slow.lib``, ``zelkova_rae_typical.lib``,
+       ``zelkova_rae_fast.lib``
+     - the final database and that corner's SPEF, by ``flow/views_model.tcl``
+   * - parasitics
+     - ``zelkova_rae_slow.spef``, ``zelkova_rae_typical.spef``,
+       ``zelkova_rae_fast.spef``
+     - sign-off's extraction of ``7_final/zelkova_rae.def``
+   * - constraints
+     - ``zelkova_rae_func.sdc``, ``zelkova_rae_shift.sdc``
+     - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final
+       database at the slow corner, by ``flow/views_sdc.tcl``
+   * - pin order
+     - ``pin_order.csv``
+     - the final DEF and the written constraints, by
+       ``scripts/pin_table.py``
+   * - IR maps
+     - ``ir/ir_*.png``
+     - copies of the maps in ``doc/`` drawn by ``scripts/ir_maps.py``
+   * - mean clock arrival
+     - ``clock_arrival.txt``
+     - the timing model sessions
+   * - check
+     - ``check.txt``
+     - ``scripts/check_views.tcl`` and ``scripts/check_views.py``
+
+The parasitics are sign-off's own (``signoff run --only parasitics`` on the
+final DEF), so that the chip times the block with exactly the extraction it
+was signed off with. That extraction scales the capacitance by 1.12 at the
+slow corner and by 0.88 at the fast one, and holds the kit's via
+resistances, neither of which the flow's own extraction in the clock report
+does. The run takes about two minutes. ``make views`` fails if no IR map
+exists in ``doc/``.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum capacitance
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - minimum capacitance
+
+The kit has no fast SRAM view at -40 C, so the fast corner takes the -55 C
+one, as the block's own sign-off does.
+
+Timing models
+-------------
+
+Each model is one Liberty cell, ``zelkova_rae``, written in a session that
+has only its own corner's libraries loaded, because with several corners in
+one session the fast model takes the slow clock-to-output. The models hold
+the setup and hold checks of every input against its clock, the
+clock-to-output arcs of every output with an early and a late table, the one
+combinational arc (``s_axis_tlast`` to ``s_axis_tready``), the clock pins'
+insertion delay and pulse-width limits, and the pin capacitances and limits.
+
+The models are written from ``constraints/func.sdc`` less three kinds of
+lines, which are taken off at build time:
+
+* ``set_driving_cell``, which the writer would count into every arc;
+* ``set_timing_derate``, which the writer applies to the checks and not to
+  the arcs, so that a model with derates is inconsistent;
+* the ``ctl_clk`` source latency, which the writer leaves out.
+
+The delays are therefore nominal at each corner. The chip applies its own
+5% on-chip variation to the block's arcs, with the derates it uses for its
+other cells.
+
+The model leaves out:
+
+* every path inside the block, which is closed by the block's sign-off,
+  including the paths between ``clk`` and ``ctl_clk`` that rely on the
+  arrival window below;
+* clock uncertainty, which the chip sets on its own clocks;
+* crosstalk, which neither the block's sign-off nor the model computes;
+* the bound on the reset inputs. The constraints time ``rst_n`` and
+  ``ctl_rst_n`` by a maximum delay of one cycle of their clock and no hold
+  check, but the model holds them as plain setup checks against the clock
+  pin. Since both are asynchronous at the chip, their setup arcs should be
+  disabled there and the resets bounded as in the block;
+* the scan shift mode. The models are functional only, with ``scan_en`` and
+  ``test_mode`` at 0, so the shift mode is timed at the chip from the
+  netlist and SPEF with ``zelkova_rae_shift.sdc``.
+
+Check
+~~~~~
+
+``make check-views`` (part of ``make views``) times every port of the block
+itself at each corner, from the final database with the same SPEF and
+constraints and with the uncertainty taken off, and compares the figures
+with the model at zero input slew and the constraints' output load. A model
+value may lie at most 5 ps on the optimistic side of the block's own figure
+and at most 10 ps on the pessimistic side. The check also compares the
+abstract with the final DEF: die size, and every pin's name, layer and
+rectangle. It exits with 1 on any mismatch and on any file or line that it
+cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - count per corner
+     - largest difference, model less block
+   * - setup
+     - 214
+     - +9.3 ps (pessimistic, address inputs of the control port)
+   * - hold
+     - 210
+     - 0.01 ps
+   * - clock to output, late
+     - 228
+     - +4.8 ps
+   * - clock to output, early
+     - 228
+     - -3.5 ps
+   * - combinational
+     - 2 early, 2 late
+     - 0.4 ps
+
+Constraints for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two SDC files are the block's modes as its sign-off reads them, with the
+port budgets written against one register clock pin of this layout, the one
+nearest the mean clock arrival at the slow corner. They need no procedure of
+the sign-off tools and serve to time the block from its netlist and SPEF in
+the chip's context. ``clock_arrival.txt`` gives the mean arrival of each
+clock at the port registers at each corner (1.567 ns at slow, 1.007 ns at
+typical and 0.688 ns at fast for ``clk`` on the current layout).
 
 Requirements on the chip
 ------------------------
 
+Clocks
+~~~~~~
+
 ``ctl_clk`` must be ``clk`` divided by two, with every rising edge of
 ``ctl_clk`` arriving at the block's pin 0 to 0.6 ns after the rising edge of
 ``clk`` that it follows, at every corner. The block's constraints time every
-path between the two clocks over that window, so an edge outside it is not
-covered by sign-off.
+path between the two clocks over that window, and the block has no
+synchronizer between them, so an edge outside the window is not covered by
+sign-off. Neither the timing models nor any chip-level check of the block's
+ports can show a violation of the window. The chip must prove it on its own
+clock tree.
 
-In scan shift mode both clock pins carry the same 25 MHz scan clock, and
-``scan_en`` and ``test_mode`` are held at 1.
+Resets
+~~~~~~
 
-Each reset pin must stay low for at least its minimum length (8 ``clk``
-cycles for ``rst_n``, 8 ``ctl_clk`` cycles for ``ctl_rst_n``), with both
-clocks running.
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. It must stay low for at least 8 cycles of its
+own clock (``clk`` for ``rst_n``, ``ctl_clk`` for ``ctl_rst_n``), with both
+clocks running. Either reset can be applied alone. What each reset clears is
+given in the interface document.
 
-Supply enters only through the ten TopMetal2 landings at the positions given
-in the floorplan document, which the chip's grid must land on. The block has
-no supply ring and no other supply pin. The static drop inside the block is
-held to 2% per rail and 1.5% at any clock-tree buffer at 1.25 times
-power-virus power. The chip's own drop to the landings adds to these, so the
-chip's share of the budget is what remains of its own limit.
+Scan access
+~~~~~~~~~~~
+
+In scan shift mode ``scan_en`` and ``test_mode`` are held at 1, both clock
+pins carry the same 25 MHz scan clock, and ``rst_n`` and ``ctl_rst_n`` are
+held at 1. The 8 chains run from ``scan_in[i]`` to ``scan_out[i]``, with
+lengths that differ by at most one, and a lockup latch where a chain passes
+from the ``ctl_clk`` tree to the ``clk`` tree. In the functional mode
+``scan_en`` and ``test_mode`` must be 0, and ``scan_in`` and ``scan_out``
+are held to the result record's budget.
+
+Supply landings
+~~~~~~~~~~~~~~~
+
+Supply enters only through ten TopMetal2 landings, a VDD and a VSS landing
+at each of the chip's five taps per rail, which the chip's grid must land
+on. They are the abstract's only supply pins. The block has no ring. Each
+landing is 150 by 30 um and reaches from the die edge into the block. The
+rectangles below are those of the current layout, whose die is 2,275.68 by
+1,625.40 um, and follow the rule given in the floorplan document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - centre x (um)
+     - VDD rectangle (um)
+     - VSS rectangle (um)
+   * - north, W/6
+     - 379.28
+     - (224.28, 1595.40) to (374.28, 1625.40)
+     - (384.28, 1595.40) to (534.28, 1625.40)
+   * - north, W/2
+     - 1137.84
+     - (982.84, 1595.40) to (1132.84, 1625.40)
+     - (1142.84, 1595.40) to (1292.84, 1625.40)
+   * - north, 5W/6
+     - 1896.40
+     - (1741.40, 1595.40) to (1891.40, 1625.40)
+     - (1901.40, 1595.40) to (2051.40, 1625.40)
+   * - south, W/3
+     - 758.56
+     - (603.56, 0.00) to (753.56, 30.00)
+     - (763.56, 0.00) to (913.56, 30.00)
+   * - south, 2W/3
+     - 1517.12
+     - (1362.12, 0.00) to (1512.12, 30.00)
+     - (1522.12, 0.00) to (1672.12, 30.00)
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block.
+The chip may route over the block only on TopMetal2, away from the landings.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 2% of static drop per rail at 1.25 times the
+power-virus power, of which the block's own drop from its landings is the
+share below. The chip's drop to the landings adds to it. The maps in
+``views/ir/`` show the block's drop at the power-virus and pass-2 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - virus power
+     - drop at the virus power, worst rail
+     - drop at 1.25 times the virus power
+   * - commit 85bfa29
+     - 61.3 mW
+     - 0.354%
+     - 0.44%
+   * - final layout
+     - to be filled in
+     - to be filled in
+     - to be filled in
 
 Port budgets
 ------------
 
 The block's timing assumes these external delays, counted from the mean clock
-arrival at the block's port registers.
+arrival at the block's port registers. Every input is driven by an
+``sg13g2_buf_4`` and every output loaded with 10 fF in the block's sign-off.
+``pin_order.csv`` lists every pin with its edge, layer, rectangle, clock and
+budgets in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -44,29 +291,25 @@ arrival at the block's port registers.
      - output delay
    * - pixel stream (``s_axis_*``)
      - ``clk``
-     - 3.4 ns
-     - 3.4 ns
+     - 0 to 3.4 ns
+     - 0 to 3.4 ns
    * - result record (``res_*``) and ``irq``
      - ``clk``
-     - 4.25 ns
-     - 4.25 ns
+     - 0 to 4.25 ns
+     - 0 to 4.25 ns
    * - control port (``s_axil_*``)
      - ``ctl_clk``
-     - 7.7 ns
-     - 7.7 ns
-   * - scan ports, shift mode
+     - 0 to 7.7 ns
+     - 0 to 7.7 ns
+   * - scan ports, functional mode
+     - ``clk``
+     - 0 to 4.25 ns
+     - 0 to 4.25 ns
+   * - every data port, shift mode
      - scan clock
-     - 10 ns
-     - 10 ns
+     - 0 to 10 ns
+     - 0 to 10 ns
 
-Every port is driven from an ``sg13g2_buf_4`` and loaded with 10 fF in
-the block's sign-off. ``s_axis_tready`` depends on ``s_axis_tlast`` through
-two gates in the same cycle, which the pixel-stream budgets cover.
-
-Hand-off
---------
-
-The pin order, with each pin's edge, layer and position, is written by the
-floorplan stage to ``build/zelkova_rae/2_floorplan/pin_order.txt``. The GDS,
-abstract, timing model, SPEF, netlist, constraints and IR maps are built from
-the routed database, which does not exist yet.
+``s_axis_tready`` depends on ``s_axis_tlast`` through two gates in the same
+cycle, which the pixel-stream budgets cover and the timing models hold as a
+combinational arc.
