@@ -28,18 +28,18 @@ rounds it to whole rows and sites.
 
    * - quantity
      - value
-   * - standard cells, scan flops in place
-     - 486,502 um2
+   * - standard cells of the frozen netlist, scan flops in place
+     - 537,763 um2
    * - macros (8 x 512x64, 4 x 256x32, 1 x two-port 256x32)
      - 1,495,040 um2
    * - core for 56%
-     - 3,538,468 um2
-   * - core, 421 rows of 3.78 um and 4,642 sites of 0.48 um
-     - 2,228.16 x 1,591.38 um, 55.88%
+     - 3,630,005 um2
+   * - core, 426 rows of 3.78 um and 4,697 sites of 0.48 um
+     - 2,254.56 x 1,610.28 um, 55.99%
    * - margin east and west, north and south
      - 10.56 um, 7.56 um
    * - die
-     - 2,249.28 x 1,606.50 um, ratio 1.4001
+     - 2,275.68 x 1,625.40 um (3,698,890 um2), ratio 1.4001
 
 The margins hold the pins and the first wire from each. They stand in the
 ratio of the outline, 22 sites against 2 rows, so that the die keeps the
@@ -276,25 +276,25 @@ rectangles are the block's only supply pins.
      - VDD rectangle (um)
      - VSS rectangle (um)
    * - north, W/6
-     - 374.88
-     - (219.88, 1576.50) to (369.88, 1606.50)
-     - (379.88, 1576.50) to (529.88, 1606.50)
+     - 379.28
+     - (224.28, 1595.40) to (374.28, 1625.40)
+     - (384.28, 1595.40) to (534.28, 1625.40)
    * - north, W/2
-     - 1124.64
-     - (969.64, 1576.50) to (1119.64, 1606.50)
-     - (1129.64, 1576.50) to (1279.64, 1606.50)
+     - 1137.84
+     - (982.84, 1595.40) to (1132.84, 1625.40)
+     - (1142.84, 1595.40) to (1292.84, 1625.40)
    * - north, 5W/6
-     - 1874.40
-     - (1719.40, 1576.50) to (1869.40, 1606.50)
-     - (1879.40, 1576.50) to (2029.40, 1606.50)
+     - 1896.40
+     - (1741.40, 1595.40) to (1891.40, 1625.40)
+     - (1901.40, 1595.40) to (2051.40, 1625.40)
    * - south, W/3
-     - 749.76
-     - (594.76, 0.00) to (744.76, 30.00)
-     - (754.76, 0.00) to (904.76, 30.00)
+     - 758.56
+     - (603.56, 0.00) to (753.56, 30.00)
+     - (763.56, 0.00) to (913.56, 30.00)
    * - south, 2W/3
-     - 1499.52
-     - (1344.52, 0.00) to (1494.52, 30.00)
-     - (1504.52, 0.00) to (1654.52, 30.00)
+     - 1517.12
+     - (1362.12, 0.00) to (1512.12, 30.00)
+     - (1522.12, 0.00) to (1672.12, 30.00)
 
 Static drop
 ~~~~~~~~~~~
