@@ -399,14 +399,33 @@ north edge at W/6, W/2 and 5W/6 and two over the south edge at W/3 and 2W/3.
 
 Static drop is linear in current, so the requirement of 2% at 1.25 times the
 power-virus power is 1.6% at that power, and the 1.5% limit at clock-tree
-buffers is 1.2%. The power virus makes every lane's multiplier inputs
-alternate in sign on every cycle of the angular correlation while the next
-frame streams in with random pixels. The reference words are full scale. The
-measured profile alternates at all 256 angles but is full scale at only 12,
-with a mean magnitude of 19,613, because neighbouring angles share most of
-their bilinear neighbours at the inner radii, and no image can do better.
-The same analysis is run at the pass-2 window of the workload run, where the
-image store reads four 512x64 words a cycle.
+buffers is 1.2%.
+
+Power virus
+~~~~~~~~~~~
+
+The power virus keeps every lane's multiplier inputs switching through the
+angular correlation while the next frame streams in with random pixels. The
+reference words are full scale, +32767 and -32768 after normalization, so
+every bit of each lane's reference operand toggles from one term to the
+next. The angular profile can't be full scale at every angle, because
+neighbouring angles share most of their bilinear neighbours at the inner
+radii. The mean of the sign-weighted normalized profile is linear in the
+pixels, so its largest value over all images, with each pixel at 0 or 255,
+is 22,278.5, against the 32,767.5 that full scale at every angle needs. The
+virus image therefore puts the profile on two levels whose 16-bit words are
+complements (0x5004 and 0xAFFB), which toggles more bits than full scale at
+a few angles would. The profile operand, which all lanes share, toggles
+98.2% of its bits per term (``model/virus_activity.py`` on the virus case),
+against 61.1% for an image with 12 full-scale angles. A lag group takes
+256 + ``LANES`` - 1 cycles, so 96.6% of the cycles carry a term. The row and
+column projections are full scale at all 128 values.
+
+The window is the next frame's streaming, which starts 200 cycles after
+pass 1 ends and lies inside the 6,890-cycle angular correlation. Both loads
+run in every cycle of it, and outside it at most one of them runs, so the
+draw is highest there. The same analysis is run at the pass-2 window of the
+workload run, where the image store reads four 512x64 words a cycle.
 
 Test
 ----

@@ -14,6 +14,12 @@ EDGE_SHIFT = 0x0303
 OFF_CENTRE = (60.5, 70.25)
 SAT_SHIFT = 0x0101
 VIRUS_SHIFT = 0x0000
+
+# 0x5004 and 0xAFFB, two levels whose words are complements, away from a carry of the low bits
+VIRUS_LEVEL = 0x5004
+VIRUS_ITERATIONS = 400
+VIRUS_ROUNDS = 8
+VIRUS_STEPS = 3000
 CORNER = (1.25, 126.5)
 
 # the angular and translational shifts differ
@@ -174,27 +180,53 @@ def virus_constraints():
 
 
 def virus_image():
-    # start from the pixels that favour alternation most, then raise a smoothed count of
-    # full-scale values while holding every value to the alternating sign
+    # all 256 normalized angular values on two levels whose 16-bit words are complements, so
+    # that nearly every bit of the profile operand toggles, with the rows and columns held at
+    # full scale. a relaxed solution comes first, then single-pixel steps on the exact profile.
     gradient, target = virus_constraints()
-    scale = np.abs(gradient).sum(axis=1)
-    pull = np.full(gradient.shape[0], 10.0)
-    pull[model.ANGLES:] = 1.0
-    pixels = np.where(gradient[:model.ANGLES].sum(axis=0) > 0, 255.0, 0.0)
-    momentum = np.zeros_like(pixels)
-    variance = np.zeros_like(pixels)
-    width = 1.0
-    for iteration in range(600):
-        margin = gradient @ pixels
-        full = 1 / (1 + np.exp(-np.clip((margin - target) / scale / width, -50, 50)))
-        signed = 1 / (1 + np.exp(-np.clip((margin - target / 4) / scale / width, -50, 50)))
-        ascent = ((full * (1 - full) + pull * signed * (1 - signed)) / scale / width) @ gradient
-        momentum = 0.9 * momentum + 0.1 * ascent
-        variance = 0.999 * variance + 0.001 * ascent * ascent
-        pixels = np.clip(pixels + 4.0 * momentum / (np.sqrt(variance / (1 - 0.999 ** (iteration + 1))) + 1e-12), 0, 255)
-        if iteration % 150 == 149:
-            width /= 2
-    return np.floor(pixels + 0.5).astype(np.uint8).reshape(SIZE, SIZE)
+    angular = gradient[:model.ANGLES]
+    projections = gradient[model.ANGLES:]
+    level = np.where(np.arange(model.ANGLES) % 2 == 0, VIRUS_LEVEL, VIRUS_LEVEL + 1).astype(float)
+
+    # the mean is rounded down, so the normalized values sum to 0 to 255, where 128 complement
+    # pairs would sum to -128. angle 0 is raised by 256 to centre the sum, at one bit on each side.
+    level[0] += 256
+    limit = np.linalg.norm(angular, 2) ** 2 + np.linalg.norm(projections, 2) ** 2
+    pixels = np.where(angular.sum(axis=0) > 0, 255.0, 0.0)
+    start = pixels.copy()
+    momentum = 1.0
+    for iteration in range(VIRUS_ITERATIONS):
+        shortfall = np.clip(target[model.ANGLES:] - projections @ start, 0, None)
+        ascent = angular.T @ (level - angular @ start) + projections.T @ shortfall
+        moved = np.clip(start + ascent / limit, 0, 255)
+        next_momentum = (1 + math.sqrt(1 + 4 * momentum * momentum)) / 2
+        start = moved + (momentum - 1) / next_momentum * (moved - pixels)
+        pixels = moved
+        momentum = next_momentum
+
+    image = np.floor(pixels + 0.5).astype(np.int64)
+    norms = (angular * angular).sum(axis=0)
+    cx = CENTRE & 0xFFFF
+    cy = CENTRE >> 16
+    for _ in range(VIRUS_ROUNDS):
+        profile = model.angular_profile(image.reshape(SIZE, SIZE), cx, cy)
+        normalized = model.normalize(profile, model.mean(profile, 8), VIRUS_SHIFT & 31)
+        error = level - normalized * np.where(np.arange(model.ANGLES) % 2 == 0, 1, -1)
+        if not error.any():
+            break
+        pull = angular.T @ error
+        for _ in range(VIRUS_STEPS):
+            direction = np.sign(pull)
+            gain = 2 * np.abs(pull) - norms
+            gain[((direction > 0) & (image >= 255)) | ((direction < 0) & (image <= 0))] = -1
+            chosen = int(np.argmax(gain))
+            if gain[chosen] <= 0:
+                break
+            image[chosen] += int(direction[chosen])
+            error -= angular[:, chosen] * direction[chosen]
+            pull -= (angular.T @ angular[:, chosen]) * direction[chosen]
+
+    return image.astype(np.uint8).reshape(SIZE, SIZE)
 
 
 def lag_reference(image, angular_roll, row_roll, column_roll, shift=EDGE_SHIFT):

@@ -439,13 +439,13 @@ def virus_profile_alternates():
     check(result.rot == 0 and result.tx == 0 and result.ty == 0, "virus pose")
     normalized = model.normalize(result.angular, model.mean(result.angular, 8), 0)
     check(np.all(normalized * sign > 0), "angular profile must alternate at every index")
-    check(int((normalized * sign >= 32767).sum()) == 12, "full-scale angular count")
+    check(np.all(np.abs(normalized[1:] * sign[1:] - 20484.5) <= 2), "angular levels 0x5004 and 0xAFFB within 2")
     for part in (reference[:256], reference[256:384], reference[384:]):
         values = model.normalize(part, model.mean(part, 8 if len(part) == 256 else 7), 0)
         check(np.all(values == np.where(np.arange(len(part)) % 2 == 0, 32767, -32768)), "reference full scale")
     for projection in (result.rows, result.columns):
         values = model.normalize(projection, model.mean(projection, 7), 0)
-        check(int((values * sign[:128] >= 32767).sum()) == 114, "full-scale projection count")
+        check(int((values * sign[:128] >= 32767).sum()) == 128, "full-scale projection count")
 
 
 # generated files

@@ -77,3 +77,10 @@ mode = "func"
 workload = "test=workload"
 from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
+
+# the main bench again, with a probe on the resampler's clock gate and a check of its bursts
+[[extra_bench]]
+top = "zelkova_rae_tb"
+files = ["tb/zelkova_rae_tb.sv", "tb/zelkova_rae_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]
