@@ -35,7 +35,7 @@ FLOW_SETTINGS = $(foreach name,DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS
 # thread count
 define stamp
 	$(file >$@.settings,$(2) cores=$(3) $(FLOW_SETTINGS))
-	python3 scripts/stamp.py $@ $(1) constraints/func.sdc $(SIGNOFF_SDC) $(STAMPS)/kit --settings $@.settings
+	python3 scripts/stamp.py $@ $(1) constraints/func.sdc $(SIGNOFF_SDC) --stamp $(STAMPS)/kit --settings $@.settings
 endef
 
 $(STAMPS)/kit: FORCE

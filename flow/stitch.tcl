@@ -219,8 +219,24 @@ set low_name [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set lockups 0
 set links 0
 set summary {}
+lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_name buffer_in buffer_out
+set buffer_cell [[ord::get_db] findMaster $buffer_name]
+set core [$block getCoreArea]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set data [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # scan in
+  # buffer_ports passed over scan_in while it had no load, so each port gets
+  # its buffer here, at the core's edge next to the pin, and no port meets
+  # a flop directly.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set pin [$port getBBox]
+  set buffer [odb::dbInst_create $block $buffer_cell scan_in_buffer_$chain]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer_cell getWidth], [$pin xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$buffer_cell getHeight], [$pin yMin]))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm $buffer_in] connect [$port getNet]
+  set data [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm $buffer_out] connect $data
   set previous ""
   set wire 0
   set chain_lockups $lockups

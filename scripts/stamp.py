@@ -20,6 +20,7 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--text", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--settings", help="file with the settings that reach the stage")
+    parser.add_argument("--stamp", dest="stamps", action="append", default=[], help="another stamp, counted by its name alone")
     args = parser.parse_args()
 
     lines = []
@@ -33,6 +34,8 @@ def main():
             sys.exit(f"stamp: {args.stamp}: setting {setting!r} has no NAME=")
         name, value = setting.split("=", 1)
         lines.append(f"{hashlib.sha256(value.encode()).hexdigest()}  ={name}")
+    for other in args.stamps:
+        lines.append(f"{digest(other)}  =stamp {pathlib.Path(other).name}")
     if args.settings:
         with open(args.settings, "rb") as stream:
             lines.append(f"{hashlib.sha256(stream.read()).hexdigest()}  =settings")
