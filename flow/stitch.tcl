@@ -275,6 +275,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous $flop
   }
 
+  # setup repair would otherwise take the scan_in buffer out again
+  $buffer setDoNotTouch 1
+
   # scan out
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while 1 {
