@@ -83,7 +83,30 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 647,282
      - `second sign-off`_
 
+   * - floorplan runs at global route
+     - a754d5c
+     - global route
+     - +0.52
+     - 0
+     - +0.05
+     - 1,613 edges before, none after
+     - not run
+     - 
+     - `congestion`_
+   * - third full sign-off, new floorplan
+     - 0c71941
+     - GDS, sign-off
+     - +0.652
+     - 0
+     - +0.026
+     - none
+     - 0
+     - 637,967
+     - `third sign-off`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
 .. _second sign-off: second_signoff.rst
+.. _congestion: congestion.rst
+.. _third sign-off: third_signoff.rst
