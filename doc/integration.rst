@@ -268,10 +268,10 @@ share below. The chip's drop to the landings adds to it. The maps in
      - 61.3 mW
      - 0.354%
      - 0.44%
-   * - final layout
-     - to be filled in
-     - to be filled in
-     - to be filled in
+   * - closing layout, commit b6bee98
+     - 59.7 mW
+     - 0.421% VDD, 0.395% VSS
+     - 0.526% VDD, 0.493% VSS
 
 Port budgets
 ------------

@@ -104,9 +104,21 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 637,967
      - `third sign-off`_
 
+   * - closing sign-off, release 1.0
+     - b6bee98
+     - GDS, sign-off, views
+     - +0.522
+     - 0
+     - +0.0003
+     - none
+     - 0
+     - 639,765
+     - `closing sign-off`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
 .. _second sign-off: second_signoff.rst
 .. _congestion: congestion.rst
 .. _third sign-off: third_signoff.rst
+.. _closing sign-off: closing_signoff.rst
