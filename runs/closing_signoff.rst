@@ -446,3 +446,15 @@ Power
      -
      - 0.00
      -
+
+Rebuild by content
+------------------
+
+A fresh clone at 82fd6bd over the closing build folder ran ``make stamps``
+(no stamp changed) and then ``make final clock-report views``, which ran no
+tool at all: every stage was judged up to date from its stamp. In a second
+fresh clone over a copy of that build, one comment line added to
+``flow/route.tcl`` changed the routing stamp alone (``stamp: route changed:
+flow/route.tcl``). The rerun of routing and the stages after it was not
+made, and ``make -n`` can't show it, because in a dry run make takes every
+stamp as remade.
