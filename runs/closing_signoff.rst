@@ -458,3 +458,17 @@ fresh clone over a copy of that build, one comment line added to
 flow/route.tcl``). The rerun of routing and the stages after it was not
 made, and ``make -n`` can't show it, because in a dry run make takes every
 stamp as remade.
+
+Release run
+-----------
+
+``signoff run signoff/zelkova_rae.toml --release`` on the closing layout, in
+the same clone at 4ec3072, took 21 min 30 s. A release leaves out the
+extra bench in the mutant count and the IHP extra DRC rules. Its last lines:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1274 s
+   PASS  lvs          12 of 12 items passed, 1281 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS zelkova_rae: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
