@@ -27,19 +27,26 @@ foreach pin [all_registers -clock_pins] {
     lappend sram_clocks $pin
   }
 }
-# registers that capture a path from the other clock. The router's timer
-# credits the ctl_clk arrival window back on these hold checks, as on the
-# control outputs, and sign-off's does not, so they are over-repaired too.
-set crossing_clocks {}
+# registers that capture a path from the other clock. The trunk of clk,
+# about 1 mm routed at double width on Metal4 and Metal5, is estimated here
+# as if it were single width, about 0.19 ns slower at the fast corner than
+# it extracts, and the ctl_clk tree has no such net. Hold from clk into
+# ctl_clk therefore reads about 0.22 ns better here than at sign-off, so
+# those captures get 0.30 ns of hold uncertainty in place of 0.05. The
+# error runs the safe way for captures in clk, which keep 0.10 ns.
+set crossing_clocks [dict create ctl_clk {} clk {}]
 foreach {from to} {clk ctl_clk ctl_clk clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set clock_pin [get_property $path endpoint_clock_pin]
     if {$clock_pin ne ""} {
-      lappend crossing_clocks $clock_pin
+      dict lappend crossing_clocks $to $clock_pin
     }
   }
 }
+# control outputs. The router's timer credits the ctl_clk arrival window
+# back on their hold, and sign-off's does not, so they are repaired to 0.7 ns
+# more here.
 set control_outputs {}
 foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
   if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
@@ -50,7 +57,8 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -skip_pin_swap
   set_clock_uncertainty -hold 0.12 $sram_clocks
-  set_clock_uncertainty -hold 0.10 $crossing_clocks
+  set_clock_uncertainty -hold 0.30 [dict get $crossing_clocks ctl_clk]
+  set_clock_uncertainty -hold 0.10 [dict get $crossing_clocks clk]
   set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
   repair_timing -hold -hold_margin 0.03
   read_sdc $::env(SDC_FILE)
