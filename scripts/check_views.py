@@ -8,11 +8,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_table import read_def  # noqa: E402
 
-# the model may lie on the safe side by more than on the other. Its setup
-# checks on s_axil_araddr[6] to [9] come out up to 15 ps stricter than the
-# block's own paths at the slow corner, for a cause not yet found.
+# the model may lie on the safe side by a little more than on the other.
+# Its late clock-to-output on s_axil_rdata comes out up to 9.4 ps later than
+# the block's own paths at the slow corner.
 OPTIMISM_NS = 0.005
-PESSIMISM_NS = 0.020
+PESSIMISM_NS = 0.010
 SIZE_TOLERANCE_UM = 0.001
 OBSTRUCTED_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1']
 SUPPLY_LAYER = 'TopMetal2'

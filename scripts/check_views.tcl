@@ -20,7 +20,37 @@ proc worst {args} {
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
+# input transition limits
+# the model takes the late arcs of each input with every other input at the
+# slowest edge its loads allow, since their slews merge in shared gates, and
+# the early arcs with ideal edges, so the block is timed alike. The limit is
+# the transition slack on the input's net, and an input that drives nothing
+# keeps an ideal edge.
+foreach port $inputs {
+  set limit($port) 0
+  if {![llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]]} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -verbose -digits 6 -net [get_nets -of_objects $port]
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^Slack\s+(\S+)} $report -> slack] || ![string is double -strict $slack]} {
+    error "no transition limit for [get_name $port]"
+  }
+  set limit($port) $slack
+}
+proc alone {port} {
+  foreach input $::inputs {
+    set_input_transition -max $::limit($input) $input
+    set_input_transition -min 0 $input
+  }
+  if {$port ne ""} {
+    set_input_transition 0 $port
+  }
+}
+
 # paths from inputs to outputs
+set combinational {}
 set launch [lindex [all_clocks] 0]
 set_input_delay 0 -clock $launch $inputs
 foreach port $outputs {
@@ -32,15 +62,22 @@ foreach port $outputs {
       }
       set start [get_full_name [get_property $path startpoint]]
       if {[llength [get_ports -quiet $start]]} {
-        record combinational_$kind $start [get_name $port] $edge [get_property $path arrival]
+        lappend combinational [list $start $port $edge $delay $kind]
       }
     }
   }
+}
+foreach found $combinational {
+  lassign $found start port edge delay kind
+  alone [get_ports $start]
+  set path [worst -from [get_ports $start] -${edge}_to $port -path_delay $delay]
+  record combinational_$kind $start [get_name $port] $edge [get_property $path arrival]
 }
 
 # clock to output
 # with no input delay left, only registers launch paths to the outputs.
 unset_input_delay -clock $launch $inputs
+alone ""
 foreach clock [all_clocks] {
   foreach port $outputs {
     foreach edge {rise fall} {
@@ -69,6 +106,7 @@ foreach clock [all_clocks] {
   set period [get_property $clock period]
   set_input_delay 0 -clock $clock $inputs
   foreach port $inputs {
+    alone $port
     foreach edge {rise fall} {
       set late [worst -${edge}_from $port -to $clock -path_delay max]
       if {$late ne ""} {
