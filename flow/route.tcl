@@ -53,6 +53,10 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_co
     lappend control_outputs [get_property $path endpoint]
   }
 }
+
+# control inputs. Their hold at the fast corner read 15 to 55 ps better on
+# global routes than at sign-off, so they are repaired to 0.06 ns more.
+set control_inputs [get_ports -filter "direction == input" s_axil_*]
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -skip_pin_swap
@@ -60,6 +64,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set_clock_uncertainty -hold 0.30 [dict get $crossing_clocks ctl_clk]
   set_clock_uncertainty -hold 0.10 [dict get $crossing_clocks clk]
   set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+  set_input_delay {*}[at_mean_arrival ctl_clk] -min -0.06 $control_inputs
   repair_timing -hold -hold_margin 0.03
   read_sdc $::env(SDC_FILE)
   global_route -start_incremental
