@@ -456,8 +456,10 @@ tool at all: every stage was judged up to date from its stamp. In a second
 fresh clone over a copy of that build, one comment line added to
 ``flow/route.tcl`` changed the routing stamp alone (``stamp: route changed:
 flow/route.tcl``). The rerun of routing and the stages after it was not
-made, and ``make -n`` can't show it, because in a dry run make takes every
-stamp as remade.
+made here, and ``make -n`` can't show it, because in a dry run make takes
+every stamp as remade. It was made with the routing change of commit
+471b736, and redid routing and the stages after it alone (run record Hold
+margins at the fast corner).
 
 Release run
 -----------

@@ -5,17 +5,17 @@ zelkova_rae,bench_pass2_to_ns,765202
 zelkova_rae,bench_result_latency_cycles,41649
 zelkova_rae,bench_virus_from_ns,219993
 zelkova_rae,bench_virus_to_ns,254831
-zelkova_rae,cell_area_um2,639765
+zelkova_rae,cell_area_um2,641496
 zelkova_rae,core_area_um2,3.63047e+06
 zelkova_rae,die_area_um2,3.69889e+06
 zelkova_rae,die_aspect_ratio,1.40007
 zelkova_rae,excepted_endpoints,8
 zelkova_rae,exceptions,9
-zelkova_rae,hold_slack_ns,0.000281
+zelkova_rae,hold_slack_ns,0.061695
 zelkova_rae,max_delays_ns,25.53
 zelkova_rae,period_ns,8.51
-zelkova_rae,power_mw,59.7258
-zelkova_rae,setup_slack_ns,0.522471
+zelkova_rae,power_mw,59.7148
+zelkova_rae,setup_slack_ns,0.530336
 zelkova_rae,synth_cells,30605
 zelkova_rae,timed_endpoints,23563
-zelkova_rae,wire_length_um,2.76697e+06
+zelkova_rae,wire_length_um,2.76939e+06
