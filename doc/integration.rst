@@ -133,7 +133,10 @@ Check
 ``make check-views`` (part of ``make views``) times every port of the block
 itself at each corner, from the final database with the same SPEF and
 constraints and with the uncertainty taken off, and compares the figures
-with the model at zero input slew and the constraints' output load. A model
+with the model at zero input slew and the constraints' output load. The
+model's writer takes each late arc with every other input at its
+transition limit, because their slews merge in shared gates, and each early
+arc with ideal edges, so the block is timed the same way. A model
 value may lie at most 5 ps on the optimistic side of the block's own figure
 and at most 10 ps on the pessimistic side. The check also compares the
 abstract with the final DEF: die size, and every pin's name, layer and
@@ -148,19 +151,23 @@ cannot read.
      - largest difference, model less block
    * - setup
      - 214
-     - +9.3 ps (pessimistic, address inputs of the control port)
+     - +0.01 ps
    * - hold
      - 210
-     - 0.01 ps
+     - +0.01 ps
    * - clock to output, late
      - 228
-     - +4.8 ps
+     - +9.4 ps (pessimistic, ``s_axil_rdata[3]`` at the slow corner)
    * - clock to output, early
      - 228
-     - -3.5 ps
+     - -3.4 ps
    * - combinational
      - 2 early, 2 late
-     - 0.4 ps
+     - +0.5 ps
+
+The figures are from the view check of the release 1.1 sign-off run
+(commit 13f47a8). The cause of the 9.4 ps on ``s_axil_rdata[3]`` was not
+examined.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +177,9 @@ port budgets written against one register clock pin of this layout, the one
 nearest the mean clock arrival at the slow corner. They need no procedure of
 the sign-off tools and serve to time the block from its netlist and SPEF in
 the chip's context. ``clock_arrival.txt`` gives the mean arrival of each
-clock at the port registers at each corner (1.567 ns at slow, 1.007 ns at
-typical and 0.688 ns at fast for ``clk`` on the current layout).
+clock at the port registers at each corner (for ``clk`` 1.439 ns at slow,
+0.939 ns at typical and 0.653 ns at fast, and for ``ctl_clk`` 1.548, 0.970
+and 0.645 ns, on the layout of release 1.1).
 
 Requirements on the chip
 ------------------------
@@ -268,10 +276,30 @@ share below. The chip's drop to the landings adds to it. The maps in
      - 61.3 mW
      - 0.354%
      - 0.44%
-   * - closing layout, commit b6bee98
+   * - release 1.0, commit b6bee98
      - 59.7 mW
      - 0.421% VDD, 0.395% VSS
      - 0.526% VDD, 0.493% VSS
+   * - release 1.1, commit 13f47a8
+     - 59.7 mW
+     - 0.420% VDD, 0.393% VSS
+     - 0.525% VDD, 0.491% VSS
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block is handed over without fill, since the kit's fill generator runs
+inside the chip's seal ring. Before fill, the kit's density rules find the
+block's global density below the minimum on Activ (27.9%), Metal1 (25.2%),
+Metal2 (19.0%), Metal3 (21.6%), Metal4 (22.8%), Metal5 (22.1%) and
+TopMetal2 (1.2%, the landings alone), and some 800 um windows below 25% on
+Metal1 to Metal5. TopMetal1 (53.8%) and GatPoly (18.2%) meet their ranges
+and no maximum is exceeded. The chip's fill step must therefore run on
+the merged GDS, where it can place fill among the block's own shapes,
+since the abstract obstructs Metal1 to TopMetal1 over the whole block, and
+the chip's density check must include the block's GDS. The figures are from the
+release 1.0 layout, whose wiring release 1.1 changes only by its hold
+repair.
 
 Port budgets
 ------------

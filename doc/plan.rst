@@ -427,6 +427,35 @@ run in every cycle of it, and outside it at most one of them runs, so the
 draw is highest there. The same analysis is run at the pass-2 window of the
 workload run, where the image store reads four 512x64 words a cycle.
 
+The power by unit below was taken at the slow corner from the two windows of
+the sign-off run of release 1.1 at commit 13f47a8 (run record Release 1.1
+sign-off, section Power). SRAM power comes from the macros' Liberty.
+
+.. list-table:: power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - virus window
+     - pass-2 window
+   * - correlator logic
+     - 22.79
+     - 4.53
+   * - image-store SRAMs
+     - 15.09
+     - 26.30
+   * - other SRAMs
+     - 5.01
+     - 5.95
+   * - clock trees
+     - 10.35
+     - 9.59
+   * - the rest
+     - 6.47
+     - 9.57
+   * - block
+     - 59.71
+     - 55.94
+
 Test
 ----
 

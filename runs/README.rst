@@ -115,6 +115,47 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 639,765
      - `closing sign-off`_
 
+   * - hold repair past the trunk estimate, over the kept build
+     - 471b736
+     - GDS, sign-off, views
+     - +0.520
+     - 0
+     - +0.0119
+     - none
+     - 0
+     - 640,908
+     - `hold margins`_
+   * - control inputs repaired with margin, over the kept build
+     - 13f47a8
+     - GDS, sign-off parasitics and slack
+     - +0.530
+     - 0
+     - +0.0617
+     - none
+     - not run
+     - 
+     - `hold margins`_
+   * - density rules on the release 1.0 GDS
+     - b6bee98
+     - sign-off DRC with density
+     - 
+     - 
+     - 
+     - 
+     - 12 density rules
+     - 
+     - `metal density`_
+   * - closing sign-off, release 1.1
+     - 13f47a8
+     - GDS, sign-off, views
+     - +0.530
+     - 0
+     - +0.0617
+     - none
+     - 0
+     - 641,496
+     - `release 1.1 sign-off`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
@@ -122,3 +163,6 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _congestion: congestion.rst
 .. _third sign-off: third_signoff.rst
 .. _closing sign-off: closing_signoff.rst
+.. _hold margins: hold_margins.rst
+.. _metal density: density.rst
+.. _release 1.1 sign-off: release_1_1.rst
