@@ -22,6 +22,17 @@ define synthesize
 	grep -h '^Note: \[FLOW-040\]' $(1)/$(DESIGN).log
 endef
 
+# synthesis of other sources than design.json's, $(2) with full paths
+define synthesize_sources
+	mkdir -p $(1)
+	echo 'gatesyn tools/synth.tcl' | $(ORFS) RESULTS_DIR=$(abspath $(1)) VERILOG_FILES='$(2)' bash > $(1)/$(DESIGN).log 2>&1 \
+	  || { tail -20 $(1)/$(DESIGN).log; false; }
+	grep -h '^Note: \[FLOW-040\]' $(1)/$(DESIGN).log
+endef
+
+# commands that sign-off needs of these tools
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
 # layout steps
 # $(1) is the output database, $(2) the input database or netlist and $(3)
 # the step scripts, which run in one session of the router.
