@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked as a concrete case
 through the plan, and the plan was changed as stated. No requirement was
 eased. A second reading of the plan gave findings S1 to S4, which changed the
-reset scheme and the hold rules, and they were handled the same way.
+reset scheme and the hold rules, and they were handled the same way. E1 and
+E2 are the cases behind the register changes of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,28 @@ reset scheme and the hold rules, and they were handled the same way.
        beat and no complete frame is queued. Software clears ``HOLD``
        without waiting for the transfer.
      - bench run ``races``
+   * - E1
+     - ``CTRL.HOLD`` is left set after a reference reload, or a record
+       waits on ``res_ready``, while the next frame streams in. Its last
+       beat is refused, and software sees only ``FRAME_COUNT`` standing
+       still, which it cannot tell from a camera that stopped sending.
+     - medium
+     - ``STATUS.WAITING`` (release 1.2) shows the refused last beat. It is
+       copied at the ``clk`` edge mid-way between two ``ctl_clk`` edges like
+       the other status bits, and cleared by the core reset.
+     - bench runs ``races`` (both), which end with ``STATUS`` reads at
+       planned ``ctl_clk`` edges against the bit's rise, the last beat's
+       acceptance at odd and even ``clk`` edges, the core reset and the
+       release of ``HOLD``. Every ``STATUS`` read of every run is checked
+       against the bench's own copy. ``scripts/eco_mutants.py`` repeats
+       these trials alone (run ``status``) on each mutant
+   * - E2
+     - A metal-only change to the released layout gives a chip that
+       software cannot tell from the one before, because ``ID`` is a
+       constant of the register file.
+     - low
+     - ``ID`` bits 7:0 hold a layout revision, 0x01 in release 1.2, from
+       eight tie cells (``u_regs.u_revision.u_bit0`` to ``u_bit7``) that a
+       metal-only change can reconnect.
+     - bench runs ``axi`` (both), which read ``ID`` in full, and
+       ``scripts/eco_mutants.py``, which swaps each tie cell

@@ -6,8 +6,9 @@ wafer-edge image against a stored reference. Images arrive on an AXI4-Stream
 port, software loads the reference profiles and reads status over an
 AXI4-Lite port, and each frame produces one 64-bit result record. This
 document specifies everything that can be seen at the ports and in the
-registers. The algorithm and its number formats are given in the Zelkova-RAE
-plan, section Algorithm.
+registers of release 1.2, and states where releases 1.0 and 1.1 differ. The
+algorithm and its number formats are given in the Zelkova-RAE plan, section
+Algorithm.
 
 Clocks and resets
 -----------------
@@ -345,8 +346,10 @@ reset rules above.
    * - 0x000
      - ``ID``
      - read
-     - 0x5A4B0100
-     - block identifier
+     - 0x5A4B0101
+     - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x01 in
+       release 1.2 (the whole register reads 0x5A4B0100 in releases 1.0
+       and 1.1)
    * - 0x004
      - ``CTRL``
      - read, write
@@ -363,7 +366,8 @@ reset rules above.
        reset); 2
        ``CORE_RESET``: the core reset is in effect; 3 ``MEANS``: the
        reference means are valid, which is never the case while ``HOLD`` is
-       set; 4 ``RESULT``: ``res_valid`` is high
+       set; 4 ``RESULT``: ``res_valid`` is high; 5 ``WAITING``: a frame's
+       last beat is refused (release 1.2, reads 0 in earlier releases)
    * - 0x00C
      - ``IRQ_STATUS``
      - read, write 1 to clear, core
@@ -433,6 +437,29 @@ the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
 ``ERR_COUNT`` and ``res_valid`` can follow their event by one extra cycle.
 Reference and profile values are 32-bit two's complement.
 
+Each bit of the layout revision in ``ID`` is driven by a tie cell of its own
+(``u_regs.u_revision.u_bit0`` to ``u_bit7``), so that a metal-only change
+can set a new revision without touching the base layers.
+
+``STATUS.WAITING`` shows that the stream is stalled on a frame's last beat.
+The pixel writer flags every ``clk`` cycle in which ``s_axis_tvalid`` and
+``s_axis_tlast`` are high and ``s_axis_tready`` is low while line 127 is
+being received, which includes a restart that carries ``s_axis_tlast``. With
+the ``clk`` edges numbered so that ``ctl_clk`` edge j follows ``clk`` edge
+2j - 1, the core copies the flag at every even edge 2j, mid-way between two
+``ctl_clk`` edges, from the cycle that ends at that edge. The copy, and so
+the bit, therefore changes in the ``clk`` cycle that begins at edge 2j. A
+register read returns the value held at the ``ctl_clk`` edge at which its
+address is accepted, so a ``STATUS`` read accepted at ``ctl_clk`` edge j + 1
+is the first to show the copy taken at edge 2j. ``WAITING`` rises after the
+first even edge at which the last beat was refused in the cycle that ends
+there, and falls after the first even edge at which it was not (the beat was
+accepted, ``s_axis_tvalid`` fell, or the core reset acted). The core reset
+clears the bit as it takes effect, and the bit stays 0 until the first copy
+after the reset, which is taken at the edge at which ``STATUS.CORE_RESET``
+falls. While the control reset is in effect the copy is taken at every
+``clk`` edge, which no read can observe.
+
 The memory windows are open only while ``STATUS.READY`` is set. An access to
 a window at any other time, a write to ``PROFILE``, or a window write whose
 strobes are not all set is answered with SLVERR and changes nothing. The
@@ -486,6 +513,25 @@ Where requests meet
      - the beat starts a new frame and ends its line 0, which is short
    * - a write and a read pending in the same ``ctl_clk`` cycle
      - the write is served first
+   * - a ``STATUS`` read against the acceptance of a waiting last beat
+       (release 1.2)
+     - a read accepted at a ``ctl_clk`` edge that follows the accepting
+       ``clk`` edge or an earlier ``clk`` edge returns ``WAITING`` 1, and a
+       read accepted at any later ``ctl_clk`` edge returns 0
+   * - a ``STATUS`` read against a core reset while a last beat waits
+       (release 1.2)
+     - the reset clears ``WAITING`` in the cycle in which it sets
+       ``CORE_RESET``. A read returns ``WAITING`` 1 and ``CORE_RESET`` 0
+       before that cycle, and ``WAITING`` 0 and ``CORE_RESET`` 1 after it.
+       A read accepted at the ``ctl_clk`` edge that follows the ``clk`` edge
+       at which the reset takes effect may return either pair. The reset
+       drops the partial frame, the idle writer accepts and discards the
+       waiting beat once the reset ends, and ``WAITING`` stays 0
+   * - a ``STATUS`` read against a write that clears ``CTRL.HOLD`` while a
+       last beat waits (release 1.2)
+     - ``WAITING`` stays 1 while the reference means are summed, and falls
+       as for any accepted last beat when the engine takes the frame, as
+       soon as the sums are complete
 
 Interrupt
 ---------

@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+BRIDGE = 'rtl/rae_ctl_bridge.sv'
+WRITER = 'rtl/rae_pixel_writer.sv'
+REVISION = 'rtl/rae_revision.sv'
+
+COPY_LINE = "      status_waiting <= stream_waiting;\n"
+RESET_LINE = "      status_waiting <= 1'b0;\n"
+REFUSAL = "assign last_beat_waiting = s_axis_tvalid & ~s_axis_tready & s_axis_tlast & last_line;"
+
+UNGATED_COPY = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_waiting <= 1'b0;
+    end else begin
+      status_waiting <= stream_waiting;
+    end
+  end
+
+endmodule"""
+
+# s_axis_tready is low only on line 127 with s_axis_tlast set, or in the first cycle after the
+# core reset, before the bridge publishes anything. Dropping either term of the refusal therefore
+# changes no port or register, and these two mutants are expected to survive.
+EQUIVALENT = 'the refusal implies it, because s_axis_tready falls only for a last beat on line 127'
+
+
+def swap_tie(bit):
+    pattern = r'sg13g2_tie(hi|lo)(\s+u_bit%d\s*\(\s*\.L_)(HI|LO)' % bit
+
+    def flipped(match):
+        low = match.group(1) == 'hi'
+        return 'sg13g2_tie%s%s%s' % ('lo' if low else 'hi', match.group(2), 'LO' if low else 'HI')
+    return pattern, flipped
+
+
+# each edit is (file in the copy, pattern, replacement), and each pattern must match exactly once
+MUTANTS = [
+    ('WAITING never set', [(BRIDGE, re.escape(COPY_LINE), "      status_waiting <= 1'b0;\n")], None),
+    ('WAITING never cleared', [(BRIDGE, re.escape(COPY_LINE), "      status_waiting <= status_waiting | stream_waiting;\n")], None),
+    ('WAITING ignoring tlast', [(WRITER, re.escape(REFUSAL), REFUSAL.replace(' & s_axis_tlast', ''))], EQUIVALENT),
+    ('WAITING ignoring last_line', [(WRITER, re.escape(REFUSAL), REFUSAL.replace(' & last_line', ''))], EQUIVALENT),
+    ('WAITING copied without publish', [(BRIDGE, re.escape(RESET_LINE), ''), (BRIDGE, re.escape(COPY_LINE), ''),
+                                        (BRIDGE, r'endmodule', UNGATED_COPY)], None),
+] + [('revision bit %d flipped' % bit, [(REVISION,) + swap_tie(bit)], None) for bit in range(8)]
+
+
+def resolve(path, copy):
+    if os.path.isabs(path):
+        return os.path.realpath(path)
+    for base in (copy, ROOT):
+        if os.path.exists(os.path.join(base, path)):
+            return os.path.realpath(os.path.join(base, path))
+    return os.path.join(copy, path)
+
+
+def source_list(copy):
+    design = json.load(open(os.path.join(copy, 'design.json')))
+    return design['bench']['top'], [resolve(name, copy) for name in design['files'] + design['bench']['files']]
+
+
+def plant(folder, edits):
+    for name, pattern, replacement in edits:
+        path = os.path.join(folder, name)
+        text = open(path).read()
+        text, count = re.subn(pattern, replacement, text)
+        if count != 1:
+            raise ValueError('%s matches %d times in %s' % (pattern, count, name))
+        open(path, 'w').write(text)
+
+
+def simulate(copy, top, files, edits, plusargs, log, threads, limit):
+    folder = tempfile.mkdtemp(prefix='copy_', dir=os.path.dirname(log))
+    try:
+        shutil.copytree(copy, os.path.join(folder, 'src'), ignore=shutil.ignore_patterns('.git'))
+        source = os.path.join(folder, 'src')
+        plant(source, edits)
+        moved = [os.path.join(source, os.path.relpath(path, copy)) if path.startswith(copy + os.sep) else path
+                 for path in files]
+        environment = dict(os.environ, NUM_CORES=str(threads))
+        status = subprocess.run([os.path.join(ROOT, 'tools', 'simulate.sh'), top, log] + moved + plusargs,
+                                cwd=ROOT, env=environment, timeout=limit).returncode
+    except (ValueError, OSError) as error:
+        return 'error', str(error)
+    except subprocess.TimeoutExpired:
+        return 'error', 'no end within %d s' % limit
+    finally:
+        shutil.rmtree(folder, ignore_errors=True)
+
+    lines = [line.strip() for line in open(log, errors='replace')]
+    verdicts = [line for line in lines if line == 'BENCH PASS' or line.startswith('BENCH FAIL')]
+    if verdicts and verdicts[-1].startswith('BENCH FAIL'):
+        return 'fail', verdicts[-1]
+    if verdicts == ['BENCH PASS'] and status == 0:
+        return 'pass', 'BENCH PASS'
+    if status != 0 and any(re.search(r'\$error|assert', line, re.IGNORECASE) for line in lines[1:]):
+        return 'fail', 'simulator exit %d on an error or assertion' % status
+    return 'error', 'simulator exit %d without a bench verdict, see %s' % (status, log)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description='Plants mutants of the STATUS.WAITING and layout revision logic in copies of the ECO '
+                    'source and runs a short bench run on each, which must fail.')
+    parser.add_argument('copy', nargs='?', default=os.path.join(ROOT, 'build/zelkova_rae_eco/src'),
+                        help='the ECO source copy, with rtl/, tb/ and design.json')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae_eco/mutants'))
+    parser.add_argument('--plusargs', default='+test=status +ctl_delay_ns=0.6 +seed=19')
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--timeout', type=int, default=300, help='seconds for one run')
+    options = parser.parse_args()
+    copy = os.path.realpath(options.copy)
+    out = os.path.abspath(options.out)
+    plusargs = options.plusargs.split()
+    start = time.time()
+
+    try:
+        top, files = source_list(copy)
+    except (OSError, KeyError, ValueError) as error:
+        print('FAIL cannot read %s: %s' % (os.path.join(copy, 'design.json'), error))
+        return 1
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        print('FAIL missing sources: %s' % ' '.join(missing))
+        return 1
+    if os.path.isdir(out):
+        shutil.rmtree(out)
+    os.makedirs(out)
+
+    # the unmutated copy must pass, or every mutant would count as caught
+    runs = [('no mutant', [], None)] + MUTANTS
+    threads = 1 if options.jobs > 1 else 4
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(simulate, copy, top, files, edits, plusargs,
+                               os.path.join(out, '%02d.log' % number), threads, options.timeout)
+                   for number, (_, edits, _) in enumerate(runs)]
+        results = [future.result() for future in futures]
+
+    caught = survived = equivalent = errors = 0
+    baseline, detail = results[0]
+    print('%s no mutant: %s' % ('PASS' if baseline == 'pass' else 'FAIL', detail))
+    if baseline != 'pass':
+        errors += 1
+    for number, ((name, _, reason), (verdict, detail)) in enumerate(zip(runs[1:], results[1:]), 1):
+        if verdict == 'fail':
+            caught += 1
+            print('caught      %02d %s: %s' % (number, name, detail))
+        elif verdict == 'pass' and reason:
+            equivalent += 1
+            print('survived    %02d %s: equivalent, %s' % (number, name, reason))
+        elif verdict == 'pass':
+            survived += 1
+            print('survived    %02d %s: the run passed, see %s' % (number, name, os.path.join(out, '%02d.log' % number)))
+        else:
+            errors += 1
+            print('not run     %02d %s: %s' % (number, name, detail))
+    print('eco mutants: %d caught, %d survived, %d equivalent survived, %d not run, of %d in %.0f s (%s)'
+          % (caught, survived, equivalent, errors - (baseline != 'pass'), len(MUTANTS), time.time() - start, ' '.join(plusargs)))
+    return 1 if survived or errors else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
