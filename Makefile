@@ -12,8 +12,43 @@ SYNTH := $(BUILD)/1_synth
 FLOORPLAN := $(BUILD)/2_floorplan
 SCAN := $(BUILD)/3_scan
 PLACE := $(BUILD)/4_place
+CTS := $(BUILD)/5_cts
+ROUTE := $(BUILD)/6_route
+FINAL := $(BUILD)/7_final
+
+# release 1.2, an ECO on the release 1.1 layout
+ECO := build/zelkova_rae_eco
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/1_synth
+ECO_LAYOUT := $(ECO)/8_eco
+
+# the layout that sign-off, the reports and the views take
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+LAYOUT := $(FINAL)
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_SYNTH := $(SYNTH)
+SIGNOFF_NAME := $(DESIGN)
+else
+LAYOUT := $(ECO_LAYOUT)
+LAYOUT_BUILD := $(ECO)
+LAYOUT_SYNTH := $(ECO_SYNTH)
+SIGNOFF_NAME := $(DESIGN)_eco
+endif
+SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
+LAYOUT_SOURCES := $(if $(filter 1.1,$(RELEASE)),design.json,$(ECO_SRC)/design.json)
 
 .PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image stamps
+
+# tools and packages
+# sign-off needs all of them, so it stops before its first stage where one
+# is missing, and says which.
+SIGNOFF_NEEDS := --commands $(TOOL_COMMANDS) signoff klayout patch python3 \
+  --modules numpy matplotlib klayout.db --variables PDK_ROOT FLOW_HOME
+ifneq ($(filter signoff signoff-% release-1.1 eco,$(MAKECMDGOALS)),)
+MISSING := $(shell python3 scripts/check_tools.py $(SIGNOFF_NEEDS) 2>&1 > /dev/null)
+$(if $(MISSING),$(error $(MISSING)))
+endif
 
 # input stamps
 # each stage depends on a stamp of its inputs' content, the tool versions and
@@ -90,10 +125,6 @@ $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 	$(call layout_step,$@,$<,flow/place.tcl)
 
 # clock trees and their repair
-CTS := $(BUILD)/5_cts
-ROUTE := $(BUILD)/6_route
-FINAL := $(BUILD)/7_final
-
 .PHONY: cts route final clock-report
 
 cts: $(CTS)/$(DESIGN).odb
@@ -141,12 +172,17 @@ $(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb $(STAMPS)/final
 $(STAMPS)/gds: FORCE | $(STAMPS)/kit
 	$(call stamp,$(KIT_GDS) $(LAYER_MAP) $(FLOW_HOME)/util/def2stream.py,$(KLAYOUT_VERSION),1)
 
+# $(1) is the folder of the final database
+define stream_gds
+	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(1)) RESULTS_DIR=$(abspath $(1)) > /dev/null
+	echo 'klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(1))/$(DESIGN).def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(abspath $(1))/$(DESIGN).gds \
+	  -rd tech_file=$(abspath $(1))/klayout.lyt -rd layer_map=$(LAYER_MAP) -r $$UTILS_DIR/def2stream.py' \
+	  | $(ORFS) bash > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; false; }
+endef
+
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb $(STAMPS)/gds
-	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(FINAL)) RESULTS_DIR=$(abspath $(FINAL)) > /dev/null
-	echo 'klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(FINAL))/$(DESIGN).def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(FINAL))/klayout.lyt -rd layer_map=$(LAYER_MAP) -r $$UTILS_DIR/def2stream.py' \
-	  | $(ORFS) bash > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; false; }
+	$(call stream_gds,$(FINAL))
 
 # clock report
 # insertion delay and skew of clk from the final database, extracted, in a
@@ -160,19 +196,26 @@ fast_libraries := $(FAST_LIB_FILES)
 typical_libraries := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(patsubst %_slow_1p08V_125C.lib,%_typ_1p20V_25C.lib,$(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES)))
 
-clock-report: $(addprefix $(FINAL)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
-	for corner in $(CLOCK_CORNERS); do sed -n '/^clock clk/,$$p' $(FINAL)/clock_$$corner.txt; done
+clock-report: $(addprefix $(LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+	for corner in $(CLOCK_CORNERS); do sed -n '/^clock clk/,$$p' $(LAYOUT)/clock_$$corner.txt; done
 
 $(STAMPS)/clock-report: FORCE | $(STAMPS)/kit
 	$(call stamp,scripts/clock_report.tcl $(typical_libraries),$(LAYOUT_VERSION) $(value layout_report) \
 	  $(CLOCK_INSERTION_LIMIT) $(CLOCK_SKEW_LIMIT),$(NUM_CORES))
 
 # the report is kept only where it passed, so a miss is reported again
-$(FINAL)/clock_%.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/clock-report
+define clock_report
 	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' \
-	  SPEF_FILE=$(abspath $(FINAL))/$(DESIGN)_$*.spef \
+	  SPEF_FILE=$(abspath $(@D))/$(DESIGN)_$*.spef \
 	  INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
 	  $(call layout_report,scripts/clock_report.tcl,$@)
+endef
+
+$(FINAL)/clock_%.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(clock_report)
+
+$(ECO_LAYOUT)/clock_%.txt: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(clock_report)
 
 # checks
 # every layout step fails on a constraint that matches nothing and on an
@@ -189,15 +232,74 @@ $(STAMPS)/eqcheck: FORCE | $(STAMPS)/kit
 $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
 
-# continuous integration
-SIGNOFF_OUT := $(BUILD)/signoff
+# release 1.2
+# a functional ECO on the release 1.1 layout, which the stages above
+# rebuild unchanged. The RTL and bench changes are patches, applied to a
+# copy of the sources, whose synthesis is the reference for equivalence.
+# The stage applies eco/patch.tcl and the spare-cell groups to the release
+# 1.1 database once it is shown to equal the signed-off one.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
+.PHONY: release-1.1 eco eco-sources eco-synth eco-mutants
+
+release-1.1: $(FINAL)/$(DESIGN).gds $(addprefix $(FINAL)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+
+eco: $(ECO_LAYOUT)/$(DESIGN).gds
+
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
+
+eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+
+eco-synth: $(ECO_SYNTH)/$(DESIGN).v
+
+$(STAMPS)/eco-synth: FORCE $(ECO_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(ECO_SRC)/design.json $(eco_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
+
+$(ECO_SYNTH)/$(DESIGN).v: $(STAMPS)/eco-synth
+	$(call synthesize_sources,$(ECO_SYNTH),$(addprefix $(CURDIR)/,$(eco_files)))
+	cp $(SDC_FILE) $(ECO_SYNTH)/$(DESIGN).sdc
+
+# the start is the release 1.1 layout only if its DEF gives the digest
+# that was taken of the signed-off one
+$(ECO)/start_check.txt: $(FINAL)/$(DESIGN).odb eco/release_1_1.digest scripts/layout_digest.py
+	mkdir -p $(ECO)
+	python3 scripts/layout_digest.py $(FINAL)/$(DESIGN).def --check eco/release_1_1.digest > $@.part \
+	  || { cat $@.part; false; }
+	mv $@.part $@
+	cat $@
+
+$(STAMPS)/eco: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/eco.tcl flow/spares.tcl eco/patch.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+
+$(ECO_LAYOUT)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
+$(ECO_LAYOUT)/$(DESIGN).odb: $(FINAL)/$(DESIGN).odb $(ECO)/start_check.txt $(STAMPS)/eco
+	export ECO_PATCH=$(abspath eco/patch.tcl) && $(call layout_step,$@,$<,flow/eco.tcl flow/final.tcl)
+	grep '^eco:' $(ECO_LAYOUT)/$(DESIGN).log
+	cat $(ECO_LAYOUT)/summary.txt
+
+$(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
+	$(call stream_gds,$(ECO_LAYOUT))
+
+eco-mutants: $(ECO_SRC)/design.json
+	python3 scripts/eco_mutants.py $(ECO_SRC) --out $(ECO)/mutants
+
+# continuous integration
 model-test:
 	python3 model/test_model.py
 
-# coverage is held from RTL freeze on
+# coverage is held from RTL freeze on. The release 1.2 bench runs on the
+# patched copy.
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+
+bench-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage --out $(ECO)/signoff/bench
 
 early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
@@ -208,52 +310,55 @@ floorplan-check: place
 scan-shift: place
 	python3 scripts/scan_shift.py $(PLACE)/$(DESIGN).v --out $(BUILD)/scan_shift
 
-reset-check: synth
-	python3 scripts/reset_check.py rtl $(SYNTH)/$(DESIGN).v --out $(BUILD)/reset_check
+reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
+	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test bench ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test bench bench-eco eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
 # the whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
 # cells, the project's checks of the final layout and netlist, the IR maps,
-# the slack by path group and the hand-off views. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the main figures.
-signoff: final clock-report reset-check
-	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --stage routed
-	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --out $(BUILD)/scan_shift_final
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/$(DESIGN)/ir
-	signoff run signoff/$(DESIGN).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
-	python3 scripts/clock_ir.py $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
+# the slack by path group and the hand-off views. It signs off release 1.2
+# unless RELEASE=1.1 is given. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.1,$(RELEASE)),,eco-mutants)
+	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
+	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/ir
+	signoff run signoff/$(SIGNOFF_NAME).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
+	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
 	$(MAKE) --no-print-directory ir-maps margins views
 
 # IR maps and power by unit
 # the pictures in doc/ are drawn from the two sign-off runs of the final
 # layout, at 1.25 times their power, and name the commit they were made at.
 COMMIT := $(shell git describe --always --dirty 2>/dev/null)
-IR_RUNS := --run virus $(SIGNOFF_OUT)/$(DESIGN) $(FINAL)/$(DESIGN).def \
-  --run pass2 $(SIGNOFF_OUT)/pass2 $(FINAL)/$(DESIGN).def
+IR_RUNS := --run virus $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(LAYOUT)/$(DESIGN).def \
+  --run pass2 $(SIGNOFF_OUT)/pass2 $(LAYOUT)/$(DESIGN).def
 
-.PHONY: ir-maps
+.PHONY: ir-maps bench-eco
 
 ir-maps:
-	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out doc --table $(BUILD)/ir_regions.rst
-	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(BUILD)/power_by_unit.rst
+	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out doc --table $(LAYOUT_BUILD)/ir_regions.rst
+	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(LAYOUT_BUILD)/power_by_unit.rst
 
 # layout picture for the README
 # the cells are drawn by unit from the final DEF, since the router's viewer
-# colours a highlight only in a few fixed colours.
-image: $(FINAL)/$(DESIGN).odb
-	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(FINAL)/$(DESIGN).def \
-	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(FINAL)/image.log 2>&1 \
-	  || { tail -5 $(FINAL)/image.log; false; }
+# colours a highlight only in a few fixed colours. After the ECO, the spare
+# groups and the cells that release 1.1 lacks are marked.
+image: $(LAYOUT)/$(DESIGN).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
+	  START_DEF=$(if $(filter 1.1,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
+	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
+	  || { tail -5 $(LAYOUT)/image.log; false; }
 
 # slack by path group
 # each mode and corner is timed in a session of its own on the parasitics of
 # a sign-off run, whose report the worst slack is checked against.
-MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 MARGIN_TOLERANCE ?= 0.003
 MARGIN_SESSIONS := func-slow func-fast shift-slow shift-fast
 slow_signoff_corner := slow_1p08V_125C
@@ -265,16 +370,16 @@ margin_corner = $(lastword $(subst -, ,$*))
 
 margins: $(addprefix margins-,$(MARGIN_SESSIONS))
 
-margins-%: $(FINAL)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/report.json
+margins-%: $(LAYOUT)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/report.json
 	LAYOUT_DB=$(abspath $<) TIMING_MODE=$(margin_mode) TIMING_CORNER=$($(margin_corner)_signoff_corner) \
 	  CORNER_LIB_FILES='$($(margin_corner)_libraries)' SDC_FILE=$(abspath constraints/$(margin_mode).sdc) \
 	  SPEF_FILE=$(abspath $(MARGIN_SIGNOFF))/parasitics/$($(margin_corner)_signoff_corner).spef \
 	  SIGNOFF_REPORT=$(abspath $(MARGIN_SIGNOFF))/report.json MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
-	  $(call layout_report,scripts/path_groups.tcl,$(FINAL)/margins_$*.txt)
-	sed -n '/^slack by/,$$p' $(FINAL)/margins_$*.txt
+	  $(call layout_report,scripts/path_groups.tcl,$(LAYOUT)/margins_$*.txt)
+	sed -n '/^slack by/,$$p' $(LAYOUT)/margins_$*.txt
 
 # hand-off views
 include flow/views.mk
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)

@@ -1,7 +1,7 @@
 # hand-off views
 # everything the chip top takes from the block, built from the final
-# database into $(BUILD)/views, with the files of the steps in work/.
-VIEWS := $(BUILD)/views
+# database into the release's build folder (views/), with the files of the steps in work/.
+VIEWS := $(LAYOUT_BUILD)/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
@@ -37,15 +37,15 @@ views: $(VIEW_FILES) $(VIEWS)/check.txt
 check-views: $(VIEWS)/check.txt
 
 # layout and netlist
-$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/$(DESIGN).gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
+$(VIEWS)/$(DESIGN).v: $(LAYOUT)/$(DESIGN).odb
 	mkdir -p $(VIEWS)
-	cp $(FINAL)/$(DESIGN).v $@
+	cp $(LAYOUT)/$(DESIGN).v $@
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL)/$(DESIGN).odb $(STAMPS)/views
+$(VIEWS)/$(DESIGN).lef: $(LAYOUT)/$(DESIGN).odb $(STAMPS)/views
 	mkdir -p $(VIEW_WORK)
 	LAYOUT_DB=$(abspath $<) LEF_FILE=$(abspath $@) \
 	  $(call layout_report,flow/views_abstract.tcl,$(VIEW_WORK)/abstract.log)
@@ -53,9 +53,9 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL)/$(DESIGN).odb $(STAMPS)/views
 # parasitics
 # sign-off's own extraction of the final layout, so that the chip times the
 # block with the parasitics it was signed off with.
-$(VIEW_WORK)/extraction/report.json: $(FINAL)/$(DESIGN).odb $(STAMPS)/views
+$(VIEW_WORK)/extraction/report.json: $(LAYOUT)/$(DESIGN).odb $(STAMPS)/views
 	mkdir -p $(VIEW_WORK)
-	signoff run signoff/$(DESIGN).toml --only parasitics -D final=$(FINAL) --out $(VIEW_WORK)/extraction \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics -D final=$(LAYOUT) --out $(VIEW_WORK)/extraction \
 	  > $(VIEW_WORK)/extraction.log 2>&1 || { tail -5 $(VIEW_WORK)/extraction.log; false; }
 
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_WORK)/extraction/report.json
@@ -72,7 +72,7 @@ $(VIEW_WORK)/model.sdc: $(STAMPS)/views
 	sed -e '/^set_driving_cell /d' -e '/^set_timing_derate /d' -e '/^set_clock_latency -source /d' $(SDC_FILE) > $@
 	! grep -n -e set_driving_cell -e set_timing_derate -e 'set_clock_latency -source' $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views
+$(VIEWS)/$(DESIGN)_%.lib: $(LAYOUT)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views
 	LAYOUT_DB=$(abspath $<) VIEW_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' \
 	  VIEW_SDC=$(abspath $(VIEW_WORK))/model.sdc SPEF_FILE=$(abspath $(VIEWS))/$(DESIGN)_$*.spef \
 	  LIBERTY_FILE=$(abspath $@) ARRIVAL_FILE=$(abspath $(VIEW_WORK))/arrival_$*.txt \
@@ -81,28 +81,28 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIE
 # constraints for the chip
 # each mode as the block's sign-off reads it, written out against the slow
 # layout so that it stands without the sign-off's budget procedures.
-$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/views
-	LAYOUT_DB=$(abspath $(FINAL))/$(DESIGN).odb CORNER_LIB_FILES='$(slow_libraries)' \
+$(VIEWS)/$(DESIGN)_%.sdc: $(LAYOUT)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/views
+	LAYOUT_DB=$(abspath $(LAYOUT))/$(DESIGN).odb CORNER_LIB_FILES='$(slow_libraries)' \
 	  SPEF_FILE=$(abspath $(VIEWS))/$(DESIGN)_slow.spef MODE_SDC=$(abspath constraints/$*.sdc) VIEW_SDC=$(abspath $@) \
 	  $(call layout_report,flow/views_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
 
 # pin order
-$(VIEWS)/pin_order.csv: $(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(STAMPS)/views
-	python3 scripts/pin_table.py $(FINAL)/$(DESIGN).def --func $(VIEWS)/$(DESIGN)_func.sdc \
+$(VIEWS)/pin_order.csv: $(LAYOUT)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(STAMPS)/views
+	python3 scripts/pin_table.py $(LAYOUT)/$(DESIGN).def --func $(VIEWS)/$(DESIGN)_func.sdc \
 	  --shift $(VIEWS)/$(DESIGN)_shift.sdc > $@
 
 # check of the views
 # the block's own timing of every port, at each corner with the same
 # parasitics and constraints as the model, against the model, and the
 # abstract against the final DEF.
-$(VIEW_WORK)/ports_%.tsv: $(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views
+$(VIEW_WORK)/ports_%.tsv: $(LAYOUT)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views
 	LAYOUT_DB=$(abspath $<) CORNER_LIB_FILES='$($*_libraries)' \
 	  VIEW_SDC=$(abspath $(VIEW_WORK))/model.sdc SPEF_FILE=$(abspath $(VIEWS))/$(DESIGN)_$*.spef \
 	  PORT_TIMING=$(abspath $@) $(call layout_report,scripts/check_views.tcl,$(VIEW_WORK)/ports_$*.log)
 
 $(VIEWS)/check.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEW_WORK)/ports_$(corner).tsv) \
-  $(VIEWS)/$(DESIGN).lef $(FINAL)/$(DESIGN).odb $(VIEW_WORK)/model.sdc $(STAMPS)/views
-	python3 scripts/check_views.py --def $(FINAL)/$(DESIGN).def --lef $(VIEWS)/$(DESIGN).lef \
+  $(VIEWS)/$(DESIGN).lef $(LAYOUT)/$(DESIGN).odb $(VIEW_WORK)/model.sdc $(STAMPS)/views
+	python3 scripts/check_views.py --def $(LAYOUT)/$(DESIGN).def --lef $(VIEWS)/$(DESIGN).lef \
 	  --sdc $(VIEW_WORK)/model.sdc $(foreach corner,$(VIEW_CORNERS), \
 	  --corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib $(VIEW_WORK)/ports_$(corner).tsv) > $@.part \
 	  || { grep -v '^ok' $@.part | tail -20; false; }

@@ -43,6 +43,7 @@ TAPS = {'north': [1, 3, 5], 'south': [2, 4]}
 
 # cells that a chain may pass through: buffers, inverters, delay cells and lockup latches
 TRANSPARENT = re.compile(r'^sg13g2_(buf|inv|dlygate|dllr|dlhq|dlhr)')
+TIE_CELLS = ('sg13g2_tiehi', 'sg13g2_tielo')
 
 results = []
 
@@ -512,10 +513,19 @@ def main():
         faults.append('the chains end on %d scan outputs' % len(ends))
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append('lengths %s differ by more than one' % lengths)
-    if len(stitched) != flop_count:
-        faults.append('%d of %d scan flops are on a chain' % (len(stitched), flop_count))
+    # spare flops, clocked from a tie cell, belong to no chain
+    tied_nets = {net_name for (component, pin), net_name in drivers.items()
+                 if component != 'PIN' and design['components'][component]['master'] in TIE_CELLS}
+    spares = set()
+    for net_name in tied_nets:
+        for component, pin in sinks.get(net_name, []):
+            if component != 'PIN' and pin == 'CLK' and design['components'][component]['master'] in scan_in:
+                spares.add(component)
+    if len(stitched) != flop_count - len(spares) or stitched & spares:
+        faults.append('%d of %d scan flops are on a chain' % (len(stitched), flop_count - len(spares)))
     report('scan chains', not faults, '; '.join(faults[:5]) if faults else
-           '%d chains of %s flops' % (CHAINS, ', '.join(str(n) for n in lengths)))
+           '%d chains of %s flops%s' % (CHAINS, ', '.join(str(n) for n in lengths),
+                                         ', %d spare flops clocked from a tie cell' % len(spares) if spares else ''))
 
 
 if __name__ == '__main__':

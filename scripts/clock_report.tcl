@@ -33,9 +33,17 @@ foreach gate [get_cells * -filter "is_clock_gate == 1"] {
 }
 
 # registers that no clock reaches, as behind a cut in the tree
+# spare flops have their clock pin on a tie cell and are counted apart
 set unclocked {}
+set tied {}
 foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [get_property [get_property $drivers instance] ref_name] in {sg13g2_tielo sg13g2_tiehi}} {
+    lappend tied [get_full_name $pin]
+  } else {
     lappend unclocked [get_full_name $pin]
   }
 }
@@ -73,6 +81,7 @@ puts [format "slowest edge at a sink %.3f ns" $slowest_edge]
 puts [format "insertion_delay_ns %.3f (limit %.3f)" $insertion $::env(INSERTION_LIMIT_NS)]
 puts [format "skew_ns %.3f (limit %.3f)" $skew $::env(SKEW_LIMIT_NS)]
 puts "unclocked_registers [llength $unclocked] [lrange $unclocked 0 4]"
+puts "tied_off_registers [llength $tied]"
 
 set misses {}
 if {$insertion > $::env(INSERTION_LIMIT_NS)} {

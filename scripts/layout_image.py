@@ -21,6 +21,8 @@ UNITS = [
 ]
 NEUTRAL = ("unassigned", 0xc8c8c8)
 CLOCK = ("clock tree and gates", 0x000000)
+SPARE = ("spare-cell groups", 0x00b000)
+ADDED = ("cells added by the ECO", 0x0000ff)
 SKIPPED = re.compile(r"fill|decap|tap|antenna")
 
 # nets wider than this are controls and trees, which say nothing of a unit
@@ -87,10 +89,16 @@ def read_def(path):
     return die, components, nets
 
 
-def classify(components, blocks, nets):
+def classify(components, blocks, nets, start):
     label = {}
     for name, (master, *_) in components.items():
         if master in blocks or SKIPPED.search(master):
+            continue
+        if start is not None and name.startswith("spare_"):
+            label[name] = SPARE[0]
+            continue
+        if start is not None and name not in start:
+            label[name] = ADDED[0]
             continue
         if master.startswith("sg13g2_slgcp") or name.startswith(("clkbuf_", "clkload", "ctl_clk_delay")):
             label[name] = CLOCK[0]
@@ -104,7 +112,7 @@ def classify(components, blocks, nets):
     # unnamed cells by their neighbours
     neighbours = collections.defaultdict(list)
     for members in nets:
-        cells = [cell for cell in members if cell in label and label[cell] != CLOCK[0]]
+        cells = [cell for cell in members if cell in label and label[cell] not in (CLOCK[0], SPARE[0], ADDED[0])]
         if 1 < len(cells) <= NEIGHBOUR_FANOUT:
             for cell in cells:
                 neighbours[cell].extend(other for other in cells if other != cell)
@@ -138,10 +146,19 @@ def main():
     die, components, nets = read_def(os.environ["LAYOUT_DEF"])
     if die is None or not components or not nets:
         sys.exit("no die, components or nets in the DEF")
-    label = classify(components, blocks, nets)
+    # a layout after an ECO marks the cells that its start lacks
+    start = None
+    if os.environ.get("START_DEF"):
+        _, start, _ = read_def(os.environ["START_DEF"])
+    label = classify(components, blocks, nets, start)
 
+    marked = {CLOCK[0]: 6.0}
+    extra = []
+    if start is not None:
+        marked.update({SPARE[0]: 12.0, ADDED[0]: 16.0})
+        extra = [(None,) + SPARE, (None,) + ADDED]
     legend = []
-    for _, text, colour in UNITS + [(None,) + NEUTRAL, (None,) + CLOCK]:
+    for _, text, colour in UNITS + [(None,) + NEUTRAL, (None,) + CLOCK] + extra:
         if (text, colour) not in legend:
             legend.append((text, colour))
     layers = {text: index + 1 for index, (text, _) in enumerate(legend)}
@@ -153,8 +170,7 @@ def main():
     shapes = {text: top.shapes(layout.layer(number, 0)) for text, number in layers.items()}
     outline = top.shapes(layout.layer(outline_layer, 0))
 
-    # cells, with the clock cells as larger marks on top
-    mark = 6.0
+    # cells, with the clock cells and the ECO's cells as larger marks on top
     counts = collections.Counter()
     for name, (master, x, y, orient) in components.items():
         width, height = sizes.get(master, (0.0, 0.0))
@@ -169,7 +185,8 @@ def main():
         if text is None:
             continue
         counts[text] += 1
-        if text == CLOCK[0]:
+        if text in marked:
+            mark = marked[text]
             centre_x, centre_y = x + width / 2, y + height / 2
             shapes[text].insert(db.DBox(centre_x - mark / 2, centre_y - mark / 2, centre_x + mark / 2, centre_y + mark / 2))
         else:

@@ -15,11 +15,13 @@ def main():
                     'No control output may be unknown afterwards, and each must be low at the end of its reset.')
     parser.add_argument('designs', nargs='*', metavar='DESIGN',
                         help='rtl, or a netlist (default: rtl and the synthesized netlist)')
+    parser.add_argument('--sources', default=os.path.join(ROOT, 'design.json'),
+                        help='design description whose file list is the RTL (default: design.json)')
     parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae/reset_check'))
     options = parser.parse_args()
     options.out = os.path.abspath(options.out)
     designs = options.designs or ['rtl', os.path.join(ROOT, 'build/zelkova_rae/1_synth/zelkova_rae.v')]
-    sources = json.load(open(os.path.join(ROOT, 'design.json')))['files']
+    sources = json.load(open(options.sources))['files']
 
     passed = True
     for number, design in enumerate(designs):

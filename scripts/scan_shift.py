@@ -73,6 +73,14 @@ def main():
                 sinks.setdefault(net, []).append((index, pin))
     flops = {index for index, (cell, name, pins) in enumerate(instances) if 'SCD' in pins}
 
+    # spare flops, clocked from a tie cell, belong to no chain
+    tied_nets = {net for index, (cell, name, pins) in enumerate(instances)
+                 if cell in ('sg13g2_tiehi', 'sg13g2_tielo') for net in drives.get(index, {}).values()}
+    spares = {index for index in flops if instances[index][2].get('CLK') in tied_nets}
+    flops -= spares
+    if spares:
+        print('note: %d spare flops clocked from a tie cell are left out of the chains' % len(spares))
+
     # chains
     # a chain is followed from its input through buffers, inverters and
     # lockup latches to the next scan input, until it reaches a scan output.
