@@ -456,6 +456,231 @@ sign-off, section Power). SRAM power comes from the macros' Liberty.
      - 59.71
      - 55.94
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the routed layout of release 1.1,
+so that a later logic fix can be made by changing the wiring alone. Each
+group is a fixed set of 11 cells placed side by side next to the logic that
+it can serve.
+
+.. list-table:: cells of a group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - a missing inversion, the most common fix. With an inverter behind
+       it, a nand or nor gate becomes an and or an or gate
+   * - ``sg13g2_nand2_1``
+     - 2
+     - an added term of a condition
+   * - ``sg13g2_nor2_1``
+     - 1
+     - an added term of an enable or a clear
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - an and-or of two terms, the gate that the netlist uses most (3,520
+       instances). With one input pair held low it is a nand gate
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, and with an inverter an exclusive or
+   * - ``sg13g2_buf_2``
+     - 1
+     - drives a rewired net that has become long
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a pipeline stage or a status bit, with a reset so that it starts
+       known
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - constants. The tielo holds every input of the group low
+
+A group takes 39.36 um of row (148.8 um2).
+
+Count and share
+~~~~~~~~~~~~~~~
+
+Spare cells make 1.5% of the logic instances, which are the standard cells
+without fill, tap and antenna cells. Release 1.1 has 39,458, which gives 54
+groups, 594 cells (1.51%), and raises the core utilization by 0.22 points.
+
+The groups are shared out by each unit's count of logic cells, the gates and
+flops with two or more inputs. Buffers, inverters, delay cells and tie cells
+are not counted, because they carry signals rather than logic and the repair
+steps placed many of them along long nets and at the SRAM pins. Clock-tree
+buffers and clock gates belong to no unit, because no metal-only change
+rewires the tree. Cells under a unit's hierarchy take its name, and the
+gates and buffers that synthesis and repair left without one take the unit
+that most of their netlist neighbours have.
+
+.. list-table:: units
+   :header-rows: 1
+
+   * - unit
+     - instance names
+     - logic cells
+     - groups
+     - farthest cell from a group
+     - 95% of cells within
+   * - correlator (``corr``)
+     - ``u_corr``
+     - 17,551
+     - 31
+     - 348.6 um
+     - 120.3 um
+   * - gather and interpolator (``sample``)
+     - ``u_resampler``, ``u_gather``, ``u_interp``
+     - 6,061
+     - 11
+     - 208.0 um
+     - 110.4 um
+   * - sequencer and registers (``control``)
+     - ``u_seq``, ``u_regs``, ``u_bridge``, the reset synchronizers
+     - 1,084
+     - 2
+     - 680.4 um
+     - 446.4 um
+   * - pixel writer (``writer``)
+     - ``u_writer``
+     - 155
+     - 2
+     - 617.6 um
+     - 388.6 um
+   * - accumulator (``accum``)
+     - ``u_accum``
+     - 911
+     - 2
+     - 532.9 um
+     - 331.3 um
+   * - image store (``store``)
+     - ``u_store``
+     - 1,339
+     - 6
+     - 763.1 um
+     - 522.9 um
+
+The resampler is counted with the gather and the interpolator, because it
+feeds them every cycle and is placed with them in the middle band. Every
+unit gets at least two groups, since the writer, the control logic and the
+accumulator each lie in two places. The image store's logic lies in strips
+along its two channels, each about 1,600 um long, and along the edges of
+the middle band next to the tiles. Its share by count, two or three groups,
+left its capture registers about 1,000 um from a group, so it gets at least
+six. The rest is shared by count, with the largest remainders taking the
+groups left over. Distances are measured along x plus y, from each logic
+cell to the centre of the nearest group of its own unit.
+
+Placement
+~~~~~~~~~
+
+Each unit's logic cells are divided into as many clusters as the unit has
+groups, by k-means started from an equal-count bisection of the cells. A
+group is anchored in the free stretch of row nearest to its cluster's centre
+that is long enough for its flop, and its cells are legalized around that
+point while every other instance is locked. No other cell moves, and the
+script stops if one does. The groups are numbered from west to east within
+their unit. Every instance is named ``spare_UNIT_NN_ROLE`` (for example
+``spare_corr_03_nand2_a``), and each group's tie net
+``spare_UNIT_NN_low``.
+
+Every input of a group, the flop's clock, data, scan and reset pins
+included, is tied to the group's own tielo. The outputs and the tiehi are
+left open. Every cell but the flop is marked dont_touch, so that no repair
+step resizes or removes it. The flop is left free, because the clock tree
+builder stops at a flop that it may not touch. With its clock held low and
+its reset asserted, the flop never switches.
+
+The groups are added after the fill is removed and before the release's own
+changes are placed and routed. The same script can run after detailed
+placement in a full layout, where it depends on no routing.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix takes cells from the nearest group of the unit that it changes. Their
+inputs are cut from the tie net and wired to the new signals, and the loads
+are moved onto their outputs. Only the Metal1 to Metal5 wiring and the Via1
+to Via4 cuts change. The cells themselves, and every layer up to the
+contacts, stay as they are, as do TopMetal1, TopMetal2 and their vias,
+which hold only the power grid. The dont_touch mark is cleared on the cells taken into use.
+A flop taken into use gets its clock from the nearest leaf net of its clock
+domain and its reset from the domain's synchronized reset, so both the clock
+report and the timing of the changed paths are checked again at both
+corners. The spare flops are on no scan chain, and one taken into use stays
+off the chains. The floorplan check, the scan shift and the clock report
+count the flops whose clock comes from a tie cell apart, as spares.
+
+Group places
+~~~~~~~~~~~~
+
+``flow/spares.tcl`` writes this table to ``spare_groups.txt`` in the
+results folder of its stage (``build/zelkova_rae_eco/8_eco`` for release
+1.2). The table below was written by the ECO stage of release 1.2 on the
+release 1.1 layout. The centre is the mean of the group's cell centres, and
+the served cells are the unit's logic cells nearest to that group.
+
+================  =======  =======  =======  =====  ======  =============
+group             unit     x (um)   y (um)   cells  served  farthest (um)
+================  =======  =======  =======  =====  ======  =============
+spare_corr_00     corr     1056.61  806.69   11     581     325.3
+spare_corr_01     corr     1271.52  825.24   11     674     172.5
+spare_corr_02     corr     1461.77  816.65   11     625     181.5
+spare_corr_03     corr     1641.73  794.32   11     754     178.2
+spare_corr_04     corr     1749.60  1460.97  11     344     268.3
+spare_corr_05     corr     1751.91  252.06   11     519     270.5
+spare_corr_06     corr     1758.02  387.45   11     400     152.8
+spare_corr_07     corr     1808.55  748.61   11     594     139.8
+spare_corr_08     corr     1819.03  562.36   11     496     152.4
+spare_corr_09     corr     1879.29  179.55   11     565     141.7
+spare_corr_10     corr     1890.15  859.95   11     216     173.5
+spare_corr_11     corr     1895.91  1185.03  11     562     192.0
+spare_corr_12     corr     1900.93  329.72   11     475     121.6
+spare_corr_13     corr     1925.06  500.16   11     306     132.6
+spare_corr_14     corr     1967.13  343.81   11     787     114.7
+spare_corr_15     corr     2004.61  1084.00  11     620     192.6
+spare_corr_16     corr     2006.05  693.97   11     325     146.7
+spare_corr_17     corr     2018.09  810.12   11     381     125.2
+spare_corr_18     corr     2027.30  902.22   11     707     162.0
+spare_corr_19     corr     2036.25  527.31   11     581     129.1
+spare_corr_20     corr     2055.40  240.03   11     555     123.4
+spare_corr_21     corr     2064.26  638.65   11     618     122.3
+spare_corr_22     corr     2087.56  452.40   11     674     131.7
+spare_corr_23     corr     2113.48  388.82   11     715     138.3
+spare_corr_24     corr     2124.65  1164.41  11     797     348.6
+spare_corr_25     corr     2157.34  990.88   11     705     122.7
+spare_corr_26     corr     2170.91  796.38   11     551     124.0
+spare_corr_27     corr     2195.08  724.56   11     607     127.9
+spare_corr_28     corr     2194.12  610.47   11     758     127.7
+spare_corr_29     corr     2204.68  885.72   11     567     121.1
+spare_corr_30     corr     2243.17  460.30   11     492     123.2
+spare_sample_00   sample   390.76   829.37   11     712     139.0
+spare_sample_01   sample   402.76   697.07   11     495     145.8
+spare_sample_02   sample   495.71   735.90   11     535     144.4
+spare_sample_03   sample   540.39   958.57   11     413     138.9
+spare_sample_04   sample   602.84   833.15   11     541     123.0
+spare_sample_05   sample   629.11   655.14   11     519     127.5
+spare_sample_06   sample   632.47   1003.93  11     716     119.3
+spare_sample_07   sample   688.49   765.11   11     631     148.2
+spare_sample_08   sample   704.20   900.16   11     592     131.3
+spare_sample_09   sample   819.32   947.92   11     384     202.9
+spare_sample_10   sample   841.61   754.80   11     523     208.0
+spare_control_00  control  966.59   988.13   11     116     680.4
+spare_control_01  control  1874.79  1227.64  11     968     530.1
+spare_writer_00   writer   188.03   802.91   11     25      378.4
+spare_writer_01   writer   390.98   1021.80  11     130     617.6
+spare_accum_00    accum    1016.68  821.81   11     689     423.9
+spare_accum_01    accum    1726.25  1183.66  11     222     532.9
+spare_store_00    store    360.00   1366.13  11     119     322.0
+spare_store_01    store    424.76   995.69   11     270     534.9
+spare_store_02    store    498.41   558.58   11     420     763.1
+spare_store_03    store    850.12   1353.41  11     149     611.6
+spare_store_04    store    1304.03  265.80   11     211     558.7
+spare_store_05    store    1414.87  1365.78  11     170     522.1
+================  =======  =======  =======  =====  ======  =============
+
 Test
 ----
 

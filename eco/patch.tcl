@@ -70,6 +70,42 @@ proc output_source_net {port} {
   error "eco: output $port has no driver"
 }
 
+# the net on a pin of the named flops that lies nearest a point and still
+# has room under the fanout limit of 8, leaving out tied pins
+proc net_with_room {pattern pin location} {
+  lassign $location x y
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [$inst findITerm $pin] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no $pin net of $pattern with room"
+  }
+  return $best
+}
+
 proc centre {insts} {
   set x 0
   set y 0
@@ -139,8 +175,15 @@ set beat_last [input_net s_axis_tlast]
 set beat_ready [output_source_net s_axis_tready]
 set offered [gate sg13g2_nand3_1 u_writer.eco_last_beat_offered $writer_place \
   [list A $beat_valid B $beat_last C [output_net $last_line]]]
-set refused [gate sg13g2_nor2_1 u_writer.eco_last_beat_waiting $writer_place \
+set refused_near [gate sg13g2_nor2_1 u_writer.eco_last_beat_refused $writer_place \
   [list A $offered B $beat_ready]]
+
+# the flag crosses the die to the bridge, about 1.7 mm, so the writer drives
+# it through a buffer of its own, and the long net does not pull the new
+# cells at its ends towards each other
+set refused [gate sg13g2_buf_4 u_writer.eco_last_beat_waiting $writer_place \
+  [list A $refused_near]]
+set ::eco_far_nets [list $refused]
 
 # publish cycles of the bridge
 # slot or control quiet, from the phase registers
@@ -169,8 +212,8 @@ connect $waiting Q $waiting_q
 set waiting_next [gate sg13g2_mux2_1 u_bridge.eco_status_waiting_next $bridge_place \
   [list A0 $waiting_q A1 $refused S $publish]]
 connect $waiting D $waiting_next
-connect $waiting RESET_B [pin_net $status_busy RESET_B]
-connect $waiting SCE [pin_net $status_busy SCE]
+connect $waiting RESET_B [net_with_room u_bridge.* RESET_B $bridge_place]
+connect $waiting SCE [net_with_room u_bridge.* SCE $bridge_place]
 
 # read decode
 # words 0x000 (ID) and 0x002 (STATUS), where the read data register takes
@@ -356,7 +399,8 @@ for {set round 0} {$round < 2} {incr round} {
     set neighbours {}
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12
+          || $net in $::eco_far_nets} {
         continue
       }
       foreach other [$net getITerms] {

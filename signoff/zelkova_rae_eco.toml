@@ -98,3 +98,11 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# 54 spare groups of 11 cells, 35 patch cells and 4 hold cells make 633.
+# The figure leaves out the 54 spare tie-high cells, which connect to
+# nothing.
+[[goal]]
+figure = "cells_added"
+min = 579
+max = 579
