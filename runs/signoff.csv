@@ -19,3 +19,23 @@ zelkova_rae,setup_slack_ns,0.530336
 zelkova_rae,synth_cells,30605
 zelkova_rae,timed_endpoints,23563
 zelkova_rae,wire_length_um,2.76939e+06
+zelkova_rae-eco,bench_frame_cycles,41650
+zelkova_rae-eco,bench_pass2_from_ns,654573
+zelkova_rae-eco,bench_pass2_to_ns,765202
+zelkova_rae-eco,bench_result_latency_cycles,41649
+zelkova_rae-eco,bench_virus_from_ns,219993
+zelkova_rae-eco,bench_virus_to_ns,254831
+zelkova_rae-eco,cell_area_um2,650000
+zelkova_rae-eco,core_area_um2,3.63047e+06
+zelkova_rae-eco,die_area_um2,3.69889e+06
+zelkova_rae-eco,die_aspect_ratio,1.40007
+zelkova_rae-eco,excepted_endpoints,8
+zelkova_rae-eco,exceptions,9
+zelkova_rae-eco,hold_slack_ns,0.061706
+zelkova_rae-eco,max_delays_ns,25.53
+zelkova_rae-eco,period_ns,8.51
+zelkova_rae-eco,power_mw,59.7308
+zelkova_rae-eco,setup_slack_ns,0.530358
+zelkova_rae-eco,synth_cells,30597
+zelkova_rae-eco,timed_endpoints,23568
+zelkova_rae-eco,wire_length_um,2.77973e+06
