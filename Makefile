@@ -116,13 +116,19 @@ $(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/scan
 	  || { grep FAIL $(SCAN)/floorplan_check.txt; false; }
 
 # placement
+# a new full layout places the spare-cell groups too (SPARE_GROUPS=1).
+# Release 1.1 is rebuilt without them, as it was signed off, and release
+# 1.2 gets them from its ECO stage.
+SPARE_GROUPS ?= 0
+PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl)
+
 place: $(PLACE)/$(DESIGN).odb
 
 $(STAMPS)/place: FORCE | $(STAMPS)/kit
-	$(call stamp,flow/place.tcl flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(PLACE_SCRIPTS) flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
-	$(call layout_step,$@,$<,flow/place.tcl)
+	$(call layout_step,$@,$<,$(PLACE_SCRIPTS))
 
 # clock trees and their repair
 .PHONY: cts route final clock-report
