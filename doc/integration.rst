@@ -5,13 +5,18 @@ Zelkova-RAE is handed to the chip top as a hardened block with its own
 supply landings, two synchronous clocks and a scan port. The behaviour at the
 ports and registers is specified in the Zelkova-RAE interface document, and
 the outline, macro places and grid in the Zelkova-RAE floorplan document.
+These notes describe release 1.2, the layout of release 1.1 with a
+functional ECO and spare-cell groups added (section Release 1.2).
 
 Views
 -----
 
-``make views`` builds every view from the final database into
-``build/zelkova_rae/views`` (``$(BUILD)/views``) and checks the timing models
-and the abstract before it ends. The rules are in ``flow/views.mk``.
+``make views`` builds every view from the final database of release 1.2
+(``build/zelkova_rae_eco/8_eco``) into ``build/zelkova_rae_eco/views`` and
+checks the timing models and the abstract before it ends. With
+``RELEASE=1.1`` it builds those of release 1.1 from
+``build/zelkova_rae/7_final`` into ``build/zelkova_rae/views``. The rules
+are in ``flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +26,13 @@ and the abstract before it ends. The rules are in ``flow/views.mk``.
      - made from
    * - layout
      - ``zelkova_rae.gds``
-     - a copy of ``7_final/zelkova_rae.gds`` (``make final``)
+     - a copy of ``8_eco/zelkova_rae.gds`` (``make eco``)
    * - abstract
      - ``zelkova_rae.lef``
      - the final database, by ``flow/views_abstract.tcl``
    * - netlist
      - ``zelkova_rae.v``
-     - a copy of ``7_final/zelkova_rae.v``, without supply pins or fill cells
+     - a copy of ``8_eco/zelkova_rae.v``, without supply pins or fill cells
    * - timing models
      - ``zelkova_rae_slow.lib``, ``zelkova_rae_typical.lib``,
        ``zelkova_rae_fast.lib``
@@ -35,7 +40,7 @@ and the abstract before it ends. The rules are in ``flow/views.mk``.
    * - parasitics
      - ``zelkova_rae_slow.spef``, ``zelkova_rae_typical.spef``,
        ``zelkova_rae_fast.spef``
-     - sign-off's extraction of ``7_final/zelkova_rae.def``
+     - sign-off's extraction of ``8_eco/zelkova_rae.def``
    * - constraints
      - ``zelkova_rae_func.sdc``, ``zelkova_rae_shift.sdc``
      - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final
@@ -165,9 +170,9 @@ cannot read.
      - 2 early, 2 late
      - +0.5 ps
 
-The figures are from the view check of the release 1.1 sign-off run
-(commit 13f47a8). The cause of the 9.4 ps on ``s_axil_rdata[3]`` was not
-examined.
+The figures are from the view check of the release 1.2 closing run
+(commit b66414f), and equal those of release 1.1 within 0.02 ps. The cause
+of the 9.4 ps on ``s_axil_rdata[3]`` was not examined.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,9 +182,9 @@ port budgets written against one register clock pin of this layout, the one
 nearest the mean clock arrival at the slow corner. They need no procedure of
 the sign-off tools and serve to time the block from its netlist and SPEF in
 the chip's context. ``clock_arrival.txt`` gives the mean arrival of each
-clock at the port registers at each corner (for ``clk`` 1.439 ns at slow,
-0.939 ns at typical and 0.653 ns at fast, and for ``ctl_clk`` 1.548, 0.970
-and 0.645 ns, on the layout of release 1.1).
+clock at the port registers at each corner (for ``clk`` 1.440 ns at slow,
+0.939 ns at typical and 0.653 ns at fast, and for ``ctl_clk`` 1.549, 0.971
+and 0.645 ns, on the layout of release 1.2).
 
 Requirements on the chip
 ------------------------
@@ -284,6 +289,10 @@ share below. The chip's drop to the landings adds to it. The maps in
      - 59.7 mW
      - 0.420% VDD, 0.393% VSS
      - 0.525% VDD, 0.491% VSS
+   * - release 1.2, commit b66414f
+     - 59.7 mW
+     - 0.420% VDD, 0.393% VSS
+     - 0.525% VDD, 0.491% VSS
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -299,7 +308,110 @@ the merged GDS, where it can place fill among the block's own shapes,
 since the abstract obstructs Metal1 to TopMetal1 over the whole block, and
 the chip's density check must include the block's GDS. The figures are from the
 release 1.0 layout, whose wiring release 1.1 changes only by its hold
-repair.
+repair. Release 1.2 adds 633 small cells and reroutes 287 nets, and was not
+checked again.
+
+Release 1.2
+-----------
+
+Release 1.2 is the routed layout of release 1.1 with a functional change
+and 54 spare-cell groups added by a scripted ECO (``flow/eco.tcl`` and
+``eco/patch.tcl``). No cell of release 1.1 moved or was removed, and the
+die, core, pins, pin order and supply landings are unchanged.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.1
+   * - register map
+     - ``ID`` reads 0x5A4B0101 (0x5A4B0100 before), its bits 7:0 being the
+       layout revision. ``STATUS`` bit 5, ``WAITING``, shows a frame's last
+       beat refused. Both are specified in the interface document
+   * - abstract, pin order
+     - none: both equal release 1.1's, file for file
+   * - timing models
+     - at the slow corner the setup of ``s_axil_araddr`` and
+       ``s_axil_arvalid`` grew by up to 0.85 ns and their hold fell by up to
+       0.17 ns, since they also feed the new read decode. The clock-to-output
+       of 84 outputs moved by -26 to +57 ps and the arc from
+       ``s_axis_tlast`` to ``s_axis_tready`` by up to +65 ps, where the
+       router moved wires for the new cells. The budgets are unchanged and
+       met (run record Release 1.2)
+   * - constraints
+     - only the register clock pin that each port budget is written
+       against, which moved with the mean arrival by 1 ps
+   * - GDS, netlist, SPEF
+     - new, with 633 cells added: 594 in the spare groups, 35 for the
+       change and 4 delay cells of hold repair
+   * - IR maps
+     - redrawn from release 1.2 (section Static drop)
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later logic fix can be made on this layout by changing wires alone, with
+the cells of the spare groups. Each group holds two inverters, two NAND2,
+a NOR2, an AND-OR-invert (``sg13g2_a22oi_1``), a 2:1 mux, a buffer, a scan
+flop with reset and a tie-high and a tie-low cell. Their inputs are on the
+group's tie-low net and their outputs are open. A fix takes the cells of
+the nearest group of the unit that it changes, moves their inputs from the
+tie net to the new signals and their loads onto their outputs, in a
+script on the release 1.2 database, as ``eco/patch.tcl`` does for release
+1.2. Only the Metal1 to Metal5 wiring and the Via1 to Via4 cuts change. The
+cells, every layer up to the contacts, and TopMetal1, TopMetal2 and their
+vias, which hold only the grid and the landings, stay as they are. Its
+sign-off configuration then keeps ``base_layers`` in its ``[frozen]``
+table, which proves the change metal-only.
+
+The layout revision changes with every such fix. Each bit of ``ID`` bits
+7:0 enters the read data through its own AND-OR gate
+(``u_regs.eco_revision_bitN``), whose input A2 is wired to the bit's own
+tie cell (``u_regs.u_revision.u_bitN``, a tie-high for bit 0 and tie-lows
+for bits 1 to 7). A new revision moves each bit's A2 to a tie cell of the
+wanted value: another bit's tie cell or a tie cell of the nearest spare
+group (``spare_control_01``, about 200 um from the revision gates).
+
+After a metal-only change the chip takes again the GDS, the netlist, the
+SPEF and the timing models, and the IR maps if the power changes. The
+abstract, the pin order and the constraints stay the same as long as no
+pin changes.
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups are shared over the units by their count of logic cells and
+placed among each unit's cells. The Zelkova-RAE plan, section Spare cells,
+lists every group's place, which ``flow/spares.tcl`` also writes to
+``8_eco/spare_groups.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - centres or area (um)
+   * - correlator
+     - 31
+     - x 1,057 to 2,243, y 180 to 1,461
+   * - resampler, gather and interpolator
+     - 11
+     - x 391 to 842, y 655 to 1,004
+   * - sequencer, register file and bridge
+     - 2
+     - (967, 988), (1,875, 1,228)
+   * - pixel writer
+     - 2
+     - (188, 803), (391, 1,022)
+   * - accumulator
+     - 2
+     - (1,017, 822), (1,726, 1,184)
+   * - image store
+     - 6
+     - (360, 1,366), (425, 996), (498, 559), (850, 1,353), (1,304, 266), (1,415, 1,366)
 
 Port budgets
 ------------

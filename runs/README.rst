@@ -155,6 +155,26 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 641,496
      - `release 1.1 sign-off`_
+   * - ECO on a copy of the release 1.1 build, first tries
+     - be9afac and before
+     - ECO; sign-off equivalence failed, then electrical
+     - 
+     - 
+     - 
+     - none
+     - 0
+     - 
+     - `release 1.2`_
+   * - closing sign-off, release 1.2 (ECO on release 1.1)
+     - b66414f
+     - release 1.1 rebuilt, ECO, GDS, sign-off, views
+     - +0.530
+     - 0
+     - +0.0617
+     - none
+     - 0
+     - 650,000
+     - `release 1.2`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
@@ -166,3 +186,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _hold margins: hold_margins.rst
 .. _metal density: density.rst
 .. _release 1.1 sign-off: release_1_1.rst
+.. _release 1.2: release_1_2.rst
