@@ -108,11 +108,16 @@ decode. Sign-off's frozen figures:
    * - ports, placement, pins, pin order, outline
      - unchanged
 
-The router drew the 125 touched nets anew and moved 162 others to make way,
-most of them in the register file's corner, where the free sites lie under
-existing wires. For the same reason the new cells there were placed up to
-92 um from the point beside the logic they join (the list is
-``8_eco/eco_placement.txt``).
+The router drew the 125 touched nets anew and moved 162 others to make way
+(where those lie was not examined). The new cells of the register file
+were placed up to 92 um from the point beside the logic they join, 19 of
+the 35 over 30 um (the list is ``8_eco/eco_placement.txt``). The rows
+there are packed, and their free sites are gaps of one to a few sites: a
+single AND-OR gate put alone beside ``u_regs.s_axil_rdata[0]`` on the
+release 1.1 layout moved 27 um to the nearest gap wide enough, and 10 to
+19 um beside the other read-data registers, against 4 to 5 um in the
+middle band. The eight revision gates and their tie cells share one
+cluster about 80 um west of the read-data registers.
 
 The slack of the nine touched endpoints, on the stage's own extraction,
 with the constraints' uncertainty:
@@ -303,12 +308,21 @@ release 1.1 netlist, which has 36,122 logic instances before the clock
 tree and repair, it placed 49 groups (539 cells, 1.49%), and setup at
 placement stayed at +0.635 ns. The later stages were not run with them.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of 19d14c1 with an empty ``HOME`` passed in
+423 s (``10 passed, 0 failed``). It lays out release 1.1 through placement
+and runs the benches of both releases and the ECO mutants, but no part of
+the ECO stage.
+
 Open
 ----
 
 * The cells that the patch places in the register file's corner lie up to
   92 um from their targets, since the free sites near the read-data
-  registers lie under existing wires.
+  registers are narrow gaps between packed cells. Timing of the touched
+  paths has over 0.1 ns of hold and 1.7 ns of setup in hand.
 * The spare groups reach every correlator and sampling cell within 350 um,
   but the control logic, the writer, the accumulator and the image store,
   which lie in two or more places each, have cells 530 to 760 um from the
