@@ -341,6 +341,51 @@ foreach entry [lsort -real -decreasing -index 2 $remainders] {
   incr given [expr {$given < $left}]
 }
 
+# reach
+# the share by count leaves the units that lie in several places, such as
+# the store's channels, with cells far from every group. The unit with the
+# farthest cell gets one more group at a time until every unit's cells
+# have a group within 400 um, the length that a group's buffer drives
+# within the slew limit with room to spare, or the spares reach 2% of the
+# logic instances.
+proc spare_farthest {points centres} {
+  set farthest 0
+  foreach point $points {
+    lassign $point x y
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  return $farthest
+}
+
+set reach [expr {400 * $dbu}]
+set most [expr {int(0.02 * $instance_count / $group_size)}]
+set farthest_of [dict create]
+foreach {unit - -} $units {
+  dict set farthest_of $unit [spare_farthest [dict get $cells $unit] \
+    [spare_clusters [dict get $cells $unit] [dict get $shares $unit]]]
+}
+set total [tcl::mathop::+ {*}[dict values $shares]]
+while {$total < $most} {
+  set worst ""
+  dict for {unit farthest} $farthest_of {
+    if {$farthest > $reach && ($worst eq "" || $farthest > [dict get $farthest_of $worst])} {
+      set worst $unit
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  dict incr shares $worst
+  incr total
+  dict set farthest_of $worst [spare_farthest [dict get $cells $worst] \
+    [spare_clusters [dict get $cells $worst] [dict get $shares $worst]]]
+}
+
 # free gaps
 # each group is anchored in the free stretch of row nearest to its cluster's
 # centre that can take its widest cell, the flop. Without that the flop

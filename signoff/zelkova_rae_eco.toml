@@ -99,10 +99,10 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 54 spare groups of 11 cells, 35 patch cells and 4 hold cells make 633.
-# The figure leaves out the 54 spare tie-high cells, which connect to
+# 71 spare groups of 11 cells, 35 patch cells and 4 hold cells make 820.
+# The figure leaves out the 71 spare tie-high cells, which connect to
 # nothing.
 [[goal]]
 figure = "cells_added"
-min = 579
-max = 579
+min = 749
+max = 749
