@@ -25,17 +25,17 @@ zelkova_rae-eco,bench_pass2_to_ns,765202
 zelkova_rae-eco,bench_result_latency_cycles,41649
 zelkova_rae-eco,bench_virus_from_ns,219993
 zelkova_rae-eco,bench_virus_to_ns,254831
-zelkova_rae-eco,cell_area_um2,650000
+zelkova_rae-eco,cell_area_um2,652529
 zelkova_rae-eco,core_area_um2,3.63047e+06
 zelkova_rae-eco,die_area_um2,3.69889e+06
 zelkova_rae-eco,die_aspect_ratio,1.40007
 zelkova_rae-eco,excepted_endpoints,8
 zelkova_rae-eco,exceptions,9
-zelkova_rae-eco,hold_slack_ns,0.061706
+zelkova_rae-eco,hold_slack_ns,0.061098
 zelkova_rae-eco,max_delays_ns,25.53
 zelkova_rae-eco,period_ns,8.51
-zelkova_rae-eco,power_mw,59.7308
-zelkova_rae-eco,setup_slack_ns,0.530358
+zelkova_rae-eco,power_mw,59.7312
+zelkova_rae-eco,setup_slack_ns,0.530175
 zelkova_rae-eco,synth_cells,30597
 zelkova_rae-eco,timed_endpoints,23568
-zelkova_rae-eco,wire_length_um,2.77973e+06
+zelkova_rae-eco,wire_length_um,2.78061e+06
