@@ -171,7 +171,7 @@ cannot read.
      - +0.5 ps
 
 The figures are from the view check of the release 1.2 closing run
-(commit b66414f), and equal those of release 1.1 within 0.02 ps. The cause
+(commit 0f5ef8a), and equal those of release 1.1 within 0.02 ps. The cause
 of the 9.4 ps on ``s_axil_rdata[3]`` was not examined.
 
 Constraints for the chip
@@ -289,7 +289,7 @@ share below. The chip's drop to the landings adds to it. The maps in
      - 59.7 mW
      - 0.420% VDD, 0.393% VSS
      - 0.525% VDD, 0.491% VSS
-   * - release 1.2, commit b66414f
+   * - release 1.2, commit 0f5ef8a
      - 59.7 mW
      - 0.420% VDD, 0.393% VSS
      - 0.525% VDD, 0.491% VSS
@@ -308,14 +308,14 @@ the merged GDS, where it can place fill among the block's own shapes,
 since the abstract obstructs Metal1 to TopMetal1 over the whole block, and
 the chip's density check must include the block's GDS. The figures are from the
 release 1.0 layout, whose wiring release 1.1 changes only by its hold
-repair. Release 1.2 adds 633 small cells and reroutes 287 nets, and was not
-checked again.
+repair. Release 1.2 adds 820 small cells and reroutes 329 nets, and
+was not checked again.
 
 Release 1.2
 -----------
 
 Release 1.2 is the routed layout of release 1.1 with a functional change
-and 54 spare-cell groups added by a scripted ECO (``flow/eco.tcl`` and
+and 71 spare-cell groups added by a scripted ECO (``flow/eco.tcl`` and
 ``eco/patch.tcl``). No cell of release 1.1 moved or was removed, and the
 die, core, pins, pin order and supply landings are unchanged.
 
@@ -337,16 +337,16 @@ What changed for the chip
      - at the slow corner the setup of ``s_axil_araddr`` and
        ``s_axil_arvalid`` grew by up to 0.85 ns and their hold fell by up to
        0.17 ns, since they also feed the new read decode. The clock-to-output
-       of 84 outputs moved by -26 to +57 ps and the arc from
-       ``s_axis_tlast`` to ``s_axis_tready`` by up to +65 ps, where the
+       of 84 outputs moved by -34 to +57 ps and the arc from
+       ``s_axis_tlast`` to ``s_axis_tready`` by up to +66 ps, where the
        router moved wires for the new cells. The budgets are unchanged and
        met (run record Release 1.2)
    * - constraints
      - only the register clock pin that each port budget is written
        against, which moved with the mean arrival by 1 ps
    * - GDS, netlist, SPEF
-     - new, with 633 cells added: 594 in the spare groups, 35 for the
-       change and 4 delay cells of hold repair
+     - new, with 820 cells added: 781 in the spare groups, 35 for the
+       change and 4 cells of hold repair
    * - IR maps
      - redrawn from release 1.2 (section Static drop)
 
@@ -373,7 +373,7 @@ The layout revision changes with every such fix. Each bit of ``ID`` bits
 tie cell (``u_regs.u_revision.u_bitN``, a tie-high for bit 0 and tie-lows
 for bits 1 to 7). A new revision moves each bit's A2 to a tie cell of the
 wanted value: another bit's tie cell or a tie cell of the nearest spare
-group (``spare_control_01``, about 200 um from the revision gates).
+group (``spare_control_02``, 70 to 140 um from the revision gates).
 
 After a metal-only change the chip takes again the GDS, the netlist, the
 SPEF and the timing models, and the IR maps if the power changes. The
@@ -383,8 +383,10 @@ pin changes.
 Spare groups
 ~~~~~~~~~~~~
 
-The groups are shared over the units by their count of logic cells and
-placed among each unit's cells. The Zelkova-RAE plan, section Spare cells,
+The groups are shared over the units by their count of logic cells, with
+more groups where a unit's cells lie far apart, and placed among each
+unit's cells, so that every logic cell has a group of its unit within
+about 430 um. The Zelkova-RAE plan, section Spare cells,
 lists every group's place, which ``flow/spares.tcl`` also writes to
 ``8_eco/spare_groups.txt``.
 
@@ -401,17 +403,19 @@ lists every group's place, which ``flow/spares.tcl`` also writes to
      - 11
      - x 391 to 842, y 655 to 1,004
    * - sequencer, register file and bridge
-     - 2
-     - (967, 988), (1,875, 1,228)
-   * - pixel writer
-     - 2
-     - (188, 803), (391, 1,022)
-   * - accumulator
-     - 2
-     - (1,017, 822), (1,726, 1,184)
-   * - image store
      - 6
-     - (360, 1,366), (425, 996), (498, 559), (850, 1,353), (1,304, 266), (1,415, 1,366)
+     - (865, 1,023), (1,531, 880), (1,771, 1,256), (1,806, 1,513),
+       (1,981, 1,131), (2,026, 1,478)
+   * - pixel writer
+     - 3
+     - (188, 803), (379, 1,021), (806, 1,041)
+   * - accumulator
+     - 5
+     - (944, 694), (948, 874), (1,130, 861), (1,265, 875), (1,726, 1,184)
+   * - image store
+     - 15
+     - x 180 to 1,528 along both channels (y 255 to 273 and 1,356 to
+       1,366) and beside the middle band (y 578 to 1,053)
 
 Port budgets
 ------------

@@ -503,9 +503,11 @@ A group takes 39.36 um of row (148.8 um2).
 Count and share
 ~~~~~~~~~~~~~~~
 
-Spare cells make 1.5% of the logic instances, which are the standard cells
-without fill, tap and antenna cells. Release 1.1 has 39,458, which gives 54
-groups, 594 cells (1.51%), and raises the core utilization by 0.22 points.
+Spare cells make 1.5 to 2% of the logic instances, which are the standard
+cells without fill, tap and antenna cells. Release 1.1 has 39,458, so a
+share of 1.5% gives 54 groups, and the rule of reach below raises that to
+71 groups, 781 cells (1.98%), which add 0.29 points to the core
+utilization.
 
 The groups are shared out by each unit's count of logic cells, the gates and
 flops with two or more inputs. Buffers, inverters, delay cells and tie cells
@@ -540,27 +542,27 @@ that most of their netlist neighbours have.
    * - sequencer and registers (``control``)
      - ``u_seq``, ``u_regs``, ``u_bridge``, the reset synchronizers
      - 1,084
-     - 2
-     - 680.4 um
-     - 446.4 um
+     - 6
+     - 382.6 um
+     - 177.6 um
    * - pixel writer (``writer``)
      - ``u_writer``
      - 155
-     - 2
-     - 617.6 um
-     - 388.6 um
+     - 3
+     - 387.3 um
+     - 375.6 um
    * - accumulator (``accum``)
      - ``u_accum``
      - 911
-     - 2
-     - 532.9 um
-     - 331.3 um
+     - 5
+     - 368.2 um
+     - 126.4 um
    * - image store (``store``)
      - ``u_store``
      - 1,339
-     - 6
-     - 763.1 um
-     - 522.9 um
+     - 15
+     - 431.6 um
+     - 222.7 um
 
 The resampler is counted with the gather and the interpolator, because it
 feeds them every cycle and is placed with them in the middle band. Every
@@ -570,8 +572,17 @@ along its two channels, each about 1,600 um long, and along the edges of
 the middle band next to the tiles. Its share by count, two or three groups,
 left its capture registers about 1,000 um from a group, so it gets at least
 six. The rest is shared by count, with the largest remainders taking the
-groups left over. Distances are measured along x plus y, from each logic
-cell to the centre of the nearest group of its own unit.
+groups left over.
+
+That share left some cells of the control logic, the writer, the
+accumulator and the image store 530 to 760 um from the nearest group of
+their unit. The unit with the farthest cell therefore gets one more group
+at a time until each unit has a group within 400 um of every cell, a wire
+that a group's buffer drives well within the slew limit, or until the
+spares reach 2% of the logic instances. On release 1.1 the limit of 2%
+ended the rule with the image store's farthest cell at 432 um. Distances
+are measured along x plus y, from each logic cell to the centre of the
+nearest group of its own unit.
 
 Placement
 ~~~~~~~~~
@@ -667,18 +678,35 @@ spare_sample_07   sample   688.49   765.11   11     631     148.2
 spare_sample_08   sample   704.20   900.16   11     592     131.3
 spare_sample_09   sample   819.32   947.92   11     384     202.9
 spare_sample_10   sample   841.61   754.80   11     523     208.0
-spare_control_00  control  966.59   988.13   11     116     680.4
-spare_control_01  control  1874.79  1227.64  11     968     530.1
+spare_control_00  control  864.74   1022.83  11     93      382.6
+spare_control_01  control  1530.55  879.54   11     32      295.2
+spare_control_02  control  1771.24  1256.16  11     319     283.8
+spare_control_03  control  1805.67  1512.86  11     328     172.1
+spare_control_04  control  1981.27  1131.42  11     236     288.5
+spare_control_05  control  2026.17  1478.15  11     76      123.2
 spare_writer_00   writer   188.03   802.91   11     25      378.4
-spare_writer_01   writer   390.98   1021.80  11     130     617.6
-spare_accum_00    accum    1016.68  821.81   11     689     423.9
-spare_accum_01    accum    1726.25  1183.66  11     222     532.9
-spare_store_00    store    360.00   1366.13  11     119     322.0
-spare_store_01    store    424.76   995.69   11     270     534.9
-spare_store_02    store    498.41   558.58   11     420     763.1
-spare_store_03    store    850.12   1353.41  11     149     611.6
-spare_store_04    store    1304.03  265.80   11     211     558.7
-spare_store_05    store    1414.87  1365.78  11     170     522.1
+spare_writer_01   writer   379.42   1021.46  11     123     387.3
+spare_writer_02   writer   805.83   1041.39  11     7       183.1
+spare_accum_00    accum    943.51   694.32   11     220     190.2
+spare_accum_01    accum    948.17   873.70   11     246     138.9
+spare_accum_02    accum    1129.83  860.98   11     129     173.3
+spare_accum_03    accum    1264.89  875.07   11     96      342.2
+spare_accum_04    accum    1726.25  1183.66  11     220     368.2
+spare_store_00    store    180.22   1356.16  11     62      429.3
+spare_store_01    store    182.88   273.02   11     73      431.6
+spare_store_02    store    373.05   849.30   11     59      425.2
+spare_store_03    store    458.40   1357.88  11     54      152.7
+spare_store_04    store    461.85   1047.92  11     184     402.1
+spare_store_05    store    471.23   266.15   11     62      164.6
+spare_store_06    store    491.61   578.17   11     172     304.1
+spare_store_07    store    699.23   1366.13  11     71      227.1
+spare_store_08    store    737.06   264.77   11     59      210.7
+spare_store_09    store    825.51   1052.73  11     67      254.9
+spare_store_10    store    876.48   592.26   11     67      283.9
+spare_store_11    store    1138.30  1363.38  11     106     222.1
+spare_store_12    store    1144.58  255.15   11     89      211.1
+spare_store_13    store    1500.74  262.37   11     105     186.1
+spare_store_14    store    1528.23  1366.47  11     109     408.0
 ================  =======  =======  =======  =====  ======  =============
 
 Test

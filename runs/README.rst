@@ -165,15 +165,25 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 1.2`_
-   * - closing sign-off, release 1.2 (ECO on release 1.1)
+   * - first closing sign-off, release 1.2, 54 spare groups
      - b66414f
-     - release 1.1 rebuilt, ECO, GDS, sign-off, views
+     - release 1.1 rebuilt, ECO, GDS, sign-off, views, release run
      - +0.530
      - 0
      - +0.0617
      - none
      - 0
      - 650,000
+     - `release 1.2`_
+   * - closing sign-off, release 1.2, 71 spare groups
+     - 0f5ef8a
+     - release 1.1 rebuilt, ECO, GDS, sign-off, views, release run
+     - +0.530
+     - 0
+     - +0.0611
+     - none
+     - 0
+     - 652,529
      - `release 1.2`_
 
 .. _first synthesis: first_synthesis.rst

@@ -2,7 +2,7 @@ Release 1.2: functional ECO with spare cells
 ============================================
 
 Release 1.2 adds ``STATUS.WAITING`` and the layout revision in ``ID`` bits
-7:0 to the routed layout of release 1.1, and 54 spare-cell groups for later
+7:0 to the routed layout of release 1.1, and 71 spare-cell groups for later
 metal-only changes. The RTL and bench changes are the patches
 ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of the
 frozen sources. The layout change is ``eco/patch.tcl``, applied with the
@@ -12,20 +12,20 @@ release 1.1 database.
 Closing run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--record`` was run once from a fresh clone at
-commit b66414f with a new, empty build folder, on 4 threads and 8 for the
+``make signoff SIGNOFF_FLAGS=--record`` was run from a fresh clone at
+commit 0f5ef8a with a new, empty build folder, on 4 threads and 8 for the
 detailed router and the ECO stage. It rebuilt release 1.1 from synthesis to
 GDS, checked the start, ran the ECO, the release 1.2 synthesis, the clock
 report at three corners, the four-state reset check, the ECO mutants, the
 floorplan check of the routed DEF, the scan shift through every chain of
 the final netlist, the whole sign-off run, the drop at the clock-tree
 cells, the pass-2 power and drop, the IR maps, the slack by path group and
-the hand-off views. Every step passed, in 2,347 s (39 min 7 s). The
+the hand-off views. Every step passed, in 2,296 s (38 min 16 s). The
 sign-off report's last lines:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 1546 s
+   PASS  drc          3 of 3 items passed, 1545 s
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS zelkova_rae-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
@@ -39,8 +39,10 @@ The view check's last line:
    PASS views: 2652 arcs at 3 corners within 5 ps optimistic and 10 ps pessimistic, abstract as the DEF
 
 ``signoff run signoff/zelkova_rae_eco.toml --release`` then ran on that
-layout with the checkout at 0067d9d, which adds the run's
-``runs/signoff.csv``, IR maps and picture (section Release run).
+layout with the checkout at 8d87460, which adds the run's
+``runs/signoff.csv``, IR maps and picture (section Release run). An
+earlier closing run with fewer spare groups is described in section First
+closing run.
 
 Start
 -----
@@ -75,10 +77,10 @@ The stage's own lines in its log:
    eco: u_bridge.status_waiting$_DFFE_PP0P_ clocked from clknet_leaf_313_clk, 3.36 um away
    eco: 35 cells added, 71 nets touched
    eco: 35 new cells placed, at most 92.241 um from their targets
-   eco: patch routed 125 touched nets, 36 of them with old wires
+   eco: patch routed 142 touched nets, 36 of them with old wires
    eco: hold repair added 4 cells
    eco: repair routed 6 touched nets, 0 of them with old wires
-   eco: every start cell in place; 594 spare cells, 35 patch cells, 4 repair cells added
+   eco: every start cell in place; 781 spare cells, 35 patch cells, 4 repair cells added
 
 The patch finds every object by query: registers by name, port signals
 behind their buffers, the scan chains by tracing each scan input back to
@@ -99,16 +101,16 @@ decode. Sign-off's frozen figures:
    * - figure
      - value
    * - ``cells_added``
-     - 579 (633 were added; the figure leaves out the 54 spare tie-high
+     - 749 (820 were added; the figure leaves out the 71 spare tie-high
        cells, which connect to nothing)
    * - ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0, 0, 0
    * - ``nets_rerouted``
-     - 287
+     - 329
    * - ports, placement, pins, pin order, outline
      - unchanged
 
-The router drew the 125 touched nets anew and moved 162 others to make way
+The router drew the 142 touched nets anew and moved 187 others to make way
 (where those lie was not examined). The new cells of the register file
 were placed up to 92 um from the point beside the logic they join, 19 of
 the 35 over 30 um (the list is ``8_eco/eco_placement.txt``). The rows
@@ -124,10 +126,10 @@ with the constraints' uncertainty:
 
 ::
 
-   slow  max     1.763 u_regs.s_axil_rdata[5]$_DFFE_PP0P_/D
-   slow  min     1.087 u_bridge.status_waiting$_DFFE_PP0P_/D
-   fast  max     3.967 u_bridge.status_waiting$_DFFE_PP0P_/D
-   fast  min     0.105 u_regs.s_axil_rdata[5]$_DFFE_PP0P_/D
+   slow  max     1.779 u_regs.s_axil_rdata[5]$_DFFE_PP0P_/D
+   slow  min     1.070 u_bridge.status_waiting$_DFFE_PP0P_/D
+   fast  max     3.993 u_bridge.status_waiting$_DFFE_PP0P_/D
+   fast  min     0.110 u_regs.s_axil_rdata[5]$_DFFE_PP0P_/D
 
 First attempts, on a copy
 -------------------------
@@ -144,8 +146,8 @@ NOR2 gave a 2.65 ns edge (limit 2.51 ns), and the reset net that the new
 flop shared with ``u_bridge.status_busy`` reached a fanout of 9. The flag
 now leaves the writer through a buffer, and the flop takes the nearest
 reset and scan-enable nets of the bridge that have room. Then equivalence,
-electrical, slack, frozen, antenna and routing passed, and the closing run
-followed.
+electrical, slack, frozen, antenna and routing passed, and the first
+closing run followed.
 
 Before and after
 ----------------
@@ -164,7 +166,7 @@ sign-off), release 1.2 figures from the closing run above.
      - +0.530 ns (slow)
    * - hold slack, worst corner
      - +0.0617 ns (fast)
-     - +0.0617 ns (fast, the same stream input)
+     - +0.0611 ns (fast, the same stream input)
    * - clk insertion delay and skew, slow
      - 1.560 / 0.454 ns
      - 1.560 / 0.454 ns
@@ -188,10 +190,10 @@ sign-off), release 1.2 figures from the closing run above.
      - 55.95 mW, 0.261% / 0.248%
    * - cell area (sign-off), utilization (project script)
      - 641,496 um2, 58.85%
-     - 650,000 um2, 59.08%
+     - 652,529 um2, 59.15%
    * - wire length
      - 2,769,390 um
-     - 2,779,729 um
+     - 2,780,612 um
    * - DRC, LVS, antennas, router markers
      - none
      - none
@@ -205,7 +207,7 @@ sign-off), release 1.2 figures from the closing run above.
 
 The drop did not move, and the clock tree is the same: the new flop sits
 on an existing leaf, and the spare flops' clocks are tied off, which the
-clock report counts apart (``tied_off_registers 54``).
+clock report counts apart (``tied_off_registers 71``).
 
 Slack by path group
 -------------------
@@ -223,9 +225,9 @@ figures equal its record.
      - setup fast
      - hold fast
    * - SRAM inputs
-     - 3.017 / 2.997
+     - 3.017 / 2.999
      - 0.334 / 0.334
-     - 6.020 / 6.016
+     - 6.020 / 6.017
      - 0.100 / 0.103
    * - SRAM outputs
      - 0.759 / 0.759
@@ -236,17 +238,17 @@ figures equal its record.
      - 0.572 / 0.567
      - 0.234 / 0.224
      - 1.116 / 1.103
-     - 0.061 / 0.062
+     - 0.061 / 0.061
    * - crossings
-     - 1.688 / 1.684
-     - 1.108 / 1.112
+     - 1.688 / 1.685
+     - 1.108 / 1.111
      - 2.763 / 2.762
      - 0.149 / 0.165
    * - scan (shift mode)
      - 18.931 / 18.903
      - 0.234 / 0.224
      - 19.363 / 19.363
-     - 0.061 / 0.062
+     - 0.061 / 0.061
    * - the rest
      - 0.529 / 0.529
      - 0.296 / 0.296
@@ -254,11 +256,11 @@ figures equal its record.
      - 0.079 / 0.079
 
 Three figures lose more than 10 ps, all with setup slack of over half a
-nanosecond left. The SRAM inputs lose 20 ps at the slow corner on the same
+nanosecond left. The SRAM inputs lose 18 ps at the slow corner on the same
 path, from ``u_regs.window_address[7]`` to the column SRAM's ``B_MEN``: the
 router moved that register's output net to make way for the new cells in
 the register file's corner, and its load rose from 0.055 to 0.058 pF
-(+14 ps at the register, +5 ps at the next buffer). The port registers lose
+(+12 ps at the register, +5 ps at the next buffer). The port registers lose
 13 ps at the fast corner and the scan group 28 ps at the slow corner, both
 at ``s_axis_tready``: the refused-beat NOR2 reads the net into that output's
 driver, which now reaches the writer's new cells, and the combinational
@@ -274,9 +276,9 @@ release 1.1's). The constraints for the chip differ only in the register
 clock pin that each port budget is written against, the one nearest the
 mean arrival, which moved by 1 ps. The timing models differ: at the slow
 corner the setup of ``s_axil_araddr`` and ``s_axil_arvalid`` grew by up to
-845 ps and their hold by up to -172 ps, since they now also feed the new
-read decode, the clock-to-output of 84 outputs moved by -26 to +57 ps, and
-the arc from ``s_axis_tlast`` to ``s_axis_tready`` by +37 to +65 ps. The
+838 ps and their hold by up to -172 ps, since they now also feed the new
+read decode, the clock-to-output of 84 outputs moved by -34 to +57 ps, and
+the arc from ``s_axis_tlast`` to ``s_axis_tready`` by +37 to +66 ps. The
 budgets hold, as sign-off shows. The mean clock arrival at the port
 registers moved by 1 ps (``clk`` 1.440 ns and ``ctl_clk`` 1.549 ns at the
 slow corner).
@@ -285,19 +287,60 @@ Release run
 -----------
 
 ``signoff run signoff/zelkova_rae_eco.toml --release`` on the closing
-layout, with the checkout at 0067d9d, took 15 min 36 s:
+layout, with the checkout at 8d87460, took 13 min 49 s:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 932 s
+   PASS  drc          3 of 3 items passed, 711 s
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS zelkova_rae-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Its figures equal the closing run's (setup +0.53036 ns, hold +0.061706 ns,
-59.731 mW, wire length 2.7797e+06 um). Lock is not applicable outside the
+Its figures equal the closing run's (setup +0.530175 ns, hold +0.061098 ns,
+59.731 mW, wire length 2.78061e+06 um). Lock is not applicable outside the
 project's working folder, and the configuration lists no rebuilt view,
 hardened block or fault.
+
+First closing run
+-----------------
+
+The first closing run, at commit b66414f, had 54 spare groups shared by
+count alone (1.51% of the logic instances). ``make signoff`` from a fresh
+clone gave SIGNOFF PASS (29 passed) in 2,347 s, and ``signoff run
+--release`` on it (checkout 0067d9d) gave SIGNOFF PASS (30 passed) in
+936 s, with setup +0.530 ns and hold +0.0617 ns. That share left cells of
+the control logic, the writer, the accumulator and the image store 530 to
+760 um from the nearest group of their unit, too far for a spare to serve
+them. ``flow/spares.tcl`` then gave more groups to the unit with the
+farthest cell, up to 2% (commit 0f5ef8a), and the closing run above
+replaced that layout. The added groups cost 0.6 ps of hold at the worst
+endpoint and 0.2 ps of setup, and left the drop and the clock tree as
+they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups, 54 / 71
+     - farthest cell from a group (um), 54 / 71
+   * - correlator
+     - 31 / 31
+     - 349 / 349
+   * - resampler, gather, interpolator
+     - 11 / 11
+     - 208 / 208
+   * - control
+     - 2 / 6
+     - 680 / 383
+   * - writer
+     - 2 / 3
+     - 618 / 387
+   * - accumulator
+     - 2 / 5
+     - 533 / 368
+   * - image store
+     - 6 / 15
+     - 763 / 432
 
 Spare groups in a full layout
 -----------------------------
@@ -323,10 +366,9 @@ Open
   92 um from their targets, since the free sites near the read-data
   registers are narrow gaps between packed cells. Timing of the touched
   paths has over 0.1 ns of hold and 1.7 ns of setup in hand.
-* The spare groups reach every correlator and sampling cell within 350 um,
-  but the control logic, the writer, the accumulator and the image store,
-  which lie in two or more places each, have cells 530 to 760 um from the
-  nearest group of their unit.
+* The spare groups leave no logic cell more than 432 um from a group of
+  its unit. The limit of 2% of the logic instances stopped the rule of
+  reach with the image store's farthest cells just over its aim of 400 um.
 * Two ECO mutants (``WAITING`` without its ``s_axis_tlast`` or its line-127
   term) cannot be caught, because ``s_axis_tready`` falls only for a last
   beat on line 127 or in the first cycle after a core reset, when nothing
