@@ -354,8 +354,8 @@ placement stayed at +0.635 ns. The later stages were not run with them.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of 19d14c1 with an empty ``HOME`` passed in
-423 s (``10 passed, 0 failed``). It lays out release 1.1 through placement
+``.ci/run`` on a fresh clone of d8f4f76 with an empty ``HOME`` passed in
+339 s (``10 passed, 0 failed``). It lays out release 1.1 through placement
 and runs the benches of both releases and the ECO mutants, but no part of
 the ECO stage.
 
