@@ -16,6 +16,16 @@ CTS := $(BUILD)/5_cts
 ROUTE := $(BUILD)/6_route
 FINAL := $(BUILD)/7_final
 
+# sources of each release
+# rtl/, tb/ and design.json hold the latest release. Each later release's
+# change is kept in eco/ as patches, which make takes back off a copy of
+# them, newest first, to get an earlier release's sources. The copy must
+# then give the digest taken of that release's sources, before its file
+# list is made to point into it.
+PATCHES_1_3 :=
+PATCHES_1_2 := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
+BASE_SRC := $(BUILD)/src
+
 # release 1.2, an ECO on the release 1.1 layout
 ECO := build/zelkova_rae_eco
 ECO_SRC := $(ECO)/src
@@ -36,7 +46,7 @@ LAYOUT_SYNTH := $(ECO_SYNTH)
 SIGNOFF_NAME := $(DESIGN)_eco
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
-LAYOUT_SOURCES := $(if $(filter 1.1,$(RELEASE)),design.json,$(ECO_SRC)/design.json)
+LAYOUT_SOURCES := $(if $(filter 1.1,$(RELEASE)),$(BASE_SRC)/design.json,$(ECO_SRC)/design.json)
 
 .PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image stamps
 
@@ -81,14 +91,33 @@ stamps: $(addprefix $(STAMPS)/,kit synth floorplan scan place cts route final gd
 FORCE:
 .PHONY: FORCE
 
-# synthesis
+# earlier releases' sources
+# $(1) the copy's folder, $(2) the patches to take off, $(3) the digest of
+# the release's sources
+define earlier_sources
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do patch -s -R -p1 -d $(1) < $$patch || exit 1; done
+	python3 scripts/source_digest.py $(1) --check $(3)
+	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(1)/design.json
+endef
+
+SOURCE_INPUTS := design.json $(wildcard rtl/*.sv tb/*.sv) $(PATCHES_1_3) $(PATCHES_1_2) scripts/source_digest.py
+
+$(BASE_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_1.sources
+	$(call earlier_sources,$(BASE_SRC),$(PATCHES_1_3) $(PATCHES_1_2),eco/release_1_1.sources)
+
+sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+base_files = $(call sources_of,$(BASE_SRC)/design.json)
+
+# synthesis of release 1.1
 synth: $(SYNTH)/$(DESIGN).v
 
-$(STAMPS)/synth: FORCE | $(STAMPS)/kit
-	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize),$(NUM_CORES))
+$(STAMPS)/synth: FORCE $(BASE_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(BASE_SRC)/design.json $(base_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
 
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
-	$(call synthesize,$(SYNTH))
+	$(call synthesize_sources,$(SYNTH),$(addprefix $(CURDIR)/,$(base_files)))
 	cp $(SDC_FILE) $(SYNTH)/$(DESIGN).sdc
 
 # floorplan, macros and pins
@@ -232,20 +261,19 @@ ci-flow: place
 
 eqcheck: $(BUILD)/equivalence/report.json
 
-$(STAMPS)/eqcheck: FORCE | $(STAMPS)/kit
-	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(value prove_equal),$(NUM_CORES))
+$(STAMPS)/eqcheck: FORCE $(BASE_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(BASE_SRC)/design.json $(base_files) tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(value prove_equal),$(NUM_CORES))
 
+$(BUILD)/equivalence/report.json: private VERILOG_FILES = $(addprefix $(CURDIR)/,$(base_files))
 $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
 
 # release 1.2
 # a functional ECO on the release 1.1 layout, which the stages above
-# rebuild unchanged. The RTL and bench changes are patches, applied to a
-# copy of the sources, whose synthesis is the reference for equivalence.
-# The stage applies eco/patch.tcl and the spare-cell groups to the release
-# 1.1 database once it is shown to equal the signed-off one.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-
+# rebuild unchanged. The synthesis of release 1.2's sources is the
+# reference for equivalence. The stage applies eco/patch.tcl and the
+# spare-cell groups to the release 1.1 database once it is shown to equal
+# the signed-off one.
 .PHONY: release-1.1 eco eco-sources eco-synth eco-mutants
 
 release-1.1: $(FINAL)/$(DESIGN).gds $(addprefix $(FINAL)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
@@ -254,13 +282,10 @@ eco: $(ECO_LAYOUT)/$(DESIGN).gds
 
 eco-sources: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
+$(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
+	$(call earlier_sources,$(ECO_SRC),$(PATCHES_1_3),eco/release_1_2.sources)
 
-eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+eco_files = $(call sources_of,$(ECO_SRC)/design.json)
 
 eco-synth: $(ECO_SYNTH)/$(DESIGN).v
 
@@ -301,7 +326,7 @@ model-test:
 
 # coverage is held from RTL freeze on. The release 1.2 bench runs on the
 # patched copy.
-bench:
+bench: $(BASE_SRC)/design.json
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 bench-eco: $(ECO_SRC)/design.json

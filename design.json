@@ -17,6 +17,7 @@
     "rtl/rae_correlator.sv",
     "rtl/rae_sequencer.sv",
     "rtl/rae_ctl_bridge.sv",
+    "rtl/rae_revision.sv",
     "rtl/rae_regfile.sv",
     "rtl/zelkova_rae.sv"
   ],
@@ -65,7 +66,8 @@
       "+test=races +ctl_delay_ns=0.6 +seed=15",
       "+test=races +seed=16 +hold_lead=1",
       "+test=resets +seed=17",
-      "+test=resets +ctl_delay_ns=0.6 +seed=18"
+      "+test=resets +ctl_delay_ns=0.6 +seed=18",
+      "+test=status +ctl_delay_ns=0.6 +seed=19"
     ],
     "timescale": "1ns/1ps"
   },

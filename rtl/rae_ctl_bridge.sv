@@ -16,6 +16,7 @@ module rae_ctl_bridge (
   output logic        status_ready,
   output logic        status_means,
   output logic        status_result,
+  output logic        status_waiting,
   output logic        window_done,
   output logic [31:0] window_rdata,
   output logic        engine_hold,
@@ -25,6 +26,7 @@ module rae_ctl_bridge (
   input  logic        engine_ready,
   input  logic        means_valid,
   input  logic        result_valid,
+  input  logic        stream_waiting,
   output logic        mem_en,
   output logic        mem_we,
   output logic        mem_sel,
@@ -87,12 +89,14 @@ module rae_ctl_bridge (
       status_ready <= 1'b0;
       status_means <= 1'b0;
       status_result <= 1'b0;
+      status_waiting <= 1'b0;
     end else if (publish) begin
       core_ready <= 1'b1;
       status_busy <= engine_busy;
       status_ready <= engine_ready;
       status_means <= means_valid;
       status_result <= result_valid;
+      status_waiting <= stream_waiting;
     end
   end
 

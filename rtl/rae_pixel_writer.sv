@@ -15,7 +15,8 @@ module rae_pixel_writer (
   output logic        frame_start,
   output logic        frame_buf,
   output logic        frame_err,
-  output logic        stream_err
+  output logic        stream_err,
+  output logic        last_beat_waiting
 );
 
   logic       ready;
@@ -38,6 +39,9 @@ module rae_pixel_writer (
 
   // last-beat hold
   assign s_axis_tready = ready & ~(last_line & s_axis_tlast & ~engine_free);
+
+  // a frame's last beat refused
+  assign last_beat_waiting = s_axis_tvalid & ~s_axis_tready & s_axis_tlast & last_line;
 
   // beat decode
   assign accept = s_axis_tvalid & s_axis_tready;

@@ -38,6 +38,7 @@ module rae_regfile (
   input  logic        status_ready,
   input  logic        status_means,
   input  logic        status_result,
+  input  logic        status_waiting,
   input  logic [1:0]  irq_status,
   input  logic [31:0] frame_count,
   input  logic [63:0] result,
@@ -57,7 +58,7 @@ module rae_regfile (
   localparam logic [9:0] AddressResultLow = 10'h008;
   localparam logic [9:0] AddressResultHigh = 10'h009;
   localparam logic [9:0] AddressErrorCount = 10'h00A;
-  localparam logic [31:0] Identifier = 32'h5A4B0100;
+  localparam logic [23:0] Identifier = 24'h5A4B01;
 
   logic        write_ready;
   logic        read_ready;
@@ -78,6 +79,7 @@ module rae_regfile (
   logic        read_fire;
   logic        write_slot;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   assign s_axil_awready = write_ready;
   assign s_axil_wready = write_ready;
@@ -101,13 +103,18 @@ module rae_regfile (
   assign write_refused = ~status_ready | (s_axil_awaddr[11:10] == 2'd3) | (s_axil_wstrb != 4'hF);
   assign read_refused = ~status_ready;
 
+  // layout revision, from tie cells that a metal-only change can reconnect
+  rae_revision u_revision (
+    .revision (revision)
+  );
+
   // register read
   always_comb begin
     read_value = 32'd0;
     case (read_word)
-      AddressId: read_value = Identifier;
+      AddressId: read_value = {Identifier, revision};
       AddressCtrl: read_value = {30'd0, profile_select, hold};
-      AddressStatus: read_value = {27'd0, status_result, status_means, ~core_ready, status_ready, status_busy};
+      AddressStatus: read_value = {26'd0, status_waiting, status_result, status_means, ~core_ready, status_ready, status_busy};
       AddressIrqStatus: read_value = {30'd0, irq_status};
       AddressIrqEnable: read_value = {30'd0, irq_enable};
       AddressCentre: read_value = {centre_y, centre_x};

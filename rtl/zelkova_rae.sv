@@ -144,6 +144,8 @@ module zelkova_rae (
   logic                status_ready;
   logic                status_means;
   logic                status_result;
+  logic                status_waiting;
+  logic                last_beat_waiting;
   logic                window_done;
   logic [31:0]         window_rdata;
 
@@ -180,7 +182,8 @@ module zelkova_rae (
     .frame_start   (frame_start),
     .frame_buf     (frame_buf),
     .frame_err     (frame_err),
-    .stream_err    (stream_err)
+    .stream_err    (stream_err),
+    .last_beat_waiting (last_beat_waiting)
   );
 
   rae_image_store u_store (
@@ -367,6 +370,7 @@ module zelkova_rae (
     .status_ready      (status_ready),
     .status_means      (status_means),
     .status_result     (status_result),
+    .status_waiting    (status_waiting),
     .window_done       (window_done),
     .window_rdata      (window_rdata),
     .engine_hold       (engine_hold),
@@ -376,6 +380,7 @@ module zelkova_rae (
     .engine_ready      (engine_ready),
     .means_valid       (means_valid),
     .result_valid      (res_valid),
+    .stream_waiting    (last_beat_waiting),
     .mem_en            (mem_en),
     .mem_we            (mem_we),
     .mem_sel           (mem_sel),
@@ -428,6 +433,7 @@ module zelkova_rae (
     .status_ready      (status_ready),
     .status_means      (status_means),
     .status_result     (status_result),
+    .status_waiting    (status_waiting),
     .irq_status        (irq_status),
     .frame_count       (frame_count),
     .result            (res_data),

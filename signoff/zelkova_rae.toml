@@ -1,5 +1,5 @@
 include = "signoff/zelkova_rae.limits.toml"
-design = "design.json"
+design = "build/zelkova_rae/src/design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
 [vars]
@@ -81,6 +81,6 @@ to_ns = "${window}_to_ns"
 # the main bench again, with a probe on the resampler's clock gate and a check of its bursts
 [[extra_bench]]
 top = "zelkova_rae_tb"
-files = ["tb/zelkova_rae_tb.sv", "tb/zelkova_rae_gate_check.sv"]
+files = ["build/zelkova_rae/src/tb/zelkova_rae_tb.sv", "build/zelkova_rae/src/tb/zelkova_rae_gate_check.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload"]
