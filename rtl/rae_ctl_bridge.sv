@@ -5,7 +5,7 @@ module rae_ctl_bridge (
   input  logic        phase_toggle,
   input  logic        ctl_hold,
   input  logic        profile_select,
-  input  logic [1:0]  irq_clear_request,
+  input  logic [2:0]  irq_clear_request,
   input  logic        window_request,
   input  logic        window_write,
   input  logic [1:0]  window_select,
@@ -21,7 +21,7 @@ module rae_ctl_bridge (
   output logic [31:0] window_rdata,
   output logic        engine_hold,
   output logic        publish,
-  output logic [1:0]  irq_clear,
+  output logic [2:0]  irq_clear,
   input  logic        engine_busy,
   input  logic        engine_ready,
   input  logic        means_valid,
@@ -79,7 +79,7 @@ module rae_ctl_bridge (
   assign publish = slot | ctl_quiet;
 
   assign engine_hold = ctl_hold | ~phase_valid;
-  assign irq_clear = irq_clear_request & {2{slot}};
+  assign irq_clear = irq_clear_request & {3{slot}};
 
   // exported reset state and status copies
   always_ff @(posedge clk or negedge rst_n) begin

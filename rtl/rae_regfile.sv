@@ -22,12 +22,12 @@ module rae_regfile (
   output logic        phase_toggle,
   output logic        hold,
   output logic        profile_select,
-  output logic [1:0]  irq_enable,
+  output logic [2:0]  irq_enable,
   output logic [15:0] centre_x,
   output logic [15:0] centre_y,
   output logic [4:0]  shift_ang,
   output logic [4:0]  shift_xy,
-  output logic [1:0]  irq_clear,
+  output logic [2:0]  irq_clear,
   output logic        window_request,
   output logic        window_write,
   output logic [1:0]  window_select,
@@ -39,7 +39,7 @@ module rae_regfile (
   input  logic        status_means,
   input  logic        status_result,
   input  logic        status_waiting,
-  input  logic [1:0]  irq_status,
+  input  logic [2:0]  irq_status,
   input  logic [31:0] frame_count,
   input  logic [63:0] result,
   input  logic [31:0] error_count,
@@ -115,8 +115,8 @@ module rae_regfile (
       AddressId: read_value = {Identifier, revision};
       AddressCtrl: read_value = {30'd0, profile_select, hold};
       AddressStatus: read_value = {26'd0, status_waiting, status_result, status_means, ~core_ready, status_ready, status_busy};
-      AddressIrqStatus: read_value = {30'd0, irq_status};
-      AddressIrqEnable: read_value = {30'd0, irq_enable};
+      AddressIrqStatus: read_value = {29'd0, irq_status};
+      AddressIrqEnable: read_value = {29'd0, irq_enable};
       AddressCentre: read_value = {centre_y, centre_x};
       AddressShift: read_value = {19'd0, shift_xy, 3'd0, shift_ang};
       AddressFrameCount: read_value = frame_count;
@@ -145,7 +145,7 @@ module rae_regfile (
       read_ready <= 1'b0;
       window_busy <= 1'b0;
       window_request <= 1'b0;
-      irq_clear <= 2'd0;
+      irq_clear <= 3'd0;
       s_axil_bvalid <= 1'b0;
       bresp_error <= 1'b0;
       s_axil_rvalid <= 1'b0;
@@ -155,7 +155,7 @@ module rae_regfile (
       one_response : assert (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1);
       done_expected : assert (window_done !== 1'b1 || window_busy);
       window_request <= 1'b0;
-      irq_clear <= 2'd0;
+      irq_clear <= 3'd0;
 
       write_ready <= 1'b0;
       read_ready <= 1'b0;
@@ -174,7 +174,7 @@ module rae_regfile (
           bresp_error <= write_window | (write_core & ~core_ready);
         end
         if (write_slot && write_word == AddressIrqStatus) begin
-          irq_clear <= s_axil_wdata[1:0] & {2{s_axil_wstrb[0]}};
+          irq_clear <= s_axil_wdata[2:0] & {3{s_axil_wstrb[0]}};
         end
       end
 
@@ -234,7 +234,7 @@ module rae_regfile (
     if (!ctl_rst_n) begin
       hold <= 1'b1;
       profile_select <= 1'b0;
-      irq_enable <= 2'd0;
+      irq_enable <= 3'd0;
       centre_x <= 16'h4000;
       centre_y <= 16'h4000;
       shift_ang <= 5'd0;
@@ -245,7 +245,7 @@ module rae_regfile (
         profile_select <= s_axil_wdata[1];
       end
       if (write_word == AddressIrqEnable && s_axil_wstrb[0]) begin
-        irq_enable <= s_axil_wdata[1:0];
+        irq_enable <= s_axil_wdata[2:0];
       end
       if (write_word == AddressCentre) begin
         if (s_axil_wstrb[0]) begin

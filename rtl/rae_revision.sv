@@ -2,13 +2,13 @@ module rae_revision (
   output logic [7:0] revision
 );
 
-  // revision 0x01
-  sg13g2_tiehi u_bit0 (
-    .L_HI (revision[0])
+  // revision 0x02
+  sg13g2_tielo u_bit0 (
+    .L_LO (revision[0])
   );
 
-  sg13g2_tielo u_bit1 (
-    .L_LO (revision[1])
+  sg13g2_tiehi u_bit1 (
+    .L_HI (revision[1])
   );
 
   sg13g2_tielo u_bit2 (

@@ -9,8 +9,10 @@ module rae_sequencer (
   output logic        proc_frame,
   input  logic        hold,
   input  logic        publish,
-  input  logic [1:0]  irq_clear,
-  input  logic [1:0]  irq_enable,
+  input  logic        stream_waiting,
+  input  logic        status_waiting,
+  input  logic [2:0]  irq_clear,
+  input  logic [2:0]  irq_enable,
   input  logic [15:0] centre_x,
   input  logic [15:0] centre_y,
   input  logic [4:0]  shift_ang,
@@ -40,7 +42,7 @@ module rae_sequencer (
   output logic        engine_busy,
   output logic        engine_ready,
   output logic        means_valid,
-  output logic [1:0]  irq_status,
+  output logic [2:0]  irq_status,
   output logic [31:0] frame_count,
   output logic [31:0] error_count
 );
@@ -58,6 +60,7 @@ module rae_sequencer (
   logic        means_busy;
   logic        frame_error;
   logic        error_pending;
+  logic        waiting_seen;
 
   logic        idle;
   logic        sum_start;
@@ -65,7 +68,8 @@ module rae_sequencer (
   logic        stream_event;
   logic [1:0]  error_step;
   logic [32:0] error_sum;
-  logic [1:0]  irq_set;
+  logic        waiting_rise;
+  logic [2:0]  irq_set;
 
   assign idle = state == Idle;
   assign engine_busy = ~idle;
@@ -183,11 +187,25 @@ module rae_sequencer (
     end
   end
 
+  // a frame's last beat refused
+  // the flag is copied for the control domain at publish edges only, so a
+  // rise in the cycle before such an edge is found from the flag one cycle
+  // back and the copy taken at the last publish edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_seen <= 1'b0;
+    end else begin
+      waiting_seen <= stream_waiting;
+    end
+  end
+
+  assign waiting_rise = waiting_seen ? ~status_waiting : stream_waiting;
+
   // interrupt status and error count
   assign stream_event = stream_err | error_pending;
   assign error_step = {stream_err & error_pending, stream_err ^ error_pending};
   assign error_sum = {1'b0, error_count} + {31'd0, error_step};
-  assign irq_set = {stream_event, present};
+  assign irq_set = {waiting_rise, stream_event, present};
 
   // status read by the control domain changes only when publish is high. an
   // error in any other cycle waits one cycle, and such cycles never come two
@@ -196,7 +214,7 @@ module rae_sequencer (
     if (!rst_n) begin
       error_pending <= 1'b0;
       error_count <= 32'd0;
-      irq_status <= 2'd0;
+      irq_status <= 3'd0;
       irq <= 1'b0;
     end else begin
       pending_single : assert (publish === 1'b1 || stream_err !== 1'b1 || error_pending !== 1'b1);

@@ -116,11 +116,11 @@ module zelkova_rae (
 
   logic                engine_hold;
   logic                publish;
-  logic [1:0]          irq_clear;
+  logic [2:0]          irq_clear;
   logic                engine_busy;
   logic                engine_ready;
   logic                means_valid;
-  logic [1:0]          irq_status;
+  logic [2:0]          irq_status;
   logic [31:0]         frame_count;
   logic [31:0]         error_count;
 
@@ -128,12 +128,12 @@ module zelkova_rae (
   logic                phase_toggle;
   logic                ctl_hold;
   logic                profile_select;
-  logic [1:0]          irq_enable;
+  logic [2:0]          irq_enable;
   logic [15:0]         centre_x;
   logic [15:0]         centre_y;
   logic [4:0]          shift_ang;
   logic [4:0]          shift_xy;
-  logic [1:0]          irq_clear_request;
+  logic [2:0]          irq_clear_request;
   logic                window_request;
   logic                window_write;
   logic [1:0]          window_select;
@@ -315,6 +315,8 @@ module zelkova_rae (
     .proc_frame      (proc_frame),
     .hold            (engine_hold),
     .publish         (publish),
+    .stream_waiting  (last_beat_waiting),
+    .status_waiting  (status_waiting),
     .irq_clear       (irq_clear),
     .irq_enable      (irq_enable),
     .centre_x        (centre_x),
