@@ -32,21 +32,35 @@ ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/1_synth
 ECO_LAYOUT := $(ECO)/8_eco
 
+# release 1.3, a metal-only ECO on the release 1.2 layout
+METAL := build/zelkova_rae_metal
+METAL_SYNTH := $(METAL)/1_synth
+METAL_LAYOUT := $(METAL)/9_metal
+
 # the layout that sign-off, the reports and the views take
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.1)
 LAYOUT := $(FINAL)
 LAYOUT_BUILD := $(BUILD)
 LAYOUT_SYNTH := $(SYNTH)
+LAYOUT_SOURCES := $(BASE_SRC)/design.json
 SIGNOFF_NAME := $(DESIGN)
-else
+else ifeq ($(RELEASE),1.2)
 LAYOUT := $(ECO_LAYOUT)
 LAYOUT_BUILD := $(ECO)
 LAYOUT_SYNTH := $(ECO_SYNTH)
+LAYOUT_SOURCES := $(ECO_SRC)/design.json
 SIGNOFF_NAME := $(DESIGN)_eco
+else ifeq ($(RELEASE),1.3)
+LAYOUT := $(METAL_LAYOUT)
+LAYOUT_BUILD := $(METAL)
+LAYOUT_SYNTH := $(METAL_SYNTH)
+LAYOUT_SOURCES := design.json
+SIGNOFF_NAME := $(DESIGN)_metal
+else
+$(error RELEASE is 1.1, 1.2 or 1.3)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
-LAYOUT_SOURCES := $(if $(filter 1.1,$(RELEASE)),$(BASE_SRC)/design.json,$(ECO_SRC)/design.json)
 
 .PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image stamps
 
@@ -55,7 +69,7 @@ LAYOUT_SOURCES := $(if $(filter 1.1,$(RELEASE)),$(BASE_SRC)/design.json,$(ECO_SR
 # is missing, and says which.
 SIGNOFF_NEEDS := --commands $(TOOL_COMMANDS) signoff klayout patch python3 \
   --modules numpy matplotlib klayout.db --variables PDK_ROOT FLOW_HOME
-ifneq ($(filter signoff signoff-% release-1.1 eco,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-% release-1.1 release-1.2 eco metal,$(MAKECMDGOALS)),)
 MISSING := $(shell python3 scripts/check_tools.py $(SIGNOFF_NEEDS) 2>&1 > /dev/null)
 $(if $(MISSING),$(error $(MISSING)))
 endif
@@ -306,7 +320,7 @@ $(ECO)/start_check.txt: $(FINAL)/$(DESIGN).odb eco/release_1_1.digest scripts/la
 	cat $@
 
 $(STAMPS)/eco: FORCE | $(STAMPS)/kit
-	$(call stamp,flow/eco.tcl flow/spares.tcl eco/patch.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+	$(call stamp,flow/eco.tcl flow/spares.tcl eco/patch.tcl eco/lookup.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
 
 $(ECO_LAYOUT)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
 $(ECO_LAYOUT)/$(DESIGN).odb: $(FINAL)/$(DESIGN).odb $(ECO)/start_check.txt $(STAMPS)/eco
@@ -317,20 +331,71 @@ $(ECO_LAYOUT)/$(DESIGN).odb: $(FINAL)/$(DESIGN).odb $(ECO)/start_check.txt $(STA
 $(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
 	$(call stream_gds,$(ECO_LAYOUT))
 
-eco-mutants: $(ECO_SRC)/design.json
-	python3 scripts/eco_mutants.py $(ECO_SRC) --out $(ECO)/mutants
+# release 1.3
+# a metal-only ECO on the release 1.2 layout, which the stages above
+# rebuild unchanged: spare cells of the control groups are wired into the
+# change, and only the wiring of Metal1 to Metal5 and its vias changes.
+# The synthesis of rtl/ is the reference for equivalence.
+.PHONY: release-1.2 metal metal-synth
+
+release-1.2: $(ECO_LAYOUT)/$(DESIGN).gds $(addprefix $(ECO_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+
+metal: $(METAL_LAYOUT)/$(DESIGN).gds
+
+metal-synth: $(METAL_SYNTH)/$(DESIGN).v
+
+$(STAMPS)/metal-synth: FORCE | $(STAMPS)/kit
+	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize),$(NUM_CORES))
+
+$(METAL_SYNTH)/$(DESIGN).v: $(STAMPS)/metal-synth
+	$(call synthesize,$(METAL_SYNTH))
+	cp $(SDC_FILE) $(METAL_SYNTH)/$(DESIGN).sdc
+
+# the start is the release 1.2 layout only if its DEF gives the digest
+# that was taken of the signed-off one
+$(METAL)/start_check.txt: $(ECO_LAYOUT)/$(DESIGN).odb eco/release_1_2.digest scripts/layout_digest.py
+	mkdir -p $(METAL)
+	python3 scripts/layout_digest.py $(ECO_LAYOUT)/$(DESIGN).def --check eco/release_1_2.digest > $@.part \
+	  || { cat $@.part; false; }
+	mv $@.part $@
+	cat $@
+
+$(STAMPS)/metal: FORCE | $(STAMPS)/kit
+	$(call stamp,flow/metal_eco.tcl eco/metal_patch.tcl eco/lookup.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+
+$(METAL_LAYOUT)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
+$(METAL_LAYOUT)/$(DESIGN).odb: $(ECO_LAYOUT)/$(DESIGN).odb $(METAL)/start_check.txt $(STAMPS)/metal
+	export ECO_PATCH=$(abspath eco/metal_patch.tcl) && $(call layout_step,$@,$<,flow/metal_eco.tcl flow/final.tcl)
+	grep '^eco:' $(METAL_LAYOUT)/$(DESIGN).log
+	cat $(METAL_LAYOUT)/summary.txt
+
+$(METAL_LAYOUT)/$(DESIGN).gds: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
+	$(call stream_gds,$(METAL_LAYOUT))
+
+$(METAL_LAYOUT)/clock_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(clock_report)
+
+# mutants of the changes after freeze, on the checkout's own sources
+eco-mutants:
+	python3 scripts/eco_mutants.py . --out $(METAL)/mutants
 
 # continuous integration
 model-test:
 	python3 model/test_model.py
 
-# coverage is held from RTL freeze on. The release 1.2 bench runs on the
-# patched copy.
-bench: $(BASE_SRC)/design.json
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+# coverage is held from RTL freeze on. The bench of the latest release runs
+# on rtl/, and those of earlier releases on their sources made by make.
+bench:
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,mutants,coverage --out $(METAL)/signoff/bench
 
-bench-eco: $(ECO_SRC)/design.json
+bench-1.2: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage --out $(ECO)/signoff/bench
+
+bench-1.1: $(BASE_SRC)/design.json
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+
+# earlier releases' sources, each checked against its digest
+sources: $(BASE_SRC)/design.json $(ECO_SRC)/design.json
 
 early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
@@ -344,17 +409,17 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test bench bench-eco eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test sources bench eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
 # the whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
 # cells, the project's checks of the final layout and netlist, the IR maps,
-# the slack by path group and the hand-off views. It signs off release 1.2
-# unless RELEASE=1.1 is given. SIGNOFF_FLAGS=--record renews
+# the slack by path group and the hand-off views. It signs off release 1.3
+# unless RELEASE=1.1 or 1.2 is given. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.1,$(RELEASE)),,eco-mutants)
+signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants)
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
@@ -370,7 +435,7 @@ COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 IR_RUNS := --run virus $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(LAYOUT)/$(DESIGN).def \
   --run pass2 $(SIGNOFF_OUT)/pass2 $(LAYOUT)/$(DESIGN).def
 
-.PHONY: ir-maps bench-eco
+.PHONY: ir-maps bench-1.1 bench-1.2 sources
 
 ir-maps:
 	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out doc --table $(LAYOUT_BUILD)/ir_regions.rst
@@ -413,4 +478,4 @@ margins-%: $(LAYOUT)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/rep
 include flow/views.mk
 
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(METAL)
