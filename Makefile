@@ -22,7 +22,7 @@ FINAL := $(BUILD)/7_final
 # them, newest first, to get an earlier release's sources. The copy must
 # then give the digest taken of that release's sources, before its file
 # list is made to point into it.
-PATCHES_1_3 := eco/release_1_3_rtl.patch
+PATCHES_1_3 := eco/release_1_3_rtl.patch eco/release_1_3_tb.patch
 PATCHES_1_2 := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
 BASE_SRC := $(BUILD)/src
 

@@ -67,7 +67,8 @@
       "+test=races +seed=16 +hold_lead=1",
       "+test=resets +seed=17",
       "+test=resets +ctl_delay_ns=0.6 +seed=18",
-      "+test=status +ctl_delay_ns=0.6 +seed=19"
+      "+test=status +ctl_delay_ns=0.6 +seed=19",
+      "+test=irq_waiting +seed=20"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was worked as a concrete case
 through the plan, and the plan was changed as stated. No requirement was
 eased. A second reading of the plan gave findings S1 to S4, which changed the
 reset scheme and the hold rules, and they were handled the same way. E1 and
-E2 are the cases behind the register changes of release 1.2.
+E2 are the cases behind the register changes of release 1.2, and E3 and E4
+those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,32 @@ E2 are the cases behind the register changes of release 1.2.
        metal-only change can reconnect.
      - bench runs ``axi`` (both), which read ``ID`` in full, and
        ``scripts/eco_mutants.py``, which swaps each tie cell
+   * - E3
+     - Software that runs with ``CTRL.HOLD`` set, or that is slow to take
+       records, learns of a waiting frame only by polling
+       ``STATUS.WAITING``. The stream stalls unnoticed between polls, and a
+       refusal of one cycle that ends at an odd ``clk`` edge is never
+       copied to ``STATUS`` at all.
+     - medium
+     - ``IRQ_STATUS.WAITING`` and ``IRQ_ENABLE`` bit 2 (release 1.3). The
+       bit is set on each rise of the refused-beat flag, at the first edge
+       at or after the rise at which the core copies its status, so a
+       one-cycle refusal counts too. A register holds the flag for one
+       cycle to find a rise in the cycle before that edge. The bit is
+       cleared by a write of 1 and by the core reset.
+     - bench run ``irq_waiting``: refusals of one to three cycles from odd
+       and even edges, with ``irq`` checked in every cycle and
+       ``IRQ_STATUS`` read at planned ``ctl_clk`` edges, a clear while the
+       frame still waits, clears against a new refusal, ``IRQ_ENABLE``
+       written while the bit is set, and each reset. Every ``IRQ_STATUS``
+       read of every run is checked against the bench's own copy, and
+       ``scripts/eco_mutants.py`` plants ten mutants of the new logic
+   * - E4
+     - A chip with the new interrupt bit reads the same ``ID`` as release
+       1.2, so a driver cannot tell whether ``IRQ_STATUS`` bit 2 exists.
+     - low
+     - ``ID`` reads 0x5A4B0102 from release 1.3 on. The tie cells of
+       revision bits 0 and 1 change value, and no other cell changes.
+     - bench runs ``axi`` (both), ``status`` and ``irq_waiting``, which
+       read ``ID`` in full, and ``scripts/eco_mutants.py``, which swaps
+       each tie cell and restores bits 0 and 1 together to revision 0x01

@@ -6,7 +6,7 @@ wafer-edge image against a stored reference. Images arrive on an AXI4-Stream
 port, software loads the reference profiles and reads status over an
 AXI4-Lite port, and each frame produces one 64-bit result record. This
 document specifies everything that can be seen at the ports and in the
-registers of release 1.2, and states where releases 1.0 and 1.1 differ. The
+registers of release 1.3, and states where earlier releases differ. The
 algorithm and its number formats are given in the Zelkova-RAE plan, section
 Algorithm.
 
@@ -346,10 +346,10 @@ reset rules above.
    * - 0x000
      - ``ID``
      - read
-     - 0x5A4B0101
-     - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x01 in
-       release 1.2 (the whole register reads 0x5A4B0100 in releases 1.0
-       and 1.1)
+     - 0x5A4B0102
+     - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x02 in
+       release 1.3 (the whole register reads 0x5A4B0101 in release 1.2,
+       and 0x5A4B0100 in releases 1.0 and 1.1)
    * - 0x004
      - ``CTRL``
      - read, write
@@ -372,12 +372,15 @@ reset rules above.
      - ``IRQ_STATUS``
      - read, write 1 to clear, core
      - 0
-     - 0 ``DONE``: a record was presented; 1 ``STREAM``: a stream error
+     - 0 ``DONE``: a record was presented; 1 ``STREAM``: a stream error;
+       2 ``WAITING``: a frame's last beat was refused (release 1.3, reads
+       0 in earlier releases)
    * - 0x010
      - ``IRQ_ENABLE``
      - read, write
      - 0
-     - 0 ``DONE``, 1 ``STREAM``
+     - 0 ``DONE``, 1 ``STREAM``, 2 ``WAITING`` (release 1.3, reads 0 in
+       earlier releases)
    * - 0x014
      - ``CENTRE``
      - read, write
@@ -460,6 +463,26 @@ after the reset, which is taken at the edge at which ``STATUS.CORE_RESET``
 falls. While the control reset is in effect the copy is taken at every
 ``clk`` edge, which no read can observe.
 
+``IRQ_STATUS.WAITING`` (release 1.3) lets software learn of a refused last
+beat without polling ``STATUS``. It is set when the flag that
+``STATUS.WAITING`` copies rises. At each edge at which the copy is taken, the
+bit is set if the flag rose in the cycle that ends at that edge or in the one
+before. A refusal whose first cycle ends at ``clk`` edge e therefore sets the
+bit at edge e when e is even and at edge e + 1 when e is odd. This holds for a
+refusal of a single cycle as well, which ``STATUS`` may never show. A read
+accepted at ``ctl_clk`` edge j + 1 is the first to show a bit set at edge 2j,
+so a refusal from edge e shows from ``ctl_clk`` edge (e + 3) / 2 on, rounded
+down, as for ``STATUS.WAITING``. While the control reset is in effect the bit
+can be set one edge earlier, at edge e itself, which no read can observe.
+
+Only a rise of the flag sets the bit. A last beat that is still refused after
+a clear leaves the bit clear, and a beat that is withdrawn (``s_axis_tvalid``
+low for one cycle or more) and offered again sets it again. A write of 1 to
+bit 2 accepted at ``ctl_clk`` edge j clears the bit at ``clk`` edge 2j,
+unless the same edge sets it. The core reset clears the bit as it takes
+effect, and the bit is not set again before a new frame reaches line 127,
+because the reset drops the partial frame.
+
 The memory windows are open only while ``STATUS.READY`` is set. An access to
 a window at any other time, a write to ``PROFILE``, or a window write whose
 strobes are not all set is answered with SLVERR and changes nothing. The
@@ -532,10 +555,44 @@ Where requests meet
      - ``WAITING`` stays 1 while the reference means are summed, and falls
        as for any accepted last beat when the engine takes the frame, as
        soon as the sums are complete
+   * - a W1C of ``IRQ_STATUS.WAITING`` against a new refusal of a last
+       beat in the same ``clk`` cycle (release 1.3)
+     - the bit stays set, and ``irq`` stays high if the bit is enabled.
+       For a clear accepted at ``ctl_clk`` edge j, a refusal from edge
+       2j - 1 or 2j sets the bit at edge 2j, where the clear acts. A
+       refusal from an earlier edge is cleared, and one from edge 2j + 1
+       or 2j + 2 sets the bit again at edge 2j + 2
+   * - a last beat offered while the core reset is in effect, or in the
+       first cycle after it ends (release 1.3)
+     - cannot meet: the reset drops the partial frame, so the beat is not
+       a frame's last beat and is not flagged. ``IRQ_STATUS.WAITING`` is
+       cleared as the reset takes effect and stays 0, as does
+       ``STATUS.WAITING``. The idle writer accepts the beat and discards
+       it once ``s_axis_tready`` rises, in the second ``clk`` cycle after
+       the synchronizer releases
+   * - a write to ``IRQ_ENABLE`` bit 2 while ``IRQ_STATUS.WAITING`` is set
+       (release 1.3)
+     - ``irq`` rises with a write of 1 and falls with a write of 0, at the
+       ``clk`` edge given under Interrupt. ``IRQ_STATUS`` does not change
+   * - a control reset while ``IRQ_STATUS.WAITING`` is set (release 1.3)
+     - the bit is kept, because ``IRQ_STATUS`` is a core register, and a
+       refusal that starts during the control reset sets it as usual.
+       ``IRQ_ENABLE`` is cleared, so ``irq`` falls as given under
+       Interrupt and stays low until software sets ``IRQ_ENABLE`` bit 2
+       again
 
 Interrupt
 ---------
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. It is registered in the core domain, one cycle after the
-status bit. It is low during the core reset.
+status bit. A write to ``IRQ_ENABLE`` accepted at ``ctl_clk`` edge j acts on
+``irq`` at ``clk`` edge 2j, and the control reset clears ``IRQ_ENABLE``, so
+``irq`` falls at the ``clk`` edge that follows the ``ctl_clk`` edge at which
+the reset takes effect. ``irq`` is low during the core reset.
+
+Bit 2, ``WAITING`` (release 1.3), raises ``irq`` when a frame's last beat is
+refused, which is the case while ``CTRL.HOLD`` is set or while a record waits
+on ``res_ready``. Software clears the bit and, before it clears ``CTRL.HOLD``
+or takes the record, can read ``STATUS.WAITING`` to see whether the beat
+still waits. The bit is not set again for the same refusal.

@@ -15,6 +15,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BRIDGE = 'rtl/rae_ctl_bridge.sv'
 WRITER = 'rtl/rae_pixel_writer.sv'
 REVISION = 'rtl/rae_revision.sv'
+SEQUENCER = 'rtl/rae_sequencer.sv'
+REGISTERS = 'rtl/rae_regfile.sv'
+SOURCES = ['rtl', 'tb', 'design.json']
 
 COPY_LINE = "      status_waiting <= stream_waiting;\n"
 RESET_LINE = "      status_waiting <= 1'b0;\n"
@@ -35,6 +38,14 @@ endmodule"""
 # changes no port or register, and these two mutants are expected to survive.
 EQUIVALENT = 'the refusal implies it, because s_axis_tready falls only for a last beat on line 127'
 
+RISE = 'assign waiting_rise = waiting_seen ? ~status_waiting : stream_waiting;'
+SET = 'assign irq_set = {waiting_rise, stream_event, present};'
+UPDATE = 'irq_status <= irq_set | (irq_status & ~irq_clear);'
+IRQ = 'irq <= |(irq_status & irq_enable);'
+ENABLE = 'irq_enable <= s_axil_wdata[2:0];'
+CLEAR = 'irq_clear <= s_axil_wdata[2:0] & {3{s_axil_wstrb[0]}};'
+READ = 'AddressIrqStatus: read_value = {29\'d0, irq_status};'
+
 
 def swap_tie(bit):
     pattern = r'sg13g2_tie(hi|lo)(\s+u_bit%d\s*\(\s*\.L_)(HI|LO)' % bit
@@ -53,7 +64,24 @@ MUTANTS = [
     ('WAITING ignoring last_line', [(WRITER, re.escape(REFUSAL), REFUSAL.replace(' & last_line', ''))], EQUIVALENT),
     ('WAITING copied without publish', [(BRIDGE, re.escape(RESET_LINE), ''), (BRIDGE, re.escape(COPY_LINE), ''),
                                         (BRIDGE, r'endmodule', UNGATED_COPY)], None),
-] + [('revision bit %d flipped' % bit, [(REVISION,) + swap_tie(bit)], None) for bit in range(8)]
+] + [('revision bit %d flipped' % bit, [(REVISION,) + swap_tie(bit)], None) for bit in range(8)] + [
+    ('IRQ WAITING never set', [(SEQUENCER, re.escape(SET), "assign irq_set = {1'b0, stream_event, present};")], None),
+    ('IRQ WAITING set on the level', [(SEQUENCER, re.escape(RISE), 'assign waiting_rise = stream_waiting;')], None),
+    ('IRQ WAITING rise without the one-cycle history',
+     [(SEQUENCER, re.escape(RISE), 'assign waiting_rise = stream_waiting & ~status_waiting;')], None),
+    ('IRQ WAITING never cleared',
+     [(SEQUENCER, re.escape(UPDATE), "irq_status <= irq_set | (irq_status & ~{1'b0, irq_clear[1:0]});")], None),
+    ('IRQ WAITING cleared without the write',
+     [(SEQUENCER, re.escape(UPDATE), "irq_status <= irq_set | (irq_status & ~{1'b1, irq_clear[1:0]});")], None),
+    ('IRQ WAITING clear not passed on', [(REGISTERS, re.escape(CLEAR),
+                                          "irq_clear <= {1'b0, s_axil_wdata[1:0]} & {3{s_axil_wstrb[0]}};")], None),
+    ('IRQ WAITING enable ignored', [(SEQUENCER, re.escape(IRQ), "irq <= |(irq_status & {1'b1, irq_enable[1:0]});")], None),
+    ('IRQ WAITING left out of irq', [(SEQUENCER, re.escape(IRQ), 'irq <= |(irq_status[1:0] & irq_enable[1:0]);')], None),
+    ('IRQ_ENABLE bit 2 not stored', [(REGISTERS, re.escape(ENABLE), "irq_enable <= {1'b0, s_axil_wdata[1:0]};")], None),
+    ('IRQ_STATUS bit 2 read as 0', [(REGISTERS, re.escape(READ),
+                                     "AddressIrqStatus: read_value = {29'd0, 1'b0, irq_status[1:0]};")], None),
+    ('revision 0x01 restored (bits 0 and 1 flipped back)', [(REVISION,) + swap_tie(0), (REVISION,) + swap_tie(1)], None),
+]
 
 
 def resolve(path, copy):
@@ -83,8 +111,13 @@ def plant(folder, edits):
 def simulate(copy, top, files, edits, plusargs, log, threads, limit):
     folder = tempfile.mkdtemp(prefix='copy_', dir=os.path.dirname(log))
     try:
-        shutil.copytree(copy, os.path.join(folder, 'src'), ignore=shutil.ignore_patterns('.git'))
         source = os.path.join(folder, 'src')
+        os.makedirs(source)
+        for name in SOURCES:
+            if os.path.isdir(os.path.join(copy, name)):
+                shutil.copytree(os.path.join(copy, name), os.path.join(source, name))
+            else:
+                shutil.copy(os.path.join(copy, name), source)
         plant(source, edits)
         moved = [os.path.join(source, os.path.relpath(path, copy)) if path.startswith(copy + os.sep) else path
                  for path in files]
@@ -109,20 +142,36 @@ def simulate(copy, top, files, edits, plusargs, log, threads, limit):
     return 'error', 'simulator exit %d without a bench verdict, see %s' % (status, log)
 
 
+# the first run that does not pass decides, and the later runs are left out
+def trial(copy, top, files, edits, runs, log, threads, limit):
+    for index, plusargs in enumerate(runs):
+        name = log if index == 0 else log.replace('.log', '_%d.log' % index)
+        verdict, detail = simulate(copy, top, files, edits, plusargs, name, threads, limit)
+        if verdict != 'pass':
+            return verdict, '%s: %s' % (' '.join(plusargs), detail)
+    return 'pass', 'BENCH PASS in %d runs' % len(runs)
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description='Plants mutants of the STATUS.WAITING and layout revision logic in copies of the ECO '
-                    'source and runs a short bench run on each, which must fail.')
-    parser.add_argument('copy', nargs='?', default=os.path.join(ROOT, 'build/zelkova_rae_eco/src'),
-                        help='the ECO source copy, with rtl/, tb/ and design.json')
-    parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae_eco/mutants'))
-    parser.add_argument('--plusargs', default='+test=status +ctl_delay_ns=0.6 +seed=19')
+        description='Plants mutants of the release 1.2 and 1.3 register changes (STATUS.WAITING, '
+                    'IRQ_STATUS.WAITING, IRQ_ENABLE bit 2 and the layout revision) and runs short bench runs on '
+                    'each, one of which must fail. The sources are only read: rtl/, tb/ and design.json are '
+                    'copied for each mutant, and the copy is changed and removed.')
+    parser.add_argument('sources', nargs='?', default=ROOT,
+                        help='a checkout or source copy with rtl/, tb/ and design.json, left unchanged '
+                             '(default: this checkout)')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae_eco/mutants'),
+                        help='folder for the logs, emptied first')
+    parser.add_argument('--plusargs', action='append',
+                        help='one bench run, repeated for more runs (default: the status and irq_waiting runs)')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=300, help='seconds for one run')
     options = parser.parse_args()
-    copy = os.path.realpath(options.copy)
+    copy = os.path.realpath(options.sources)
     out = os.path.abspath(options.out)
-    plusargs = options.plusargs.split()
+    runs = [plusargs.split() for plusargs in options.plusargs or
+            ['+test=status +ctl_delay_ns=0.6 +seed=19', '+test=irq_waiting +seed=20']]
     start = time.time()
 
     try:
@@ -134,17 +183,20 @@ def main():
     if missing:
         print('FAIL missing sources: %s' % ' '.join(missing))
         return 1
+    if out == copy or copy.startswith(out + os.sep):
+        print('FAIL the log folder %s would hold the sources' % out)
+        return 1
     if os.path.isdir(out):
         shutil.rmtree(out)
     os.makedirs(out)
 
     # the unmutated copy must pass, or every mutant would count as caught
-    runs = [('no mutant', [], None)] + MUTANTS
+    mutants = [('no mutant', [], None)] + MUTANTS
     threads = 1 if options.jobs > 1 else 4
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(simulate, copy, top, files, edits, plusargs,
-                               os.path.join(out, '%02d.log' % number), threads, options.timeout)
-                   for number, (_, edits, _) in enumerate(runs)]
+        futures = [pool.submit(trial, copy, top, files, edits, runs, os.path.join(out, '%02d.log' % number),
+                               threads, options.timeout)
+                   for number, (_, edits, _) in enumerate(mutants)]
         results = [future.result() for future in futures]
 
     caught = survived = equivalent = errors = 0
@@ -152,7 +204,7 @@ def main():
     print('%s no mutant: %s' % ('PASS' if baseline == 'pass' else 'FAIL', detail))
     if baseline != 'pass':
         errors += 1
-    for number, ((name, _, reason), (verdict, detail)) in enumerate(zip(runs[1:], results[1:]), 1):
+    for number, ((name, _, reason), (verdict, detail)) in enumerate(zip(mutants[1:], results[1:]), 1):
         if verdict == 'fail':
             caught += 1
             print('caught      %02d %s: %s' % (number, name, detail))
@@ -166,7 +218,7 @@ def main():
             errors += 1
             print('not run     %02d %s: %s' % (number, name, detail))
     print('eco mutants: %d caught, %d survived, %d equivalent survived, %d not run, of %d in %.0f s (%s)'
-          % (caught, survived, equivalent, errors - (baseline != 'pass'), len(MUTANTS), time.time() - start, ' '.join(plusargs)))
+          % (caught, survived, equivalent, errors - (baseline != 'pass'), len(MUTANTS), time.time() - start, '; '.join(' '.join(plusargs) for plusargs in runs)))
     return 1 if survived or errors else 0
 
 
