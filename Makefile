@@ -361,12 +361,27 @@ $(METAL)/start_check.txt: $(ECO_LAYOUT)/$(DESIGN).odb eco/release_1_2.digest scr
 	cat $@
 
 $(STAMPS)/metal: FORCE | $(STAMPS)/kit
-	$(call stamp,flow/metal_eco.tcl eco/metal_patch.tcl eco/lookup.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+	$(call stamp,flow/metal_eco.tcl eco/metal_patch.tcl eco/lookup.tcl scripts/route_changes.py scripts/metal_report.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
+
+# the nets that the router moved besides the touched ones are found from
+# the two DEFs, and the touched endpoints and moved nets are timed at both
+# corners, each in a session of its own after the stage
+define metal_report
+	LAYOUT_DB=$(abspath $@) TIMING_CORNER=$(1) CORNER_LIB_FILES='$($(1)_libraries)' \
+	  SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(abspath $(METAL_LAYOUT))/metal_$(1).spef \
+	  TOUCHED_PINS=$(abspath $(METAL_LAYOUT))/touched_pins.txt CHANGES_TABLE=$(abspath $(METAL_LAYOUT))/route_changes.tsv \
+	  $(call layout_report,scripts/metal_report.tcl,$(METAL_LAYOUT)/metal_report_$(1).txt)
+	tail -1 $(METAL_LAYOUT)/metal_report_$(1).txt
+endef
 
 $(METAL_LAYOUT)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
 $(METAL_LAYOUT)/$(DESIGN).odb: $(ECO_LAYOUT)/$(DESIGN).odb $(METAL)/start_check.txt $(STAMPS)/metal
 	export ECO_PATCH=$(abspath eco/metal_patch.tcl) && $(call layout_step,$@,$<,flow/metal_eco.tcl flow/final.tcl)
 	grep '^eco:' $(METAL_LAYOUT)/$(DESIGN).log
+	python3 scripts/route_changes.py $(ECO_LAYOUT)/$(DESIGN).def $(METAL_LAYOUT)/$(DESIGN).def \
+	  --table $(METAL_LAYOUT)/route_changes.tsv
+	$(call metal_report,slow)
+	$(call metal_report,fast)
 	cat $(METAL_LAYOUT)/summary.txt
 
 $(METAL_LAYOUT)/$(DESIGN).gds: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
@@ -443,8 +458,9 @@ ir-maps:
 
 # layout picture for the README
 # the cells are drawn by unit from the final DEF, since the router's viewer
-# colours a highlight only in a few fixed colours. After the ECO, the spare
-# groups and the cells that release 1.1 lacks are marked.
+# colours a highlight only in a few fixed colours. After an ECO, the spare
+# groups, the spare cells put to use and the cells that release 1.1 lacks
+# are marked.
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
 	  START_DEF=$(if $(filter 1.1,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \

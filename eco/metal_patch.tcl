@@ -754,10 +754,11 @@ foreach line $::eco_scan {
 }
 
 # spare cells used
-# each with its distance from the centre of the cells that it is wired
-# to, clock, reset and scan wiring left out
+# each with its distance from the nearest cell of the logic that it joins,
+# another spare cell taken into use counting too, and from the centre of
+# those cells. Clock, reset and scan wiring are left out.
 set report [open $::env(RESULTS_DIR)/spare_use.txt w]
-puts $report [format "%-24s %-6s %-20s %9s %9s %9s" cell kind function x_um y_um from_um]
+puts $report [format "%-24s %-6s %-20s %9s %9s %10s %9s" cell kind function x_um y_um nearest_um centre_um]
 foreach used $::eco_used {
   lassign $used cell kind function
   set neighbours {}
@@ -773,9 +774,10 @@ foreach used $::eco_used {
       }
     }
   }
+  set nearest [tcl::mathfunc::min {*}[lmap other $neighbours {distance [location_of $cell] [location_of $other]}]]
   lassign [location_of $cell] x y
-  puts $report [format "%-24s %-6s %-20s %9s %9s %9s" [$cell getName] $kind $function [microns $x] [microns $y] \
-    [microns [distance [location_of $cell] [centre $neighbours]]]]
+  puts $report [format "%-24s %-6s %-20s %9s %9s %10s %9s" [$cell getName] $kind $function [microns $x] [microns $y] \
+    [microns $nearest] [microns [distance [location_of $cell] [centre $neighbours]]]]
 }
 close $report
 

@@ -33,40 +33,17 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/conges
 detailed_route -output_drc $::env(RESULTS_DIR)/drc_patch.rpt -verbose 1
 puts "eco: routed [llength $::eco_nets] touched nets, $cleared of them with old wires"
 
-# extracted timing at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/eco_patch.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-proc sta_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
+# registers whose next state or scan input the change touched, for the
+# timing report that follows the stage. The stage itself extracts nothing,
+# since extraction drops the router's patches from the database.
+set report [open $::env(RESULTS_DIR)/touched_pins.txt w]
+foreach inst [lsort -unique $::eco_endpoints] {
+  puts $report "[string map {\\ {}} [$inst getName]]/D"
 }
-
-# the registers whose next state or scan input the change touched; one
-# without a timed path stops the stage
-set report [open $::env(RESULTS_DIR)/touched.txt w]
-set untimed {}
-foreach corner {slow fast} {
-  foreach side {max min} {
-    foreach pin [concat [lmap inst [lsort -unique $::eco_endpoints] {get_pins "[sta_name $inst]/D"}] \
-        [lmap inst [lsort -unique $::eco_scan_endpoints] {get_pins "[sta_name $inst]/SCD"}]] {
-      set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
-      if {$path eq ""} {
-        lappend untimed "$corner $side [get_full_name $pin]"
-        continue
-      }
-      puts $report [format "%-5s %-4s %8.3f %s" $corner $side [get_property $path slack] [get_full_name $pin]]
-    }
-  }
+foreach inst [lsort -unique $::eco_scan_endpoints] {
+  puts $report "[string map {\\ {}} [$inst getName]]/SCD"
 }
 close $report
-if {[llength $untimed]} {
-  error "eco: [llength $untimed] untimed endpoints ([lrange $untimed 0 3])"
-}
-puts "eco: worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
-  hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns over both corners"
 
 # antennas
 # no diode can be added, so a violation stops the stage

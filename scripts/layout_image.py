@@ -22,7 +22,8 @@ UNITS = [
 NEUTRAL = ("unassigned", 0xc8c8c8)
 CLOCK = ("clock tree and gates", 0x000000)
 SPARE = ("spare-cell groups", 0x00b000)
-ADDED = ("cells added by the ECO", 0x0000ff)
+ADDED = ("cells added after release 1.1", 0x0000ff)
+USED = ("spare cells put to use", 0xd000d0)
 SKIPPED = re.compile(r"fill|decap|tap|antenna")
 
 # nets wider than this are controls and trees, which say nothing of a unit
@@ -55,6 +56,8 @@ def read_def(path):
     die = None
     components = {}
     nets = []
+    tied = set()
+    tie_net = False
     section = None
     connecting = False
     pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -80,19 +83,26 @@ def read_def(path):
                 if words[0] == "-":
                     nets.append([])
                     connecting = True
+                    tie_net = re.fullmatch(r"spare_\w+_low", words[1]) is not None
                     line = line.split(None, 2)[2] if len(words) > 2 else ""
                 if connecting:
                     head = re.split(r"[+;]", line)[0]
                     nets[-1].extend(inst.replace("\\", "") for inst, _ in pair.findall(head) if inst != "PIN")
+                    if tie_net:
+                        tied.update(nets[-1])
                     if head != line:
                         connecting = False
-    return die, components, nets
+    return die, components, nets, tied
 
 
-def classify(components, blocks, nets, start):
+def classify(components, blocks, nets, start, tied):
     label = {}
+    wired = set(cell for members in nets for cell in members)
     for name, (master, *_) in components.items():
         if master in blocks or SKIPPED.search(master):
+            continue
+        if start is not None and name.startswith("spare_") and name in wired and name not in tied:
+            label[name] = USED[0]
             continue
         if start is not None and name.startswith("spare_"):
             label[name] = SPARE[0]
@@ -112,7 +122,7 @@ def classify(components, blocks, nets, start):
     # unnamed cells by their neighbours
     neighbours = collections.defaultdict(list)
     for members in nets:
-        cells = [cell for cell in members if cell in label and label[cell] not in (CLOCK[0], SPARE[0], ADDED[0])]
+        cells = [cell for cell in members if cell in label and label[cell] not in (CLOCK[0], SPARE[0], ADDED[0], USED[0])]
         if 1 < len(cells) <= NEIGHBOUR_FANOUT:
             for cell in cells:
                 neighbours[cell].extend(other for other in cells if other != cell)
@@ -143,20 +153,21 @@ def main():
     platform = os.environ["PLATFORM_DIR"]
     lefs = [f"{platform}/lef/sg13g2_stdcell.lef"] + os.environ["ADDITIONAL_LEFS"].split()
     sizes, blocks = lef_sizes(lefs)
-    die, components, nets = read_def(os.environ["LAYOUT_DEF"])
+    die, components, nets, tied = read_def(os.environ["LAYOUT_DEF"])
     if die is None or not components or not nets:
         sys.exit("no die, components or nets in the DEF")
-    # a layout after an ECO marks the cells that its start lacks
+    # a layout after an ECO marks the cells that its start lacks, the spare
+    # groups and the spare cells wired into logic
     start = None
     if os.environ.get("START_DEF"):
-        _, start, _ = read_def(os.environ["START_DEF"])
-    label = classify(components, blocks, nets, start)
+        _, start, _, _ = read_def(os.environ["START_DEF"])
+    label = classify(components, blocks, nets, start, tied)
 
     marked = {CLOCK[0]: 6.0}
     extra = []
     if start is not None:
-        marked.update({SPARE[0]: 12.0, ADDED[0]: 16.0})
-        extra = [(None,) + SPARE, (None,) + ADDED]
+        marked.update({SPARE[0]: 12.0, ADDED[0]: 16.0, USED[0]: 24.0})
+        extra = [(None,) + SPARE, (None,) + ADDED, (None,) + USED]
     legend = []
     for _, text, colour in UNITS + [(None,) + NEUTRAL, (None,) + CLOCK] + extra:
         if (text, colour) not in legend:

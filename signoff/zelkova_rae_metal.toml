@@ -87,11 +87,17 @@ timescale = "1ns/1ps"
 plusargs = ["+test=workload"]
 
 # release 1.3 against the signed-off layout of release 1.2: a change in the
-# signal wiring alone, with spare cells
+# signal wiring alone, with spare cells. base_layers holds every cell, fill
+# included, with its own layers up to the contacts. The check compares the
+# layers that it lists, so these are the ones that must stay as they were,
+# the top metals and their vias, which hold the grid and the supply
+# landings. Metal1 to Metal5 and Via1 to Via4, which the change rewires,
+# are the layers left out.
 [frozen]
 start = "build/zelkova_rae_eco/8_eco/zelkova_rae.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO with the spare cells of release 1.2"
 
 [[goal]]
 figure = "cells_added"
