@@ -245,26 +245,36 @@ fast_libraries := $(FAST_LIB_FILES)
 typical_libraries := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(patsubst %_slow_1p08V_125C.lib,%_typ_1p20V_25C.lib,$(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES)))
 
-clock-report: $(addprefix $(LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+clock-report: $(addprefix $(LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS))) \
+  $(addprefix $(LAYOUT)/clock_ctl_,$(addsuffix .txt,$(CLOCK_CORNERS)))
 	for corner in $(CLOCK_CORNERS); do sed -n '/^clock clk/,$$p' $(LAYOUT)/clock_$$corner.txt; done
+	for corner in $(CLOCK_CORNERS); do sed -n '/^clock ctl_clk/,$$p' $(LAYOUT)/clock_ctl_$$corner.txt; done
 
 $(STAMPS)/clock-report: FORCE | $(STAMPS)/kit
 	$(call stamp,scripts/clock_report.tcl $(typical_libraries),$(LAYOUT_VERSION) $(value layout_report) \
 	  $(CLOCK_INSERTION_LIMIT) $(CLOCK_SKEW_LIMIT),$(NUM_CORES))
 
-# the report is kept only where it passed, so a miss is reported again
+# the report is kept only where it passed, so a miss is reported again.
+# ctl_clk is held to the core domain's limits too, and the leaves that the
+# release 1.3 ECO gave a sink, where that layout exists, are listed.
 define clock_report
-	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' \
-	  SPEF_FILE=$(abspath $(@D))/$(DESIGN)_$*.spef \
+	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' CLOCK_NAME=$(1) \
+	  SPEF_FILE=$(abspath $(@D))/$(DESIGN)_$*.spef CLOCK_LEAVES=$(abspath $(METAL_LAYOUT))/clock_leaves.txt \
 	  INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
 	  $(call layout_report,scripts/clock_report.tcl,$@)
 endef
 
 $(FINAL)/clock_%.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/clock-report
-	$(clock_report)
+	$(call clock_report,clk)
+
+$(FINAL)/clock_ctl_%.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(call clock_report,ctl_clk)
 
 $(ECO_LAYOUT)/clock_%.txt: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
-	$(clock_report)
+	$(call clock_report,clk)
+
+$(ECO_LAYOUT)/clock_ctl_%.txt: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(call clock_report,ctl_clk)
 
 # checks
 # every layout step fails on a constraint that matches nothing and on an
@@ -388,7 +398,10 @@ $(METAL_LAYOUT)/$(DESIGN).gds: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
 	$(call stream_gds,$(METAL_LAYOUT))
 
 $(METAL_LAYOUT)/clock_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
-	$(clock_report)
+	$(call clock_report,clk)
+
+$(METAL_LAYOUT)/clock_ctl_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
+	$(call clock_report,ctl_clk)
 
 # mutants of the changes after freeze, on the checkout's own sources
 eco-mutants:

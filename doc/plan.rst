@@ -616,13 +616,89 @@ inputs are cut from the tie net and wired to the new signals, and the loads
 are moved onto their outputs. Only the Metal1 to Metal5 wiring and the Via1
 to Via4 cuts change. The cells themselves, and every layer up to the
 contacts, stay as they are, as do TopMetal1, TopMetal2 and their vias,
-which hold only the power grid. The dont_touch mark is cleared on the cells taken into use.
-A flop taken into use gets its clock from the nearest leaf net of its clock
-domain and its reset from the domain's synchronized reset, so both the clock
-report and the timing of the changed paths are checked again at both
-corners. The spare flops are on no scan chain, and one taken into use stays
-off the chains. The floorplan check, the scan shift and the clock report
-count the flops whose clock comes from a tie cell apart, as spares.
+which hold only the power grid. The dont_touch mark is lifted only while a
+cell is rewired.
+
+A flop taken into use gets its clock from the nearest leaf net of its own
+clock that has room under the fanout limit of 8, its reset from the nearest
+net of its own domain's reset tree with room, and ``scan_en``. It is
+stitched by wires between two flops of the nearest scan chain whose clocks
+come from leaves of the same clock, so that the chain needs no new lockup
+latch. The control domain's flops are all on one chain, so a new control
+register lengthens that chain. Where the chains would then differ by more
+than one flop, flops of the core clock pass from the longest chain to a
+neighbouring chain, along the path of fewest moves to a shortest chain. A
+flop moves only where it drives its successor's scan input directly, so
+that no repair cell is left without a load, and it goes between two flops
+of the other chain within about 250 um. The floorplan check, the scan shift
+and the clock report count the flops that are still tied apart, as spares.
+
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (``eco/metal_patch.tcl``) uses 17 cells of four groups of the
+control unit. Each function takes the nearest group with a free cell of
+each kind it needs, in the order of the table. Every group has one flop,
+so the four new registers take the four nearest groups. The distance is
+from the cell to the nearest cell that it is wired to, spare cells
+included, with clock, reset and scan wiring left out
+(``9_metal/spare_use.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - group
+     - cells
+     - distance (um)
+   * - ``IRQ_STATUS`` bit 2 and its next state
+     - ``spare_control_03``
+     - flop, both inverters, mux, ``nand2_b``, a22oi
+     - 4.3 to 19.1
+   * - one-cycle history of the refused-beat flag
+     - ``spare_control_02``
+     - flop
+     - 111.8
+   * - ``IRQ_ENABLE`` bit 2
+     - ``spare_control_05``
+     - flop, mux
+     - 9.0
+   * - W1C request of bit 2
+     - ``spare_control_04``, ``02``, ``05``
+     - flop (04), ``nand2_a`` (02), ``inv_b`` (05)
+     - 338.8 to 382.3
+   * - ``irq`` with bit 2
+     - ``spare_control_03``, ``05``
+     - ``nand2_a`` (03), ``nand2_b`` (05)
+     - 8.5, 219.2
+   * - read data bit 2
+     - ``spare_control_02``
+     - ``inv_a``, a22oi, ``nand2_b``
+     - 12.3 to 24.7
+
+Every group of the other units is whole. What the four control groups
+still hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - free cells
+   * - ``spare_control_00``, ``01``
+     - all 11
+   * - ``spare_control_02``
+     - ``inv_b``, nor2, mux, buffer, tiehi, tielo
+   * - ``spare_control_03``
+     - nor2, buffer, tiehi, tielo
+   * - ``spare_control_04``
+     - all but the flop
+   * - ``spare_control_05``
+     - ``inv_a``, ``nand2_a``, nor2, a22oi, buffer, tiehi, tielo
+
+The tielo of each group keeps holding its unused inputs. The control unit
+has no free flop left within 700 um of the register file, so a later
+change that needs a control register takes ``spare_control_01`` (1,531,
+880) or ``00``, or a group of another unit.
 
 Group places
 ~~~~~~~~~~~~

@@ -45,6 +45,15 @@ foreach inst [lsort -unique $::eco_scan_endpoints] {
 }
 close $report
 
+# clock leaves that gained a sink, for the clock report
+set report [open $::env(RESULTS_DIR)/clock_leaves.txt w]
+foreach inst [lsort -unique $::eco_endpoints] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $report [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+close $report
+
 # antennas
 # no diode can be added, so a violation stops the stage
 set violations [check_antennas]

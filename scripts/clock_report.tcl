@@ -16,10 +16,11 @@ read_spef $::env(SPEF_FILE)
 # checks are taken off.
 unset_timing_derate
 
-# sinks of clk
+# sinks of the clock, clk unless CLOCK_NAME names another
 # flops, latches and SRAMs are the registers of the clock, and the clock
 # pin of every clock gate counts as a sink besides the registers behind it.
-set clock [get_clocks clk]
+set name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
+set clock [get_clocks $name]
 set sinks {}
 foreach pin [all_registers -clock $clock -clock_pins] {
   lappend sinks $pin [expr {[get_property [get_property $pin instance] is_memory] ? "sram" : "register"}]
@@ -48,8 +49,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# arrivals of the rising edge, from the clk pin
-set origin [get_property [get_ports clk] arrival_max_rise]
+# arrivals of the rising edge, from the clock pin
+set origin [get_property [get_ports $name] arrival_max_rise]
 set arrivals {}
 set slowest_edge 0.0
 foreach {pin kind} $sinks {
@@ -62,7 +63,7 @@ lassign [lindex $arrivals end] latest - latest_pin
 set insertion $latest
 set skew [expr {$latest - $earliest}]
 
-puts "clock clk at the $::env(CLOCK_CORNER) corner"
+puts "clock $name at the $::env(CLOCK_CORNER) corner"
 puts [format "%-10s %6s %10s %10s" sinks count "first ns" "last ns"]
 foreach kind {register gate sram} {
   set times {}
@@ -82,6 +83,22 @@ puts [format "insertion_delay_ns %.3f (limit %.3f)" $insertion $::env(INSERTION_
 puts [format "skew_ns %.3f (limit %.3f)" $skew $::env(SKEW_LIMIT_NS)]
 puts "unclocked_registers [llength $unclocked] [lrange $unclocked 0 4]"
 puts "tied_off_registers [llength $tied]"
+
+# leaves named in the file CLOCK_LEAVES, such as those that an ECO gave a
+# new sink, with their sinks' arrivals
+if {[info exists ::env(CLOCK_LEAVES)] && [file exists $::env(CLOCK_LEAVES)]} {
+  set leaves [open $::env(CLOCK_LEAVES)]
+  while {[gets $leaves leaf] >= 0} {
+    set net [get_nets -quiet $leaf]
+    if {$net eq "" || $clock ni [get_property [lindex [get_pins -of_objects $net -filter "direction == output"] 0] clocks]} {
+      continue
+    }
+    set times [lsort -real [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+      expr {[get_property $pin arrival_max_rise] - $origin}}]]
+    puts [format "leaf %s sinks %d first %.3f last %.3f" $leaf [llength $times] [lindex $times 0] [lindex $times end]]
+  }
+  close $leaves
+}
 
 set misses {}
 if {$insertion > $::env(INSERTION_LIMIT_NS)} {
