@@ -138,12 +138,20 @@ proc output_iterm {inst} {
 # spare cells
 # the change lies in the control unit, so its cells come from the control
 # groups. Each is taken from the nearest group that still has a free cell
-# of its kind, measured from the logic that it joins.
+# of its kind, measured from the logic that it joins. A function with a
+# new register takes its other cells from the register's group where that
+# has them, so that the function's wiring stays short.
 set ::spare_free [dict create]
+set ::function_group [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_control_[0-9]+)_([a-z0-9]+?)(_[ab])?$} [$inst getName] -> group kind]} {
     dict lappend ::spare_free $kind $inst
   }
+}
+
+proc group_of {inst} {
+  regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> group
+  return $group
 }
 
 proc spare {kind location function} {
@@ -151,6 +159,9 @@ proc spare {kind location function} {
   set best_distance 0
   foreach inst [dict get $::spare_free $kind] {
     set gap [distance $location [location_of $inst]]
+    if {[dict exists $::function_group $function] && [group_of $inst] eq [dict get $::function_group $function]} {
+      set gap -1
+    }
     if {$best eq "" || $gap < $best_distance} {
       set best $inst
       set best_distance $gap
@@ -186,6 +197,7 @@ proc use_gate {kind location function output inputs} {
 
 proc use_flop {location function q_name} {
   set flop [spare flop $location $function]
+  dict set ::function_group $function [group_of $flop]
   connect_output $flop [new_net $q_name]
   lappend ::eco_endpoints $flop
   return $flop
