@@ -5,18 +5,21 @@ Zelkova-RAE is handed to the chip top as a hardened block with its own
 supply landings, two synchronous clocks and a scan port. The behaviour at the
 ports and registers is specified in the Zelkova-RAE interface document, and
 the outline, macro places and grid in the Zelkova-RAE floorplan document.
-These notes describe release 1.2, the layout of release 1.1 with a
-functional ECO and spare-cell groups added (section Release 1.2).
+These notes describe release 1.3, the layout of release 1.2 changed in its
+signal wiring alone (section Release 1.3). Release 1.2 is the layout of
+release 1.1 with a functional ECO and spare-cell groups added (section
+Release 1.2).
 
 Views
 -----
 
-``make views`` builds every view from the final database of release 1.2
-(``build/zelkova_rae_eco/8_eco``) into ``build/zelkova_rae_eco/views`` and
-checks the timing models and the abstract before it ends. With
-``RELEASE=1.1`` it builds those of release 1.1 from
-``build/zelkova_rae/7_final`` into ``build/zelkova_rae/views``. The rules
-are in ``flow/views.mk``.
+``make views`` builds every view from the final database of release 1.3
+(``build/zelkova_rae_metal/9_metal``) into ``build/zelkova_rae_metal/views``
+and checks the timing models and the abstract before it ends. With
+``RELEASE=1.2`` it builds those of release 1.2 from
+``build/zelkova_rae_eco/8_eco`` into ``build/zelkova_rae_eco/views``, and
+with ``RELEASE=1.1`` those of release 1.1 from ``build/zelkova_rae/7_final``
+into ``build/zelkova_rae/views``. The rules are in ``flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +29,13 @@ are in ``flow/views.mk``.
      - made from
    * - layout
      - ``zelkova_rae.gds``
-     - a copy of ``8_eco/zelkova_rae.gds`` (``make eco``)
+     - a copy of ``9_metal/zelkova_rae.gds`` (``make metal``)
    * - abstract
      - ``zelkova_rae.lef``
      - the final database, by ``flow/views_abstract.tcl``
    * - netlist
      - ``zelkova_rae.v``
-     - a copy of ``8_eco/zelkova_rae.v``, without supply pins or fill cells
+     - a copy of ``9_metal/zelkova_rae.v``, without supply pins or fill cells
    * - timing models
      - ``zelkova_rae_slow.lib``, ``zelkova_rae_typical.lib``,
        ``zelkova_rae_fast.lib``
@@ -40,7 +43,7 @@ are in ``flow/views.mk``.
    * - parasitics
      - ``zelkova_rae_slow.spef``, ``zelkova_rae_typical.spef``,
        ``zelkova_rae_fast.spef``
-     - sign-off's extraction of ``8_eco/zelkova_rae.def``
+     - sign-off's extraction of ``9_metal/zelkova_rae.def``
    * - constraints
      - ``zelkova_rae_func.sdc``, ``zelkova_rae_shift.sdc``
      - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final

@@ -638,11 +638,12 @@ Spare cells in use
 
 Release 1.3 (``eco/metal_patch.tcl``) uses 17 cells of four groups of the
 control unit. Each function takes the nearest group with a free cell of
-each kind it needs, in the order of the table. Every group has one flop,
-so the four new registers take the four nearest groups. The distance is
-from the cell to the nearest cell that it is wired to, spare cells
-included, with clock, reset and scan wiring left out
-(``9_metal/spare_use.txt``).
+each kind it needs, in the order of the table, and a function with a new
+register takes its other cells from that register's group where it has
+them. Every group has one flop, so the four new registers take the four
+nearest groups. The distance is from the cell to the nearest cell that it
+is wired to, spare cells included, with clock, reset and scan wiring left
+out (``9_metal/spare_use.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +654,8 @@ included, with clock, reset and scan wiring left out
      - distance (um)
    * - ``IRQ_STATUS`` bit 2 and its next state
      - ``spare_control_03``
-     - flop, both inverters, mux, ``nand2_b``, a22oi
-     - 4.3 to 19.1
+     - flop, both inverters, mux, ``nand2_a``, a22oi
+     - 4.3 to 12.4
    * - one-cycle history of the refused-beat flag
      - ``spare_control_02``
      - flop
@@ -664,13 +665,13 @@ included, with clock, reset and scan wiring left out
      - flop, mux
      - 9.0
    * - W1C request of bit 2
-     - ``spare_control_04``, ``02``, ``05``
-     - flop (04), ``nand2_a`` (02), ``inv_b`` (05)
-     - 338.8 to 382.3
+     - ``spare_control_04``
+     - flop, ``nand2_a``, ``inv_a``
+     - 9.5 to 11.4
    * - ``irq`` with bit 2
      - ``spare_control_03``, ``05``
-     - ``nand2_a`` (03), ``nand2_b`` (05)
-     - 8.5, 219.2
+     - ``nand2_b`` of each
+     - 14.8, 219.2
    * - read data bit 2
      - ``spare_control_02``
      - ``inv_a``, a22oi, ``nand2_b``
@@ -687,13 +688,13 @@ still hold:
    * - ``spare_control_00``, ``01``
      - all 11
    * - ``spare_control_02``
-     - ``inv_b``, nor2, mux, buffer, tiehi, tielo
+     - ``inv_b``, ``nand2_a``, nor2, mux, buffer, tiehi, tielo
    * - ``spare_control_03``
      - nor2, buffer, tiehi, tielo
    * - ``spare_control_04``
-     - all but the flop
+     - ``inv_b``, ``nand2_b``, nor2, a22oi, mux, buffer, tiehi, tielo
    * - ``spare_control_05``
-     - ``inv_a``, ``nand2_a``, nor2, a22oi, buffer, tiehi, tielo
+     - both inverters, ``nand2_a``, nor2, a22oi, buffer, tiehi, tielo
 
 The tielo of each group keeps holding its unused inputs. The control unit
 has no free flop left within 700 um of the register file, so a later

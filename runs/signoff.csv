@@ -39,3 +39,23 @@ zelkova_rae-eco,setup_slack_ns,0.530175
 zelkova_rae-eco,synth_cells,30597
 zelkova_rae-eco,timed_endpoints,23568
 zelkova_rae-eco,wire_length_um,2.78061e+06
+zelkova_rae-metal,bench_frame_cycles,41650
+zelkova_rae-metal,bench_pass2_from_ns,654573
+zelkova_rae-metal,bench_pass2_to_ns,765202
+zelkova_rae-metal,bench_result_latency_cycles,41649
+zelkova_rae-metal,bench_virus_from_ns,219993
+zelkova_rae-metal,bench_virus_to_ns,254831
+zelkova_rae-metal,cell_area_um2,652529
+zelkova_rae-metal,core_area_um2,3.63047e+06
+zelkova_rae-metal,die_area_um2,3.69889e+06
+zelkova_rae-metal,die_aspect_ratio,1.40007
+zelkova_rae-metal,excepted_endpoints,8
+zelkova_rae-metal,exceptions,9
+zelkova_rae-metal,hold_slack_ns,0.061238
+zelkova_rae-metal,max_delays_ns,25.53
+zelkova_rae-metal,period_ns,8.51
+zelkova_rae-metal,power_mw,59.7522
+zelkova_rae-metal,setup_slack_ns,0.530733
+zelkova_rae-metal,synth_cells,30711
+zelkova_rae-metal,timed_endpoints,23588
+zelkova_rae-metal,wire_length_um,2.78653e+06

@@ -22,8 +22,8 @@ UNITS = [
 NEUTRAL = ("unassigned", 0xc8c8c8)
 CLOCK = ("clock tree and gates", 0x000000)
 SPARE = ("spare-cell groups", 0x00b000)
-ADDED = ("cells added after release 1.1", 0x0000ff)
-USED = ("spare cells put to use", 0xd000d0)
+ADDED = ("release 1.2 ECO cells", 0x0000ff)
+USED = ("spare cells in use", 0xd000d0)
 SKIPPED = re.compile(r"fill|decap|tap|antenna")
 
 # nets wider than this are controls and trees, which say nothing of a unit
