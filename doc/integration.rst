@@ -173,8 +173,8 @@ cannot read.
      - 2 early, 2 late
      - +0.5 ps
 
-The figures are from the view check of the release 1.2 closing run
-(commit 0f5ef8a), and equal those of release 1.1 within 0.02 ps. The cause
+The figures are from the view check of the release 1.3 closing run
+(commit 7aa483f), and equal those of releases 1.1 and 1.2 within 0.02 ps. The cause
 of the 9.4 ps on ``s_axil_rdata[3]`` was not examined.
 
 Constraints for the chip
@@ -186,8 +186,8 @@ nearest the mean clock arrival at the slow corner. They need no procedure of
 the sign-off tools and serve to time the block from its netlist and SPEF in
 the chip's context. ``clock_arrival.txt`` gives the mean arrival of each
 clock at the port registers at each corner (for ``clk`` 1.440 ns at slow,
-0.939 ns at typical and 0.653 ns at fast, and for ``ctl_clk`` 1.549, 0.971
-and 0.645 ns, on the layout of release 1.2).
+0.940 ns at typical and 0.653 ns at fast, and for ``ctl_clk`` 1.551, 0.972
+and 0.646 ns, on the layout of release 1.3).
 
 Requirements on the chip
 ------------------------
@@ -296,6 +296,10 @@ share below. The chip's drop to the landings adds to it. The maps in
      - 59.7 mW
      - 0.420% VDD, 0.393% VSS
      - 0.525% VDD, 0.491% VSS
+   * - release 1.3, commit 7aa483f
+     - 59.8 mW
+     - 0.420% VDD, 0.393% VSS
+     - 0.525% VDD, 0.492% VSS
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -311,8 +315,8 @@ the merged GDS, where it can place fill among the block's own shapes,
 since the abstract obstructs Metal1 to TopMetal1 over the whole block, and
 the chip's density check must include the block's GDS. The figures are from the
 release 1.0 layout, whose wiring release 1.1 changes only by its hold
-repair. Release 1.2 adds 820 small cells and reroutes 329 nets, and
-was not checked again.
+repair. Release 1.2 adds 820 small cells and reroutes 329 nets, release
+1.3 reroutes 73, and neither was checked again.
 
 Release 1.2
 -----------
@@ -352,36 +356,6 @@ What changed for the chip
        change and 4 cells of hold repair
    * - IR maps
      - redrawn from release 1.2 (section Static drop)
-
-Metal-only changes
-~~~~~~~~~~~~~~~~~~
-
-A later logic fix can be made on this layout by changing wires alone, with
-the cells of the spare groups. Each group holds two inverters, two NAND2,
-a NOR2, an AND-OR-invert (``sg13g2_a22oi_1``), a 2:1 mux, a buffer, a scan
-flop with reset and a tie-high and a tie-low cell. Their inputs are on the
-group's tie-low net and their outputs are open. A fix takes the cells of
-the nearest group of the unit that it changes, moves their inputs from the
-tie net to the new signals and their loads onto their outputs, in a
-script on the release 1.2 database, as ``eco/patch.tcl`` does for release
-1.2. Only the Metal1 to Metal5 wiring and the Via1 to Via4 cuts change. The
-cells, every layer up to the contacts, and TopMetal1, TopMetal2 and their
-vias, which hold only the grid and the landings, stay as they are. Its
-sign-off configuration then keeps ``base_layers`` in its ``[frozen]``
-table, which proves the change metal-only.
-
-The layout revision changes with every such fix. Each bit of ``ID`` bits
-7:0 enters the read data through its own AND-OR gate
-(``u_regs.eco_revision_bitN``), whose input A2 is wired to the bit's own
-tie cell (``u_regs.u_revision.u_bitN``, a tie-high for bit 0 and tie-lows
-for bits 1 to 7). A new revision moves each bit's A2 to a tie cell of the
-wanted value: another bit's tie cell or a tie cell of the nearest spare
-group (``spare_control_02``, 70 to 140 um from the revision gates).
-
-After a metal-only change the chip takes again the GDS, the netlist, the
-SPEF and the timing models, and the IR maps if the power changes. The
-abstract, the pin order and the constraints stay the same as long as no
-pin changes.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -460,3 +434,127 @@ budgets in both modes.
 ``s_axis_tready`` depends on ``s_axis_tlast`` through two gates in the same
 cycle, which the pixel-stream budgets cover and the timing models hold as a
 combinational arc.
+
+Release 1.3
+-----------
+
+Release 1.3 is the routed layout of release 1.2 with its signal wiring
+changed alone, by a scripted metal-only ECO (``flow/metal_eco.tcl`` with
+``eco/metal_patch.tcl``). Seventeen cells of four spare groups of the
+control unit are wired in for ``IRQ_STATUS`` bit 2 and ``IRQ_ENABLE`` bit
+2, and revision bits 0 and 1 swap their tie cells for revision 0x02. No
+cell was added, removed, moved or resized, fill included, and the die,
+core, pins, pin order, supply landings and power grid are unchanged
+(sign-off's frozen check, run record Release 1.3).
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.2
+   * - register map
+     - ``ID`` reads 0x5A4B0102. ``IRQ_STATUS`` bit 2, ``WAITING``, is set
+       when a frame's last beat is refused, and ``IRQ_ENABLE`` bit 2
+       enables it into ``irq``. All three are specified in the interface
+       document
+   * - masks
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5,
+       nine masks. The cells' own layers up to the contacts, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2 are unchanged
+   * - abstract, pin order
+     - none: both equal release 1.2's, file for file
+   * - constraints
+     - only the register clock pin that each port budget is written
+       against, which moved with the mean arrival (``ctl_clk`` +2 ps at
+       the slow corner, +1 ps at the others)
+   * - timing models
+     - at the slow corner the setup of ``s_axil_wdata[2]`` grew by 1.01 ns,
+       since it also reaches the new W1C request flop, and the setup of
+       ``s_axil_araddr`` bits changed by -0.20 to +0.23 ns and their hold
+       by up to -0.19 ns, through the read of bit 2. The clock-to-output
+       of 89 outputs moved by -6 to +54 ps (``s_axil_rdata[18]``, whose
+       register now also feeds a new scan input). The budgets are unchanged
+       and met
+   * - GDS, netlist, SPEF
+     - new: the same cells with 72 nets rewired and one other net moved
+   * - scan
+     - four flops joined chain 5 and seven flops changed chains, all by
+       wiring. The chains keep 564 or 565 flops, but the chip's scan
+       patterns must be made again from the new netlist
+   * - IR maps
+     - redrawn from release 1.3 (section Static drop)
+
+The chip takes again the GDS, the netlist, the SPEF, the timing models,
+the constraints and its own scan patterns. The abstract and the pin order
+stay as they are.
+
+RTL for the chip's simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, ``rtl/``, ``tb/`` and ``design.json`` hold the
+released sources. The chip's RTL simulation and lint take the files of
+``design.json``'s ``files`` list, in that order, with the kit's Verilog
+models of the standard cells (``sg13g2_stdcell.v`` with ``sg13g2_udp.v``),
+for the clock-gate cell and the revision's tie cells that the RTL
+instantiates, and of the SRAMs (``libs.ref/sg13g2_sram/verilog``).
+``make sources`` makes the sources of release 1.2 in
+``build/zelkova_rae_eco/src`` and of release 1.1 in
+``build/zelkova_rae/src`` from the patches in ``eco/``, and checks each
+against the digest of that release's sources.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A logic fix is made on the layout by changing wires alone, with the cells
+of the spare groups, as ``eco/metal_patch.tcl`` does for release 1.3. Each
+group holds two inverters, two NAND2, a NOR2, an AND-OR-invert
+(``sg13g2_a22oi_1``), a 2:1 mux, a buffer, a scan flop with reset and a
+tie-high and a tie-low cell. Their inputs are on the group's tie-low net
+and their outputs are open. A fix takes the cells of the nearest group of
+the unit that it changes, moves every input it uses from the tie net to
+the new signals and its loads onto the outputs. A spare flop takes its
+clock from the nearest leaf of its own clock with room under the fanout
+limit, its reset from its own domain's reset tree and ``scan_en``, and is
+stitched into the nearest scan chain, with flops moved between
+neighbouring chains where the chains would otherwise differ by more than
+one. Only the Metal1 to Metal5 wiring and the Via1 to Via4 cuts change.
+The sign-off configuration keeps ``base_layers`` and lists the four top
+layers in its ``[frozen]`` table, which proves the change metal-only. The
+Zelkova-RAE plan, section Spare cells in use, gives each cell's function
+and distance. What the groups hold after release 1.3, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - used by release 1.3
+     - still free
+   * - correlator, resampler with gather and interpolator, pixel writer,
+       accumulator, image store
+     - none
+     - every cell of their 65 groups
+   * - sequencer, register file and bridge
+     - 17 cells: the flops of ``spare_control_02`` to ``05``, both
+       inverters, both NAND2, the mux and the a22oi of ``03``, an inverter,
+       a NAND2 and the a22oi of ``02``, a NAND2 and an inverter of ``04``,
+       the mux and a NAND2 of ``05``
+     - ``spare_control_00`` and ``01`` whole, and in ``02`` to ``05`` 19
+       gates (4 inverters, 3 NAND2, 4 NOR2, 2 a22oi, 2 muxes, 4 buffers)
+       and a tie-high and a tie-low in each
+
+The layout revision changes with every such fix. Each bit of ``ID`` bits
+7:0 enters the read data through its own AND-OR gate
+(``u_regs.eco_revision_bitN``), whose input A2 is driven by one tie cell.
+In release 1.3 the tie-high ``u_regs.u_revision.u_bit0`` drives bit 1 and
+the tie-low ``u_bit1`` drives bit 0, and bits 2 to 7 keep their own
+tie-lows. A new revision swaps tie cells between bits, or takes a tie cell
+of the nearest spare group (``spare_control_02`` or ``03``, 70 to 170 um
+from the revision gates). A bit that reads 1 opens a path from the read
+address ports to its read data register, which needs about 0.2 ns of hold
+delay at the fast corner, so the repair cells in front of the read data
+registers move with the tie cells: release 1.3 moved a delay cell and a
+buffer from bit 0 to bit 1.
+

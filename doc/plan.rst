@@ -697,7 +697,7 @@ still hold:
      - both inverters, ``nand2_a``, nor2, a22oi, buffer, tiehi, tielo
 
 The tielo of each group keeps holding its unused inputs. The control unit
-has no free flop left within 700 um of the register file, so a later
+has no free flop left within 950 um of the register file, so a later
 change that needs a control register takes ``spare_control_01`` (1,531,
 880) or ``00``, or a group of another unit.
 

@@ -185,6 +185,38 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 652,529
      - `release 1.2`_
+   * - metal-only ECO on the working build, first tries
+     - 07206b4 to 47fe427
+     - metal-only ECO; a hold miss of 0.196 ns on the stage's extraction,
+       then sign-off frozen failed on the layers named
+     - 
+     - 
+     - -0.196
+     - none
+     - 0
+     - 
+     - `release 1.3`_
+   * - first closing sign-off, release 1.3
+     - db9b4b8
+     - releases 1.1 and 1.2 rebuilt, metal-only ECO, GDS, sign-off, views
+     - +0.531
+     - 0
+     - +0.0612
+     - none
+     - 0
+     - 652,529
+     - `release 1.3`_
+   * - closing sign-off, release 1.3
+     - 7aa483f
+     - releases 1.1 and 1.2 rebuilt, metal-only ECO, GDS, sign-off, views,
+       release run
+     - +0.531
+     - 0
+     - +0.0612
+     - none
+     - 0
+     - 652,529
+     - `release 1.3`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
@@ -197,3 +229,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _metal density: density.rst
 .. _release 1.1 sign-off: release_1_1.rst
 .. _release 1.2: release_1_2.rst
+.. _release 1.3: release_1_3.rst

@@ -4,8 +4,10 @@ Release 1.2: functional ECO with spare cells
 Release 1.2 adds ``STATUS.WAITING`` and the layout revision in ``ID`` bits
 7:0 to the routed layout of release 1.1, and 71 spare-cell groups for later
 metal-only changes. The RTL and bench changes are the patches
-``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of the
-frozen sources. The layout change is ``eco/patch.tcl``, applied with the
+``eco/rtl.patch`` and ``eco/tb.patch`` (since release 1.3 applied in
+``rtl/`` and ``tb/`` and kept as ``eco/release_1_2_rtl.patch`` and
+``eco/release_1_2_tb.patch``), which make applies to a copy of the frozen
+sources. The layout change is ``eco/patch.tcl``, applied with the
 spare groups of ``flow/spares.tcl`` by the stage ``flow/eco.tcl`` to the
 release 1.1 database.
 
