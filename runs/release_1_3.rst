@@ -433,7 +433,8 @@ Continuous integration
 
 ``.ci/run`` on a fresh clone of 7aa483f with an empty ``HOME`` passed in
 407 s (``10 passed, 0 failed``), while the closing run used the other
-cores.
+cores, and again on a fresh clone of 3bad7f3, which adds this record and
+the documents, in 381 s.
 
 Open
 ----
