@@ -1,12 +1,19 @@
+# clock periods by grade
+# both grades share these constraints, and CLOCK_GRADE names the one in
+# use. ctl_clk runs at half the rate of clk in each.
+set clock_periods {g117 8.51 g125 8.0}
+set core_period [dict get $clock_periods $::env(CLOCK_GRADE)]
+set control_period [expr {2 * $core_period}]
+
 # core clock
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # control clock
 # ctl_clk is clk divided by two outside the block, so both clocks share
 # their origin. Its edges reach the pin 0 to 0.6 ns after the clk edge they
 # follow, which is applied as source latency so that every crossing path is
 # closed over the whole window.
-create_clock -name ctl_clk -period 17.02 [get_ports ctl_clk]
+create_clock -name ctl_clk -period $control_period [get_ports ctl_clk]
 set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
 set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
 
@@ -75,7 +82,7 @@ set_output_delay {*}$control -min 0.0 $control_out
 # first stage of their domain's synchronizer. Each path is bounded by one
 # cycle of the clock that samples it, so that the synchronizer stays near
 # the pin, and has no hold check, since the pin has no edge to hold against.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 17.02 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay $control_period -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]

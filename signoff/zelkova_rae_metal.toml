@@ -15,6 +15,7 @@ gds = "$final/zelkova_rae.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "g117" }
 
 [[mode]]
 name = "shift"
