@@ -2,7 +2,19 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# grades
+# release 2.0 is the 125 MHz grade, a full layout of rtl/ in a build
+# folder of its own. Releases 1.1 to 1.3 are the 117.5 MHz grade, whose
+# full layout is release 1.1. CLOCK_GRADE picks the clock periods out of
+# the constraints.
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
+BUILD := build/zelkova_rae_g125
+export CLOCK_GRADE := g125
+else
 BUILD := build/zelkova_rae
+export CLOCK_GRADE := g117
+endif
 
 include flow/config.mk
 include tools/tools.mk
@@ -24,7 +36,13 @@ FINAL := $(BUILD)/7_final
 # list is made to point into it.
 PATCHES_1_3 := eco/release_1_3_rtl.patch eco/release_1_3_tb.patch
 PATCHES_1_2 := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
-BASE_SRC := $(BUILD)/src
+BASE_SRC := build/zelkova_rae/src
+
+# sources of the full layout: release 1.1's, or for the 125 MHz grade
+# rtl/ with the grade's design file
+G125 := build/zelkova_rae_g125
+G125_SRC := $(G125)/src
+FLOW_SRC := $(BUILD)/src
 
 # release 1.2, an ECO on the release 1.1 layout
 ECO := build/zelkova_rae_eco
@@ -38,8 +56,13 @@ METAL_SYNTH := $(METAL)/1_synth
 METAL_LAYOUT := $(METAL)/9_metal
 
 # the layout that sign-off, the reports and the views take
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),2.0)
+LAYOUT := $(FINAL)
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_SYNTH := $(SYNTH)
+LAYOUT_SOURCES := $(FLOW_SRC)/design.json
+SIGNOFF_NAME := $(DESIGN)_g125
+else ifeq ($(RELEASE),1.1)
 LAYOUT := $(FINAL)
 LAYOUT_BUILD := $(BUILD)
 LAYOUT_SYNTH := $(SYNTH)
@@ -58,7 +81,7 @@ LAYOUT_SYNTH := $(METAL_SYNTH)
 LAYOUT_SOURCES := design.json
 SIGNOFF_NAME := $(DESIGN)_metal
 else
-$(error RELEASE is 1.1, 1.2 or 1.3)
+$(error RELEASE is 2.0, 1.3, 1.2 or 1.1)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 
@@ -87,7 +110,7 @@ KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)
   $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 # the functional constraints source sign-off's port budget procedures
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-FLOW_SETTINGS = $(foreach name,DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
+FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
   SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
 
 # $(1) the stage's own files, $(2) its tool's version and command, $(3) its
@@ -121,14 +144,20 @@ SOURCE_INPUTS := design.json $(wildcard rtl/*.sv tb/*.sv) $(PATCHES_1_3) $(PATCH
 $(BASE_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_1.sources
 	$(call earlier_sources,$(BASE_SRC),$(PATCHES_1_3) $(PATCHES_1_2),eco/release_1_1.sources)
 
-sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-base_files = $(call sources_of,$(BASE_SRC)/design.json)
+# the grade's design file is design.json with the grade's clock periods, and
+# every bench run set to the grade's clock
+$(G125_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
+	mkdir -p $(G125_SRC)
+	python3 scripts/grade_design.py design.json --sdc constraints/func.sdc --grade g125 --out $@
 
-# synthesis of release 1.1
+sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+base_files = $(call sources_of,$(FLOW_SRC)/design.json)
+
+# synthesis of the full layout's sources
 synth: $(SYNTH)/$(DESIGN).v
 
-$(STAMPS)/synth: FORCE $(BASE_SRC)/design.json | $(STAMPS)/kit
-	$(call stamp,$(BASE_SRC)/design.json $(base_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
+$(STAMPS)/synth: FORCE $(FLOW_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(FLOW_SRC)/design.json $(base_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
 
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
 	$(call synthesize_sources,$(SYNTH),$(addprefix $(CURDIR)/,$(base_files)))
@@ -159,16 +188,27 @@ $(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/scan
 	  || { grep FAIL $(SCAN)/floorplan_check.txt; false; }
 
 # placement
-# a new full layout places the spare-cell groups too (SPARE_GROUPS=1).
-# Release 1.1 is rebuilt without them, as it was signed off, and release
-# 1.2 gets them from its ECO stage.
-SPARE_GROUPS ?= 0
-PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl)
+# a new full layout places the spare-cell groups too, with spare flops
+# near the register file. Release 1.1 is rebuilt without them, as it was
+# signed off, and release 1.2 gets them from its ECO stage.
+SPARE_GROUPS := $(if $(filter 2.0,$(RELEASE)),1,0)
+PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl flow/spare_flops.tcl)
+
+# the 125 MHz grade places the stream input and result output registers at
+# their pins, and holds the stream registers' clock no earlier than the
+# mean arrival that the port budgets count from
+export PORT_REGISTERS_AT_PINS := $(if $(filter 2.0,$(RELEASE)),1,0)
+
+# in a full layout, each spare group beyond the units' shares goes to the
+# farthest cell of the unit that has it, and the spare tie nets are held
+# against the repair steps that follow
+export SPARE_FULL_LAYOUT := $(if $(filter 2.0,$(RELEASE)),1,0)
+CTS_SCRIPTS := flow/cts.tcl $(if $(filter 2.0,$(RELEASE)),flow/port_clocks.tcl)
 
 place: $(PLACE)/$(DESIGN).odb
 
 $(STAMPS)/place: FORCE | $(STAMPS)/kit
-	$(call stamp,$(PLACE_SCRIPTS) flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(PLACE_SCRIPTS) flow/port_registers.tcl flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 	$(call layout_step,$@,$<,$(PLACE_SCRIPTS))
@@ -179,10 +219,10 @@ $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 cts: $(CTS)/$(DESIGN).odb
 
 $(STAMPS)/cts: FORCE | $(STAMPS)/kit
-	$(call stamp,flow/cts.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(CTS_SCRIPTS) flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/cts
-	$(call layout_step,$@,$<,flow/cts.tcl)
+	$(call layout_step,$@,$<,$(CTS_SCRIPTS))
 	cat $(CTS)/summary.txt
 
 # routing, antennas and fill
@@ -195,9 +235,31 @@ $(STAMPS)/route: FORCE | $(STAMPS)/kit
 	$(call stamp,flow/route.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
 
 $(ROUTE)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
-$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route
+$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route $(if $(filter 2.0,$(RELEASE)),$(CTS)/port_paths.txt)
 	$(call layout_step,$@,$<,flow/route.tcl)
 	cat $(ROUTE)/global_route.txt
+
+# placed timing
+# the port paths taken apart, and the slack by path group, at the slow
+# corner on the placed database and on the one with its clock tree, before
+# routing. In the 125 MHz grade, routing starts only once the worst stream
+# input and result output paths have slack there.
+.PHONY: placed-timing
+
+placed-timing: $(foreach stage,$(PLACE) $(CTS),$(stage)/port_paths.txt $(stage)/margins_placed.txt)
+
+define placed_report
+	LAYOUT_DB=$(abspath $<) TIMING_MODE=func TIMING_CORNER=slow_1p08V_125C CORNER_LIB_FILES='$(slow_libraries)' \
+	  SDC_FILE=$(abspath constraints/func.sdc) SIGNOFF_REPORT=none MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
+	  $(call layout_report,$(1),$@)
+	tail -1 $@
+endef
+
+$(PLACE)/port_paths.txt $(CTS)/port_paths.txt: %/port_paths.txt: %/$(DESIGN).odb scripts/port_paths.tcl
+	$(call placed_report,scripts/port_paths.tcl)
+
+$(PLACE)/margins_placed.txt $(CTS)/margins_placed.txt: %/margins_placed.txt: %/$(DESIGN).odb scripts/path_groups.tcl
+	$(call placed_report,scripts/path_groups.tcl)
 
 # final database, netlist and GDS
 # the cells' and SRAMs' layouts from the kit are merged into the final DEF
@@ -285,12 +347,32 @@ ci-flow: place
 
 eqcheck: $(BUILD)/equivalence/report.json
 
-$(STAMPS)/eqcheck: FORCE $(BASE_SRC)/design.json | $(STAMPS)/kit
-	$(call stamp,$(BASE_SRC)/design.json $(base_files) tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(value prove_equal),$(NUM_CORES))
+$(STAMPS)/eqcheck: FORCE $(FLOW_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(FLOW_SRC)/design.json $(base_files) tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(value prove_equal),$(NUM_CORES))
 
 $(BUILD)/equivalence/report.json: private VERILOG_FILES = $(addprefix $(CURDIR)/,$(base_files))
 $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
+
+# release 1.2 sources
+.PHONY: release-1.1 release-1.2 release-1.3 eco eco-sources eco-synth eco-mutants
+
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
+	$(call earlier_sources,$(ECO_SRC),$(PATCHES_1_3),eco/release_1_2.sources)
+
+# the 117.5 MHz line
+# in the 125 MHz grade's build, releases 1.1 to 1.3 are made by a make of
+# their own, since they share stage names with the grade's full layout.
+# Release 1.3's final DEF is the start that the grade's pins, outline and
+# supply landings are compared with.
+ifeq ($(RELEASE),2.0)
+release-1.1 release-1.2 release-1.3:
+	$(MAKE) --no-print-directory RELEASE=$(subst release-,,$@) $@
+
+$(METAL_LAYOUT)/$(DESIGN).def: release-1.3
+else
 
 # release 1.2
 # a functional ECO on the release 1.1 layout, which the stages above
@@ -298,16 +380,9 @@ $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 # reference for equivalence. The stage applies eco/patch.tcl and the
 # spare-cell groups to the release 1.1 database once it is shown to equal
 # the signed-off one.
-.PHONY: release-1.1 eco eco-sources eco-synth eco-mutants
-
 release-1.1: $(FINAL)/$(DESIGN).gds $(addprefix $(FINAL)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
 
 eco: $(ECO_LAYOUT)/$(DESIGN).gds
-
-eco-sources: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
-	$(call earlier_sources,$(ECO_SRC),$(PATCHES_1_3),eco/release_1_2.sources)
 
 eco_files = $(call sources_of,$(ECO_SRC)/design.json)
 
@@ -346,7 +421,7 @@ $(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
 # rebuild unchanged: spare cells of the control groups are wired into the
 # change, and only the wiring of Metal1 to Metal5 and its vias changes.
 # The synthesis of rtl/ is the reference for equivalence.
-.PHONY: release-1.2 metal metal-synth
+.PHONY: metal metal-synth
 
 release-1.2: $(ECO_LAYOUT)/$(DESIGN).gds $(addprefix $(ECO_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
 
@@ -403,6 +478,9 @@ $(METAL_LAYOUT)/clock_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-repor
 $(METAL_LAYOUT)/clock_ctl_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-report
 	$(call clock_report,ctl_clk)
 
+release-1.3: $(METAL_LAYOUT)/$(DESIGN).gds $(addprefix $(METAL_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+endif
+
 # mutants of the changes after freeze, on the checkout's own sources
 eco-mutants:
 	python3 scripts/eco_mutants.py . --out $(METAL)/mutants
@@ -416,17 +494,23 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,mutants,coverage --out $(METAL)/signoff/bench
 
+bench-2.0: $(G125_SRC)/design.json
+	signoff run signoff/$(DESIGN)_g125.toml --only lock,design,bench --out $(G125)/signoff/bench
+
 bench-1.2: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage --out $(ECO)/signoff/bench
 
 bench-1.1: $(BASE_SRC)/design.json
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/zelkova_rae/signoff/bench
 
 # earlier releases' sources, each checked against its digest
 sources: $(BASE_SRC)/design.json $(ECO_SRC)/design.json
 
+# the configuration of the full layout's release
+FLOW_SIGNOFF := signoff/$(if $(filter 2.0,$(RELEASE)),$(DESIGN)_g125,$(DESIGN)).toml
+
 early: ci-flow
-	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
+	signoff run $(FLOW_SIGNOFF) --early $(PLACE)/$(DESIGN).def --out $(BUILD)/signoff/early
 
 floorplan-check: place
 	python3 scripts/check_floorplan.py $(PLACE)/$(DESIGN).def --stage placed
@@ -437,24 +521,54 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test sources bench eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test sources bench bench-2.0 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
 # the whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
 # cells, the project's checks of the final layout and netlist, the IR maps,
-# the slack by path group and the hand-off views. It signs off release 1.3
-# unless RELEASE=1.1 or 1.2 is given. SIGNOFF_FLAGS=--record renews
+# the slack by path group and the hand-off views. It signs off release 2.0
+# unless RELEASE=1.3, 1.2 or 1.1 is given. Release 2.0's run also builds
+# release 1.3, whose final DEF its pins, outline and supply landings are
+# compared with, checks the spare flops' reach, times the port paths, and
+# compares its views with release 1.3's. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants)
+GRADE_CHECKS := $(if $(filter 2.0,$(RELEASE)),release-1.3 spare-reach)
+GRADE_REPORTS := $(if $(filter 2.0,$(RELEASE)),port-paths compare-views)
+
+signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS)
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/ir
 	signoff run signoff/$(SIGNOFF_NAME).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
 	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
-	$(MAKE) --no-print-directory ir-maps margins views
+	$(MAKE) --no-print-directory ir-maps margins views $(GRADE_REPORTS)
+
+# spare flops of the register file, on the final layout
+.PHONY: spare-reach port-paths compare-views
+
+spare-reach: $(LAYOUT)/$(DESIGN).odb
+	python3 scripts/spare_reach.py $(LAYOUT)/$(DESIGN).def --reach-um 150 --units control,regs > $(LAYOUT)/spare_reach.txt \
+	  || { tail -15 $(LAYOUT)/spare_reach.txt; false; }
+	tail -3 $(LAYOUT)/spare_reach.txt
+
+# port paths of the final layout, on sign-off's parasitics
+port-paths: $(LAYOUT)/$(DESIGN).odb scripts/port_paths.tcl $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
+	LAYOUT_DB=$(abspath $<) TIMING_CORNER=slow_1p08V_125C CORNER_LIB_FILES='$(slow_libraries)' \
+	  SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(abspath $(MARGIN_SIGNOFF))/parasitics/slow_1p08V_125C.spef \
+	  $(call layout_report,scripts/port_paths.tcl,$(LAYOUT)/port_paths_slow.txt)
+	tail -1 $(LAYOUT)/port_paths_slow.txt
+
+# views against release 1.3's
+# the abstract and the pin order must equal release 1.3's, and every other
+# difference is listed.
+compare-views: views
+	$(MAKE) --no-print-directory RELEASE=1.3 view-files
+	python3 scripts/compare_views.py $(VIEWS) $(METAL)/views --equal $(DESIGN).lef pin_order.csv > $(VIEWS)/compare_1_3.txt \
+	  || { tail -20 $(VIEWS)/compare_1_3.txt; false; }
+	cat $(VIEWS)/compare_1_3.txt
 
 # IR maps and power by unit
 # the pictures in doc/ are drawn from the two sign-off runs of the final
@@ -476,7 +590,7 @@ ir-maps:
 # are marked.
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
-	  START_DEF=$(if $(filter 1.1,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
+	  START_DEF=$(if $(filter 1.1 2.0,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
 	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
 	  || { tail -5 $(LAYOUT)/image.log; false; }
 

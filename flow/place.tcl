@@ -13,6 +13,12 @@ buffer_ports
 # the SRAMs short and leaves room for repair and the clock tree.
 global_placement -timing_driven -density 0.60
 
+# port registers
+# the 125 MHz grade places its port registers at their pins
+if {$::env(PORT_REGISTERS_AT_PINS)} {
+  apply {{script} {source $script}} [file join [file dirname [info script]] port_registers.tcl]
+}
+
 # scan chains
 apply {{script} {source $script}} [file join [file dirname [info script]] stitch.tcl]
 
@@ -49,19 +55,43 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # timing gaps
 # an endpoint is untimed if no check or bound gives it a setup slack.
 # Outputs of cells that drive nothing, such as the unused read port of the
-# two-port SRAM, end no path and are passed over.
+# two-port SRAM, end no path and are passed over. So is an input of a gate
+# whose other input a tie cell holds at the controlling value, such as the
+# read multiplexer behind the revision ties, because the timer cuts the
+# gate's arcs there and no path ends at the pin. Register data pins are
+# never passed over.
 utl::teeStringBegin
 check_setup -verbose -no_clock -loops -generated_clocks
 set gaps [utl::teeStringEnd]
+set data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set data_pins [get_full_name $pin] 1
+}
 set untimed {}
+set cut 0
 foreach pin [sta::endpoints] {
   if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
     continue
   }
-  if {[get_property $pin slack_max] eq "INF"} {
-    lappend untimed [get_full_name $pin]
+  if {[get_property $pin slack_max] ne "INF"} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set held 0
+  if {![get_property $pin is_port] && ![dict exists $data_pins $name]} {
+    foreach other [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
+      if {[sta::pin_sim_logic_value $other] in {0 1}} {
+        set held 1
+      }
+    }
+  }
+  if {$held} {
+    incr cut
+  } else {
+    lappend untimed $name
   }
 }
+puts "place: $cut gate inputs cut by a constant on another input"
 if {[llength $untimed]} {
   error "[llength $untimed] endpoints are untimed, such as [lindex $untimed 0]"
 }

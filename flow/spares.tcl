@@ -365,12 +365,56 @@ proc spare_farthest {points centres} {
 set reach [expr {400 * $dbu}]
 set most [expr {int(0.02 * $instance_count / $group_size)}]
 set farthest_of [dict create]
+set centres_of [dict create]
 foreach {unit - -} $units {
-  dict set farthest_of $unit [spare_farthest [dict get $cells $unit] \
-    [spare_clusters [dict get $cells $unit] [dict get $shares $unit]]]
+  dict set centres_of $unit [spare_clusters [dict get $cells $unit] [dict get $shares $unit]]
+  dict set farthest_of $unit [spare_farthest [dict get $cells $unit] [dict get $centres_of $unit]]
 }
 set total [tcl::mathop::+ {*}[dict values $shares]]
-while {$total < $most} {
+
+# In a full layout (SPARE_FULL_LAYOUT=1) each further group goes to the
+# farthest cell of the unit that has it, and the other groups stay where
+# they are. k-means gives a new group to the crowd of its unit, so a lone
+# cell far from the rest, such as a gate placed among another unit's
+# logic, was never reached and took every group left. The release 1.2 ECO
+# ran with k-means alone.
+proc spare_farthest_cell {points centres} {
+  set farthest -1
+  set cell {}
+  foreach point $points {
+    lassign $point x y
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set cell $point
+    }
+  }
+  return $cell
+}
+
+while {$::env(SPARE_FULL_LAYOUT) && $total < $most} {
+  set worst ""
+  dict for {unit farthest} $farthest_of {
+    if {$farthest > $reach && ($worst eq "" || $farthest > [dict get $farthest_of $worst])} {
+      set worst $unit
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set centres [dict get $centres_of $worst]
+  lappend centres [spare_farthest_cell [dict get $cells $worst] $centres]
+  dict set centres_of $worst $centres
+  dict incr shares $worst
+  incr total
+  dict set farthest_of $worst [spare_farthest [dict get $cells $worst] $centres]
+}
+
+while {!$::env(SPARE_FULL_LAYOUT) && $total < $most} {
   set worst ""
   dict for {unit farthest} $farthest_of {
     if {$farthest > $reach && ($worst eq "" || $farthest > [dict get $farthest_of $worst])} {
@@ -431,7 +475,12 @@ foreach row [$block getRows] {
 set groups {}
 foreach {unit - -} $units {
   set anchors {}
-  foreach centre [spare_clusters [dict get $cells $unit] [dict get $shares $unit]] {
+  if {$::env(SPARE_FULL_LAYOUT)} {
+    set centres [dict get $centres_of $unit]
+  } else {
+    set centres [spare_clusters [dict get $cells $unit] [dict get $shares $unit]]
+  }
+  foreach centre $centres {
     lassign $centre x y
     set best -1
     set best_distance Inf
@@ -518,12 +567,17 @@ check_placement -verbose
 
 # dont touch
 # the flop is left free, because the clock tree builder stops at a flop
-# that it may not touch.
+# that it may not touch. In a full layout the tie nets are held too, since
+# the repair steps that follow would buffer them for their fanout, and a
+# spare input behind a buffer no longer shows as free.
 foreach {prefix unit members} $spares {
   foreach inst $members {
     if {[$inst getName] ne "${prefix}_flop"} {
       $inst setDoNotTouch 1
     }
+  }
+  if {$::env(SPARE_FULL_LAYOUT)} {
+    [$block findNet ${prefix}_low] setDoNotTouch 1
   }
 }
 

@@ -16,7 +16,10 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
   $(VIEWS)/pin_order.csv
 
-.PHONY: views check-views
+.PHONY: views view-files check-views
+
+# the views without the IR maps, which only a release's own sign-off draws
+view-files: $(VIEW_FILES) $(VIEWS)/check.txt
 
 # the views' own scripts and constraints, by content
 VIEW_SCRIPTS := flow/views.mk flow/views_abstract.tcl flow/views_model.tcl flow/views_sdc.tcl \
