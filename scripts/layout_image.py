@@ -104,7 +104,7 @@ def classify(components, blocks, nets, start, tied):
         if start is not None and name.startswith("spare_") and name in wired and name not in tied:
             label[name] = USED[0]
             continue
-        if start is not None and name.startswith("spare_"):
+        if name.startswith("spare_"):
             label[name] = SPARE[0]
             continue
         if start is not None and name not in start:
@@ -163,11 +163,15 @@ def main():
         _, start, _, _ = read_def(os.environ["START_DEF"])
     label = classify(components, blocks, nets, start, tied)
 
+    # a full layout with spare groups marks them alone
     marked = {CLOCK[0]: 6.0}
     extra = []
     if start is not None:
         marked.update({SPARE[0]: 12.0, ADDED[0]: 16.0, USED[0]: 24.0})
         extra = [(None,) + SPARE, (None,) + ADDED, (None,) + USED]
+    elif SPARE[0] in label.values():
+        marked[SPARE[0]] = 12.0
+        extra = [(None,) + SPARE]
     legend = []
     for _, text, colour in UNITS + [(None,) + NEUTRAL, (None,) + CLOCK] + extra:
         if (text, colour) not in legend:

@@ -21,7 +21,13 @@ def main():
     options = parser.parse_args()
     options.out = os.path.abspath(options.out)
     designs = options.designs or ['rtl', os.path.join(ROOT, 'build/zelkova_rae/1_synth/zelkova_rae.v')]
-    sources = json.load(open(options.sources))['files']
+    description = json.load(open(options.sources))
+    sources = description['files']
+    periods = [clock['period_ns'] for clock in description['clocks'] if clock['port'] == 'clk']
+    if len(periods) != 1:
+        print('FAIL: %s gives no single clk period' % options.sources)
+        return 1
+    period = '+period_ns=%s' % periods[0]
 
     passed = True
     for number, design in enumerate(designs):
@@ -35,13 +41,14 @@ def main():
         os.makedirs(folder, exist_ok=True)
         log = os.path.join(folder, 'simulation.log')
         status = subprocess.run([os.path.join(ROOT, 'tools', 'simulate.sh'), 'reset_check_tb', log] + files
-                                + [os.path.join(ROOT, 'tests', 'reset', 'reset_check_tb.sv')], cwd=folder).returncode
+                                + [os.path.join(ROOT, 'tests', 'reset', 'reset_check_tb.sv'), period],
+                                cwd=folder).returncode
         lines = [line.strip() for line in open(log, errors='replace') if line.strip().startswith('reset check:')]
         summary = [line for line in lines if re.search(r'\d+ checks over', line)]
         good = status == 0 and len(summary) == 1 and ' 0 unknown, 0 not low' in summary[0]
         passed &= good
         text = summary[0][len('reset check: '):] if summary else 'no result from the simulator'
-        print('%s %s: %s' % ('PASS' if good else 'FAIL', label, text))
+        print('%s %s at %s ns: %s' % ('PASS' if good else 'FAIL', label, periods[0], text))
         for line in lines:
             if line not in summary:
                 print('  ' + line[len('reset check: '):])

@@ -3,7 +3,9 @@ module reset_check_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime PERIOD = 8.51ns;
+  // the grade's clk period, from +period_ns
+  realtime period = 8.51ns;
+  real     period_ns;
   localparam realtime CTL_DELAY = 0.3ns;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CTL_RESET_CYCLES = 8;
@@ -67,10 +69,12 @@ module reset_check_tb;
 
   // ctl_clk rises CTL_DELAY after every other rising edge of clk
   initial begin : clocks
+    if ($value$plusargs("period_ns=%f", period_ns))
+      period = period_ns * 1ns;
     forever begin
-      #(PERIOD / 2) clk = 1'b1;
+      #(period / 2) clk = 1'b1;
       #(CTL_DELAY) ctl_clk = ~ctl_clk;
-      #(PERIOD / 2 - CTL_DELAY) clk = 1'b0;
+      #(period / 2 - CTL_DELAY) clk = 1'b0;
     end
   end
 
