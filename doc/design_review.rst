@@ -201,3 +201,77 @@ those of release 1.3.
      - bench runs ``axi`` (both), ``status`` and ``irq_waiting``, which
        read ``ID`` in full, and ``scripts/eco_mutants.py``, which swaps
        each tie cell and restores bits 0 and 1 together to revision 0x01
+
+The 125 MHz grade
+-----------------
+
+The plan's section on the 125 MHz grade (release 2.0) was reviewed in the
+same way, with the requirements and the whole plan as input, for faults
+that the move of ``clk`` from 8.51 to 8.0 ns causes in the budgets and at
+changes of corner and mode. The plan was changed as stated for G1 to G4.
+The same reading recomputed the 256x32 read, the SRAM input setup and
+hold, the result outputs, scan shift, the power and the cycle figures at
+8.0 ns and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.3 starts at 55.99% on an outline that the chip holds. A
+       synthesis for 8.0 ns that grows the cell area by 3% (553,900
+       instead of 537,763 um2, with 1,495,040 um2 of macros) starts at
+       about 56.4%, above the high end, with no way to grow the outline.
+     - high
+     - The grade is synthesized with release 1.3's settings and timing
+       repair is left to the layout, so its netlist keeps the area of the
+       same RTL synthesized for 8.51 ns within 1%. A grade that needs more
+       area goes back to review rather than onto a fuller outline.
+     - synthesis area at both periods, and utilization at the floorplan
+       with and without the spare groups, beside release 1.3's (run
+       record Release 2.0)
+   * - G2
+     - The plan took release 1.3's worst port path (+0.57 ns) for a
+       stream input and gave the stream inputs about +0.06 ns of their
+       4.34 ns, with nothing holding the registers' clock arrival. The
+       budgets count from the mean arrival, so a stream register clocked
+       0.1 ns before the mean, well inside the 0.6 ns skew, fails by
+       0.04 ns.
+     - medium
+     - The stream input registers are placed at their pins by script and
+       their clock arrives no earlier than the mean. The worst
+       stream-input and result-output paths are taken apart at placement,
+       and routing starts only with both positive. Release 1.3's worst
+       port path is in fact a control input (``s_axil_awaddr[3]`` to
+       ``u_regs.centre_y[4]``), so the plan's table gives each interface
+       apart.
+     - ``scripts/port_paths.tcl`` at placement (port buffer, wire, logic,
+       clock arrival against the mean), and sign-off setup of the port
+       paths at the slow corner
+   * - G3
+     - The crossing budget was stated as one core cycle plus the 0.6 ns
+       window, but the window never adds to setup. A ``ctl_clk`` to
+       ``clk`` path is launched at the window's late edge and has
+       8.0 - 0.6 - 0.26 ns less setup, so a path as slow as release 1.3's
+       worst crossing (+1.31 ns at 8.51 ns) keeps about +0.20 ns that way,
+       not the +0.80 ns of the other direction.
+     - low
+     - The plan gives each direction its own budget, and the two are
+       reported apart.
+     - ``scripts/path_groups.tcl``: margins by path group with the
+       crossings split by direction, at the slow and fast corners with
+       the window applied
+   * - G4
+     - Bench runs other than the workload run at the testbench's default
+       period of 8.51 ns, so the grade's logs, its virus window and its
+       power would be those of 117.5 MHz.
+     - low
+     - Every bench run of the grade passes ``+period_ns=8.0``, with
+       ``ctl_clk`` at twice that and the same 0 to 0.6 ns offset.
+     - the grade's design file from ``scripts/grade_design.py``, and the
+       bench logs and virus power of its sign-off run

@@ -514,6 +514,28 @@ on.
        and lockup latches, lengths differing by at most one, every scan flop
        on a chain
 
+The 125 MHz grade
+-----------------
+
+Release 2.0, the 125 MHz grade, keeps the outline, the macro places, the
+pins and their order, the power grid and the tap landings of this document,
+so that the chip holds one slot for both grades. Sign-off's frozen check
+of the grade compares its pins, pin order, outline and landings with
+release 1.3's.
+
+The outline is not resized for the grade. Its netlist is synthesized with
+release 1.3's settings, and timing repair is left to the layout, so that
+the cell area stays within 1% of the same RTL synthesized for 8.51 ns.
+Each 1% of the frozen cell area is 0.15 points of utilization (5,378 um2
+over the 3.630 mm2 core). The grade then starts at the freeze's 55.99% plus
+the few cells of the release 1.2 and 1.3 changes (release 1.3's synthesis
+has 29,905 logic cells against the frozen 29,752). The spare groups, which
+took 0.29 points on release 1.1, and the register file's spare flops are
+placed later in the flow, so utilization at the floorplan is given with
+and without them, beside release 1.3's, in the run record Release 2.0. A
+grade that needs more area to close goes back to review rather than onto a
+fuller outline.
+
 Open points
 -----------
 

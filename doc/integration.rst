@@ -8,18 +8,22 @@ the outline, macro places and grid in the Zelkova-RAE floorplan document.
 These notes describe release 1.3, the layout of release 1.2 changed in its
 signal wiring alone (section Release 1.3). Release 1.2 is the layout of
 release 1.1 with a functional ECO and spare-cell groups added (section
-Release 1.2).
+Release 1.2). Release 2.0 is a second grade of the same design at 125 MHz,
+which the chip can take into the same slot (section The two grades).
 
 Views
 -----
 
-``make views`` builds every view from the final database of release 1.3
-(``build/zelkova_rae_metal/9_metal``) into ``build/zelkova_rae_metal/views``
-and checks the timing models and the abstract before it ends. With
-``RELEASE=1.2`` it builds those of release 1.2 from
-``build/zelkova_rae_eco/8_eco`` into ``build/zelkova_rae_eco/views``, and
-with ``RELEASE=1.1`` those of release 1.1 from ``build/zelkova_rae/7_final``
-into ``build/zelkova_rae/views``. The rules are in ``flow/views.mk``.
+``make views`` builds every view of release 2.0 from its final database
+into ``build/zelkova_rae_g125/views`` and checks the timing models and the
+abstract before it ends. With ``RELEASE=1.3`` it builds those of release
+1.3 from ``build/zelkova_rae_metal/9_metal`` into
+``build/zelkova_rae_metal/views``, with ``RELEASE=1.2`` those of release
+1.2 from ``build/zelkova_rae_eco/8_eco`` into
+``build/zelkova_rae_eco/views``, and with ``RELEASE=1.1`` those of release
+1.1 from ``build/zelkova_rae/7_final`` into ``build/zelkova_rae/views``.
+The rules are in ``flow/views.mk``. The table names the files of release
+1.3, and every release takes the same files from its own final stage.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +562,78 @@ delay at the fast corner, so the repair cells in front of the read data
 registers move with the tie cells: release 1.3 moved a delay cell and a
 buffer from bit 0 to bit 1.
 
+The two grades
+--------------
+
+Release 1.3 is the grade at 117.5 MHz and release 2.0 the grade at
+125 MHz. Release 2.0 is a new full layout of release 1.3's RTL, unchanged,
+on the same outline, with the same pins and pin order, macro places, power
+grid and supply landings. Sign-off's frozen check of release 2.0 compares
+its ports, pins, pin order, outline and TopMetal2 landings with release
+1.3's final DEF, so a chip can take either grade into the same slot. Both
+are built from one checkout, and the chip's RTL simulation takes the same
+sources for both (section RTL for the chip's simulation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - release
+     - ``clk``
+     - ``ctl_clk``
+     - views
+   * - 117.5 MHz
+     - 1.3
+     - 8.51 ns
+     - 17.02 ns
+     - ``make views RELEASE=1.3``, in ``build/zelkova_rae_metal/views``
+   * - 125 MHz
+     - 2.0
+     - 8.0 ns
+     - 16.0 ns
+     - ``make views``, in ``build/zelkova_rae_g125/views``
+
+Views of each grade
+~~~~~~~~~~~~~~~~~~~
+
+For each grade the chip takes that grade's own set of views: the GDS, the
+abstract, the timing models at the three corners with that grade's clocks,
+the netlist, the SPEF, the constraints of both modes with that grade's
+periods, the pin order and the IR maps at that grade's power. The views of
+one grade never serve the other. The two layouts differ in every cell
+place and wire, so the models' arcs, the clock arrival that the port
+budgets are written against (``clock_arrival.txt``) and the scan chains
+differ too, and the chip makes its scan patterns for each grade from that
+grade's netlist.
+
+Telling the grades apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Function, register map and cycle behaviour are the same in both grades,
+and ``ID`` reads 0x5A4B0102 in both. The chip therefore tells the grades
+apart by its own part number. A later change to either layout takes the
+next layout revision that neither grade has used, so the first such change
+reads 0x5A4B0103 whichever grade it is made on.
+
+Clocks at 125 MHz
+~~~~~~~~~~~~~~~~~
+
+At 125 MHz ``clk`` has a period of 8.0 ns and ``ctl_clk`` of 16.0 ns
+(62.5 MHz). ``ctl_clk`` must still be ``clk`` divided by two, with every
+rising edge arriving at the block's pin 0 to 0.6 ns after the rising edge
+of ``clk`` that it follows, at every corner, as in section Requirements on
+the chip. Every other requirement on the chip holds in both grades as
+stated there. The port budgets keep their nanoseconds (section Port
+budgets), the reset lengths their cycles, and scan shift runs at 25 MHz.
+
+Power at 125 MHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock. Release 1.3's 59.75 mW in the
+power-virus window, scaled to 125 MHz, gives about 63.6 mW for release
+2.0, an estimate that leakage, which does not scale, keeps on the high
+side. The block's own drop at 1.25 times that power rises from 0.525% to
+about 0.56% on the worst rail, against the 2% of the specification. The
+measured power and drop of release 2.0, and its pass-2 figures, are in the
+run record Release 2.0, and the chip's power plan must take the grade's
+own figure.

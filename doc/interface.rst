@@ -21,13 +21,15 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 117.5 MHz (8.51 ns)
+     - core clock, 117.5 MHz (8.51 ns) in releases 1.x, 125 MHz (8.0 ns)
+       in release 2.0
    * - ``rst_n``
      - in
      - core reset, active low
    * - ``ctl_clk``
      - in
-     - control clock, 58.75 MHz (17.02 ns), divided from ``clk`` by two
+     - control clock, divided from ``clk`` by two: 58.75 MHz (17.02 ns) in
+       releases 1.x, 62.5 MHz (16.0 ns) in release 2.0
    * - ``ctl_rst_n``
      - in
      - control reset, active low
@@ -348,8 +350,8 @@ reset rules above.
      - read
      - 0x5A4B0102
      - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x02 in
-       release 1.3 (the whole register reads 0x5A4B0101 in release 1.2,
-       and 0x5A4B0100 in releases 1.0 and 1.1)
+       releases 1.3 and 2.0 (the whole register reads 0x5A4B0101 in
+       release 1.2, and 0x5A4B0100 in releases 1.0 and 1.1)
    * - 0x004
      - ``CTRL``
      - read, write
@@ -442,7 +444,10 @@ Reference and profile values are 32-bit two's complement.
 
 Each bit of the layout revision in ``ID`` is driven by a tie cell of its own
 (``u_regs.u_revision.u_bit0`` to ``u_bit7``), so that a metal-only change
-can set a new revision without touching the base layers.
+can set a new revision without touching the base layers. Release 2.0 is
+the 125 MHz grade of release 1.3 and reads the same value, so a chip tells
+the two grades apart by its own part number. A later change to either
+layout takes the next revision value that neither grade has used.
 
 ``STATUS.WAITING`` shows that the stream is stalled on a frame's last beat.
 The pixel writer flags every ``clk`` cycle in which ``s_axis_tvalid`` and

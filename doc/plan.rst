@@ -12,6 +12,8 @@ nothing added and nothing removed. This document is its
 specification: the algorithm and its number formats, the units and their
 interfaces, the clocking, the floorplan and the power grid. What is seen at
 the ports and registers is specified in the Zelkova-RAE interface document.
+Release 2.0 lays the same RTL out again for 125 MHz (section The 125 MHz
+grade).
 
 Algorithm
 ---------
@@ -607,6 +609,10 @@ its reset asserted, the flop never switches.
 The groups are added after the fill is removed and before the release's own
 changes are placed and routed. The same script can run after detailed
 placement in a full layout, where it depends on no routing.
+Release 2.0 places them that way in its full flow, and they are routed
+with the rest of the layout. The count and places of its groups follow from
+its own netlist and placement. Since the release 1.3 function comes from
+the RTL in that layout, every group starts whole.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -701,6 +707,19 @@ has no free flop left within 950 um of the register file, so a later
 change that needs a control register takes ``spare_control_01`` (1,531,
 880) or ``00``, or a group of another unit.
 
+Spare flops of the register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group holds one flop, and after release 1.3 the control unit has no free
+flop near the register file. A new register bit there would sit as far
+away as release 1.3's W1C request did (about 600 um, with 1.01 ns more
+setup on ``s_axil_wdata[2]`` at the slow corner). From release 2.0,
+``flow/spare_flops.tcl`` therefore adds spare flops beside the groups,
+each named ``spare_regs_NN_flop`` with a tie-low cell that holds its
+inputs as in a group, until every flop of ``u_regs`` has a free spare flop
+within 150 um. ``scripts/spare_reach.py`` checks that distance on the
+routed layout.
+
 Group places
 ~~~~~~~~~~~~
 
@@ -709,6 +728,8 @@ results folder of its stage (``build/zelkova_rae_eco/8_eco`` for release
 1.2). The table below was written by the ECO stage of release 1.2 on the
 release 1.1 layout. The centre is the mean of the group's cell centres, and
 the served cells are the unit's logic cells nearest to that group.
+Release 2.0's table is written by the same script in its full flow under
+``build/zelkova_rae_g125``.
 
 ================  =======  =======  =======  =====  ======  =============
 group             unit     x (um)   y (um)   cells  served  farthest (um)
@@ -791,3 +812,164 @@ Test
 
 Every flop is a scan flop, in 8 chains whose lengths differ by at most one.
 Clock gates take ``scan_en`` as their test enable.
+
+The 125 MHz grade
+-----------------
+
+Release 2.0 is the block at 125 MHz, for a chip whose camera and motion
+controller run faster. It is a new full layout of release 1.3's RTL,
+unchanged, with ``clk`` at 8.0 ns (125 MHz) and ``ctl_clk`` at 16.0 ns
+(62.5 MHz). ``ctl_clk`` is still divided from ``clk``, with its edges 0 to
+0.6 ns after the ``clk`` edge that they follow. Release 1.3 at 117.5 MHz
+stays signed off and is built from the same checkout
+(``make signoff RELEASE=1.3``), and the two layouts are the two grades of
+one design.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Function, register map, cycle behaviour and ``ID`` (0x5A4B0102) are the
+same in both grades, so the chip tells them apart by its own part number.
+A later change to either layout takes the next revision value that neither
+grade has used. The outline, edges, pins, macros, power grid and taps are
+those of release 1.3, because the chip's floorplan holds the block's slot,
+and a chip can take either grade into it. Sign-off's ``[frozen]`` check of
+the grade compares the ports, pins, pin order, outline and TopMetal2 supply
+landings with release 1.3's final DEF, which make rebuilds for it.
+
+Every figure that the requirements give in nanoseconds keeps its value,
+because it describes the neighbours and the chip: the uncertainty (0.26 ns
+setup, 50 ps hold), the port budgets, the ``ctl_clk`` window, scan shift at
+25 MHz, and the clock tree's 3.0 ns insertion delay and 0.6 ns skew.
+Figures in cycles keep their cycles. At 10 lanes a frame takes 41,650
+cycles and the result follows a frame's last pixel within 41,649 (workload
+run of release 1.3), both under 45,000. A frame of 41,650 cycles takes
+333.2 us at 125 MHz. The IR limits are unchanged and hold at the grade's
+power at 125 MHz. Hold does not depend on the period and keeps its
+targets. The
+locked periods are ceilings, so the grade signs off under the same locked
+limits with its own configuration.
+
+One set of constraints serves both grades. ``constraints/func.sdc`` takes
+the periods from one table, selected by the environment variable
+``CLOCK_GRADE`` (``g117`` for 8.51 ns, ``g125`` for 8.0 ns), with
+``ctl_clk`` at twice ``clk`` and the reset pins' maximum delay following
+each period. The grade's sign-off configuration is
+``signoff/zelkova_rae_g125.toml`` (``zelkova_rae-g125``). It sets
+``CLOCK_GRADE=g125`` for its modes and takes a design file that
+``scripts/grade_design.py`` makes from ``design.json``, with periods of
+8.0 and 16.0 ns and ``+period_ns=8.0`` on every bench run, so that no run
+judges the grade at 8.51 ns. The testbench is release 1.3's, unchanged.
+Make builds release 2.0 by default, in ``build/zelkova_rae_g125``, and
+``RELEASE=1.3``, ``1.2`` and ``1.1`` build the earlier line.
+
+Synthesis uses release 1.3's settings and leaves timing repair to the
+layout, so that the netlist keeps the area that the outline was sized for.
+The Zelkova-RAE floorplan document, section The 125 MHz grade, gives the
+rule. The gather path and the correlator are laid out again for 8.0 ns
+from the same floorplan.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+The budgets are at the slow corner with 5% derate. Release 1.3's slack by
+path group is that of its closing run (run record Release 1.3, section
+Slack by path group). Its slack by interface and by crossing direction was
+read with the same timer, constraints and sign-off parasitics on its final
+database, and the worst of these equal the groups' figures. The figures at
+8.0 ns are estimates, release 1.3's slack less what the shorter period
+takes (0.51 ns of a ``clk`` cycle, 1.02 ns of a ``ctl_clk`` cycle), and
+the measured ones are in the run record Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - time at 8.0 ns
+     - release 1.3 slack
+     - estimate at 8.0 ns
+   * - 512x64 read into the capture flops
+     - 8.0 - 0.26 ns, less 6.6 x 1.05 ns clock-to-output and setup
+     - +0.76 ns
+     - +0.25 ns
+   * - 256x32 read
+     - 8.0 - 0.26 ns, less 5.3 x 1.05 ns and setup
+     - within the SRAM outputs
+     - +1.6 ns
+   * - stream inputs to registers, after 3.4 ns outside
+     - 8.0 - 3.4 - 0.26 = 4.34 ns, less setup
+     - +1.34 ns (``s_axis_tuser`` to ``u_writer.frame_err``)
+     - +0.83 ns
+   * - ``s_axis_tlast`` to ``s_axis_tready``, 3.4 ns outside at each end
+     - 8.0 - 3.4 - 3.4 - 0.26 = 0.94 ns
+     - +0.61 ns
+     - +0.10 ns
+   * - result and ``irq`` outputs, after 4.25 ns outside
+     - 8.0 - 4.25 - 0.26 = 3.49 ns
+     - +1.50 ns (``res_data[36]``)
+     - +0.99 ns
+   * - control inputs, after 7.7 ns outside
+     - 16.0 - 7.7 - 0.26 = 8.04 ns, less setup
+     - +0.57 ns (``s_axil_awaddr[3]`` to ``u_regs.centre_y[4]``)
+     - -0.46 ns with release 1.3's delay cells
+   * - control outputs, after 7.7 ns outside
+     - 16.0 - 7.7 - 0.26 = 8.04 ns
+     - +5.26 ns
+     - +4.2 ns
+   * - ``clk`` to ``ctl_clk``, captured at the window's early edge
+     - 8.0 - 0.26 ns, less setup
+     - +1.31 ns (into ``u_regs.s_axil_rdata[1]``)
+     - +0.80 ns
+   * - ``ctl_clk`` to ``clk``, launched at the window's late edge
+     - 8.0 - 0.6 - 0.26 ns, less setup
+     - +1.68 ns (``scan_out[5]``)
+     - +1.17 ns, and +0.20 ns for a path as slow as the other direction's
+   * - the rest (gather, interpolator, correlator)
+     - 8.0 - 0.26 ns, less setup
+     - +0.53 ns
+     - +0.02 ns before the layout is rebuilt
+
+The SRAM read data keeps its capture flops with no logic in front of them,
+and the SRAM clock pins may be tapped earlier than the flops within the
+skew limit. Every result output comes straight from a register, with only
+buffers after it. The two crossing
+directions have their own budgets and are reported apart by
+``scripts/path_groups.tcl``, which gives the margins by path group at each
+corner.
+
+The port budgets count from the mean clock arrival at the port registers,
+so a stream input register clocked 0.1 ns before the mean loses 0.1 ns.
+The stream input registers are therefore placed at their pins by script,
+and their clock arrival is held no earlier than that mean.
+``scripts/port_paths.tcl`` prints the breakdown of the worst stream-input
+and result-output paths (port buffer, wire, logic, clock arrival against
+the mean) at placement and after routing, and routing starts only with
+both positive. The path from ``s_axis_tlast`` to ``s_axis_tready`` counts
+both of its budgets from the same clock pin, so its clock arrival cancels,
+and it has 0.94 ns for its gates and the port buffers.
+
+The control inputs are the tightest port paths at 8.0 ns, although their
+budget is counted on a 16.0 ns cycle, because each ``ctl_clk`` cycle is
+1.02 ns shorter. About 4.6 ns of release 1.3's worst control input path at
+the slow corner are hold delay cells, more than the path needs for its own
+hold (+1.04 ns at the fast corner), since the cells also serve shorter
+paths through the same pins. With the same cells it would miss setup by
+about 0.46 ns, so the layout must repair hold on the control inputs
+against their setup, and the run record Release 2.0 gives their margin.
+
+Where a path still fails with placement, sizing and buffering done, the
+RTL gets a register stage only with the report that shows the failure.
+Cycle behaviour is part of the grade, so such a stage is a change of the
+design and goes to review before it is made.
+
+Power
+~~~~~
+
+Dynamic power rises with the clock. Release 1.3's 59.75 mW in the virus
+window, scaled to 125 MHz, gives about 63.6 mW, an upper estimate since
+leakage does not scale. The drop at 1.25 times the virus power then rises
+from 0.525% to about 0.56% per rail, against the 2% limit (1.6% at the
+analysed power). The drop at the clock-tree cells and the pass-2 window
+are checked again at 125 MHz, with the workload run at 8.0 ns giving the
+activity and the virus window. The measured figures are in the run record
+Release 2.0.
