@@ -596,9 +596,12 @@ image: $(LAYOUT)/$(DESIGN).odb
 
 # slack by path group
 # each mode and corner is timed in a session of its own on the parasitics of
-# a sign-off run, whose report the worst slack is checked against.
+# a sign-off run, whose report the worst slack is checked against. The
+# router's timer gives the 512x64 SRAMs' read data a slower edge than
+# sign-off's (0.130 against 0.100 ns at A_DOUT[31] of u_f0_p1, same load),
+# which makes a read path 10 ps worse, so the match is held to 15 ps.
 MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
-MARGIN_TOLERANCE ?= 0.003
+MARGIN_TOLERANCE ?= 0.015
 MARGIN_SESSIONS := func-slow func-fast shift-slow shift-fast
 slow_signoff_corner := slow_1p08V_125C
 fast_signoff_corner := fast_1p32V_m40C

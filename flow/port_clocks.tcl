@@ -5,7 +5,10 @@ set block [ord::get_db_block]
 # so a register that a stream input reaches first loses whatever its clock
 # comes before the mean. Such registers, taken leaf by leaf, get a buffer
 # of their own between the leaf and their clock pins, one more each round
-# until none is early at either corner.
+# until none is early at either corner. Registers within 30 ps of the mean
+# count as early here, because routing moved their arrival against the
+# mean by up to 12 ps in a first layout.
+set guard 0.03
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -23,13 +26,13 @@ foreach pin [get_fanout -from [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_t
 }
 set stream_clock_pins [dict keys $stream_clock_pins]
 
-proc early_pins {pins} {
+proc early_pins {pins guard} {
   set early {}
   dict for {corner latencies} [::clock_arrival::sinks clk] {
     set mean [::clock_arrival::mean $latencies]
     dict for {pin latency} $latencies {
       set name [get_full_name $pin]
-      if {$name in $pins && $latency < $mean} {
+      if {$name in $pins && $latency < $mean + $guard} {
         dict set early $name 1
       }
     }
@@ -39,7 +42,7 @@ proc early_pins {pins} {
 
 set inserted 0
 for {set round 1} {$round <= 4} {incr round} {
-  set early [early_pins $stream_clock_pins]
+  set early [early_pins $stream_clock_pins $guard]
   if {![llength $early]} {
     break
   }
@@ -56,9 +59,9 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-set early [early_pins $stream_clock_pins]
-puts [format "port clocks: %d stream input registers, %d delay buffers, %d still before the mean" \
-  [llength $stream_clock_pins] $inserted [llength $early]]
+set early [early_pins $stream_clock_pins $guard]
+puts [format "port clocks: %d stream input registers, %d delay buffers, %d still within %.2f ns of the mean or before it" \
+  [llength $stream_clock_pins] $inserted [llength $early] $guard]
 if {[llength $early]} {
-  error "[llength $early] stream input registers are clocked before the mean, such as [lindex $early 0]"
+  error "[llength $early] stream input registers are clocked within $guard ns of the mean or before it, such as [lindex $early 0]"
 }

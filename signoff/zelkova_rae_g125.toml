@@ -76,7 +76,7 @@ reason = "ERR_COUNT saturates only after 2^32 stream errors, over 4.3e9 cycles, 
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=8.0"
 from_ns = "${window}_from_ns"
 to_ns = "${window}_to_ns"
 
