@@ -566,7 +566,7 @@ port-paths: $(LAYOUT)/$(DESIGN).odb scripts/port_paths.tcl $(SIGNOFF_OUT)/$(SIGN
 # difference is listed.
 compare-views: views
 	$(MAKE) --no-print-directory RELEASE=1.3 view-files
-	python3 scripts/compare_views.py $(VIEWS) $(METAL)/views --equal $(DESIGN).lef pin_order.csv > $(VIEWS)/compare_1_3.txt \
+	python3 scripts/compare_views.py $(VIEWS) $(METAL)/views --abstract $(DESIGN).lef --pin-order pin_order.csv > $(VIEWS)/compare_1_3.txt \
 	  || { tail -20 $(VIEWS)/compare_1_3.txt; false; }
 	cat $(VIEWS)/compare_1_3.txt
 
