@@ -626,14 +626,32 @@ the chip. Every other requirement on the chip holds in both grades as
 stated there. The port budgets keep their nanoseconds (section Port
 budgets), the reset lengths their cycles, and scan shift runs at 25 MHz.
 
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places its spare groups in the full flow, 65 groups of the same
+eleven cells, every cell free. Each group beyond the units' shares sits at
+the farthest cell of its unit, so every unit's logic has a group within
+400 um. Two more spare flops with a tie-low each, ``spare_regs_00_flop``
+and ``spare_regs_01_flop``, stand beside the register file, so that every
+register-file flop has a free spare flop of the control unit within
+150 um (137 um at most). A metal-only change on release 2.0 follows the
+procedure above. ``eco/metal_patch.tcl`` looks spare cells up by the names
+``spare_control_NN``, so a change there takes the ``spare_regs`` flops by
+adding their names to that lookup. In release 2.0 the revision ties
+``u_regs.u_revision.u_bit0`` to ``u_bit7`` feed the read data through the
+gates that synthesis built for them, and a new revision swaps those tie
+cells.
+
 Power at 125 MHz
 ~~~~~~~~~~~~~~~~
 
-Dynamic power rises with the clock. Release 1.3's 59.75 mW in the
-power-virus window, scaled to 125 MHz, gives about 63.6 mW for release
-2.0, an estimate that leakage, which does not scale, keeps on the high
-side. The block's own drop at 1.25 times that power rises from 0.525% to
-about 0.56% on the worst rail, against the 2% of the specification. The
-measured power and drop of release 2.0, and its pass-2 figures, are in the
-run record Release 2.0, and the chip's power plan must take the grade's
-own figure.
+Dynamic power rises with the clock. Release 2.0 draws 63.03 mW in the
+power-virus window (release 1.3: 59.75 mW), a little less than the clock
+ratio gives because leakage and part of the SRAM power do not follow the
+clock. The block's own drop at 1.25 times that power is 0.553% on VDD and
+0.557% on VSS (release 1.3: 0.525% and 0.492%), against the 2% of the
+specification, and 0.553% at the clock-tree cells. The pass-2 window draws
+59.06 mW with 0.321% of drop at 1.25 times (run record Release 2.0). The
+chip's power plan must take the grade's own figure, and the IR maps of
+each grade come with its views.

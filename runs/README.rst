@@ -217,6 +217,59 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 652,529
      - `release 1.3`_
+   * - trial layout at 8.0 ns, scratch copy with the periods edited
+     - 8e43645
+     - GDS, sign-off slack, clocks and electrical alone
+     - +0.265
+     - 0
+     - +0.026
+     - none
+     - 0
+     - 
+     - `release 2.0`_
+   * - first full sign-off, release 2.0
+     - bc61f9b
+     - release 1.3 rebuilt, release 2.0 to GDS, sign-off (power, ir and
+       record failed)
+     - +0.142
+     - 0
+     - +0.077
+     - 2 cells by 1 track
+     - 0
+     - 652,554
+     - `release 2.0`_
+   * - second full sign-off, release 2.0
+     - 6cdc009
+     - sign-off (record failed), pass 2, margins, views; view comparison
+       failed
+     - +0.161
+     - 0
+     - +0.032
+     - 2 cells by 1 track
+     - 0
+     - 653,024
+     - `release 2.0`_
+   * - closing sign-off, release 2.0
+     - 2749e34
+     - release 1.3 rebuilt, release 2.0 to GDS, sign-off, views and their
+       comparison, release run
+     - +0.161
+     - 0
+     - +0.0317
+     - 2 cells by 1 track
+     - 0
+     - 653,024
+     - `release 2.0`_
+   * - release 1.3 signed off again with the grade table in the constraints
+     - bc61f9b
+     - releases 1.1 to 1.3 rebuilt, sign-off with record, views
+     - +0.531
+     - 0
+     - +0.0612
+     - none
+     - 0
+     - 652,529
+     - `release 1.3`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
@@ -230,3 +283,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _release 1.1 sign-off: release_1_1.rst
 .. _release 1.2: release_1_2.rst
 .. _release 1.3: release_1_3.rst
+.. _release 2.0: release_2_0.rst

@@ -39,6 +39,26 @@ zelkova_rae-eco,setup_slack_ns,0.530175
 zelkova_rae-eco,synth_cells,30597
 zelkova_rae-eco,timed_endpoints,23568
 zelkova_rae-eco,wire_length_um,2.78061e+06
+zelkova_rae-g125,bench_frame_cycles,41650
+zelkova_rae-g125,bench_pass2_from_ns,615345
+zelkova_rae-g125,bench_pass2_to_ns,719344
+zelkova_rae-g125,bench_result_latency_cycles,41649
+zelkova_rae-g125,bench_virus_from_ns,206809
+zelkova_rae-g125,bench_virus_to_ns,239560
+zelkova_rae-g125,cell_area_um2,653024
+zelkova_rae-g125,core_area_um2,3.63047e+06
+zelkova_rae-g125,die_area_um2,3.69889e+06
+zelkova_rae-g125,die_aspect_ratio,1.40007
+zelkova_rae-g125,excepted_endpoints,8
+zelkova_rae-g125,exceptions,9
+zelkova_rae-g125,hold_slack_ns,0.031652
+zelkova_rae-g125,max_delays_ns,24
+zelkova_rae-g125,period_ns,8
+zelkova_rae-g125,power_mw,63.0323
+zelkova_rae-g125,setup_slack_ns,0.16118
+zelkova_rae-g125,synth_cells,31063
+zelkova_rae-g125,timed_endpoints,23530
+zelkova_rae-g125,wire_length_um,2.81256e+06
 zelkova_rae-metal,bench_frame_cycles,41650
 zelkova_rae-metal,bench_pass2_from_ns,654573
 zelkova_rae-metal,bench_pass2_to_ns,765202
