@@ -33,14 +33,6 @@ Every step passed, in 2,747 s (45 min 47 s). The sign-off report's last lines:
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS zelkova_rae-g125: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-``signoff run signoff/zelkova_rae_g125.toml --release`` then ran on that
-layout with the checkout at RELEASECOMMIT, which adds the run's
-``runs/signoff.csv`` rows, this record, the IR maps and the picture:
-
-::
-
-RELEASELINES
-
 Every bench run of the sign-off is the release 1.3 bench at
 ``+period_ns=8.0``, as the grade's design file gives them (the design check
 lists the twelve runs with it). The workload run gave 41,649 cycles of
@@ -83,9 +75,9 @@ The grade's netlist keeps the area of the same RTL at 8.51 ns within 1%,
 and starts at the freeze's 55.99%, plus 0.04 points for the release 1.2
 and 1.3 changes and 0.09 points for the shorter period. The grade needed
 no more area to close, so the outline was not questioned. Synthesis
-estimated the 8.0 ns clock met with 0.004 ns to spare. Cell counts are
-synthesis's own; sign-off's ``logic_cells`` of the release 2.0 netlist is
-30,298 (release 1.3: 29,905).
+estimated the 8.0 ns clock met with 0.004 ns to spare. The cell counts
+are synthesis's own. Sign-off's ``logic_cells`` of the release 2.0 netlist
+is 30,298 (release 1.3: 29,905).
 
 A first trial
 -------------
@@ -100,7 +92,7 @@ gate another input holds at a constant, and never over a register's data
 pin (seen to fail on the same database with a false path to a register).
 Routed, the trial met setup by +0.265 ns and hold by +0.026 ns in
 sign-off's slack check, so the grade closed without a change of the RTL.
-Its spare groups showed the second fault below.
+The grade's spare groups showed the fault of the next section.
 
 Spare groups and the register file's spare flops
 ------------------------------------------------
@@ -157,13 +149,14 @@ its k-means, and the release 1.2 layout rebuilds to its digest.
 The groups are 65 of 11 cells, 1.95% of 36,639 logic instances counted at
 placement (release 1.2: 71, counted on a routed layout with its clock
 tree). Every unit's cells now have a group within 400 um. The distances are
-those of placement; the repair steps after it move no spare cell but the
+those of placement. The repair steps after it move no spare cell but the
 flops, which legalization can shift by a few um.
 
-``flow/spare_flops.tcl`` then found the 135 register-file flops served by
-the 7 free control flops only as far as 137.1 um after adding two spare
-flops (``spare_regs_00`` and ``01``, each with its own tie). On the routed
-layout ``scripts/spare_reach.py``, counting the control unit's own flops:
+``flow/spare_flops.tcl`` found 135 register-file flops and 7 free control
+flops, and added two spare flops (``spare_regs_00`` and ``01``, each with
+its own tie), after which the farthest register-file flop lay 137.1 um
+from a free one. On the routed layout ``scripts/spare_reach.py``, counting
+the control unit's own flops, gave:
 
 ::
 
@@ -182,7 +175,8 @@ Placed timing
 
 The port paths and the slack by path group were read at the slow corner on
 the placed database (ideal clocks) and on the one with its clock tree, both
-with placement parasitics (``make placed-timing``), before routing.
+with placement parasitics (``make placed-timing`` in the closing run's
+build folder), before routing. Setup slack by group (ns):
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +207,7 @@ with placement parasitics (``make placed-timing``), before routing.
      - +1.894
    * - gather
      - +1.241
-     - +1.070
+     - +1.069
    * - correlator
      - +0.335
      - +0.249
@@ -269,8 +263,9 @@ The review's estimate of +0.06 ns for the stream inputs took release 1.3's
 control input ``s_axil_awaddr[3]`` to ``u_regs.centre_y[4]``, which held
 about 4.5 ns of hold delay cells: the ``ctl_clk`` window applied as early
 and late source latency costs a control-to-control path 0.6 ns at each end,
-and the hold repair put the cells in. This is the 4.3 ns of 4.85 ns that
-the review read. Release 1.3's stream inputs had +1.341 ns to a register
+and the hold repair put the cells in. The review's reading of 4.3 of
+4.85 ns used came from that figure, on a path of the 17.02 ns cycle.
+Release 1.3's stream inputs had +1.341 ns to a register
 (``s_axis_tuser`` to ``u_writer.frame_err``, 479 um away) and +0.613 ns on
 the path from ``s_axis_tlast`` to ``s_axis_tready``, which passes through
 three gates and has 8.0 - 3.4 - 3.4 - 0.26 = 0.94 ns at 8.0 ns whatever the
@@ -278,7 +273,7 @@ clock. That path is the stream's worst at 8.0 ns. Both port paths were
 positive on the database with its tree, so routing started.
 
 The 98 registers behind a stream input or a result output through port
-buffers alone were moved to their pins at placement, 13 to 18 um from them
+buffers alone were moved to their pins at placement, 13 to 19 um from them
 after legalization. The clock stage then gave 24 delay buffers to the
 stream registers that its tree reached less than 30 ps after the mean,
 after a first full layout with the rule at the mean itself left four
@@ -355,8 +350,9 @@ goal of the grade bounds.
 Slack by path group
 -------------------
 
-``make margins`` on the sign-off parasitics (ns, setup and hold); release
-1.3's figures are the same script on its closing run's parasitics.
+``make margins`` on the sign-off parasitics, in ns, release 1.3 to release
+2.0. Release 1.3's figures come from the same script in its sign-off at
+bc61f9b, whose layout is that of its closing run.
 
 .. list-table::
    :header-rows: 1
@@ -435,8 +431,8 @@ so the +0.20 ns of the review's G3 case is not reached, and the two
 directions are reported apart. The router's timer gives the 512x64 read data
 a slower edge than sign-off's (0.130 against 0.100 ns at A_DOUT[31] of the
 same SRAM, same load, in the first full sign-off), so this path reads 10 ps
-worse in ``make margins``; the match with
-sign-off is therefore held to 15 ps, where it was 3 ps.
+worse in ``make margins``, whose match with sign-off is therefore held to
+15 ps, where it was 3 ps.
 
 Views
 -----
@@ -448,7 +444,8 @@ Views
    PASS views: 2652 arcs at 3 corners within 5 ps optimistic and 10 ps pessimistic, abstract as the DEF
 
 ``scripts/compare_views.py`` compared them with release 1.3's, built in
-the same run by ``make RELEASE=1.3 view-files``:
+the same run by ``make RELEASE=1.3 view-files`` (an excerpt, the whole list
+is ``views/compare_1_3.txt`` in the build folder):
 
 ::
 
@@ -528,19 +525,24 @@ is handed over without fill, as before.
 What failed on the way and what went unchecked
 ----------------------------------------------
 
+* The trial's placement stopped on the revision ties, and its spare groups
+  left four units short (sections A first trial, and Spare groups and the
+  register file's spare flops).
+* The first full layout's clock report stopped on 65 spare flops counted
+  as unclocked, whose tie nets the repair steps had buffered.
 * The first full sign-off failed power and ir because ``[power] workload``
   named the bench run without its ``+period_ns``, and record because no
   ``--record`` was given. It passed the other 28 checks, frozen included.
-* The trial's placement stopped on the revision ties, the first full layout
-  on unclocked spare flops (their tie nets buffered by repair), and its
-  spare groups left four units short (sections above).
-* The slack-by-group match with sign-off failed by 10 ps on the 512x64
-  read path (section Slack by path group).
+  Its slack-by-group match with sign-off failed by 10 ps on the 512x64 read
+  path (section Slack by path group).
+* The second full sign-off passed every check but record, and its view
+  comparison failed on the abstract's antenna figures and the pin table's
+  reset bounds (section Views).
 * Global route overflowed by one track in two cells at the west end of
   channel Y, and detailed routing was started with it.
-* The crossings' hold repair, the SRAM input hold at +0.032 ns at the fast
-  corner and the skew of 0.541 ns at the slow corner are the thinnest
-  margins; the skew grew from 0.488 ns when the stream registers' clocks
-  were held 30 ps after the mean.
+* The thinnest margins are the SRAM input hold of +0.032 ns at the fast
+  corner, the 512x64 read's +0.161 ns and the ``clk`` skew of 0.541 ns at
+  the slow corner, which grew from 0.488 ns when the stream registers'
+  clocks were held 30 ps after the mean.
 * Scan patterns, the chip's flat timing with this block and any test on
   silicon were not made.
