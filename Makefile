@@ -571,16 +571,22 @@ compare-views: views
 	cat $(VIEWS)/compare_1_3.txt
 
 # IR maps and power by unit
-# the pictures in doc/ are drawn from the two sign-off runs of the final
-# layout, at 1.25 times their power, and name the commit they were made at.
+# the maps are drawn from the two sign-off runs of the release's final
+# layout, at 1.25 times their power, into the release's build folder, and
+# name the commit they were made at. Only release 2.0's, the default, are
+# copied to doc/, so that a sign-off of an earlier release leaves the
+# committed pictures alone and each grade's views take that grade's maps.
 COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 IR_RUNS := --run virus $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(LAYOUT)/$(DESIGN).def \
   --run pass2 $(SIGNOFF_OUT)/pass2 $(LAYOUT)/$(DESIGN).def
+IR_MAPS := $(LAYOUT_BUILD)/ir_maps
 
 .PHONY: ir-maps bench-1.1 bench-1.2 sources
 
 ir-maps:
-	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out doc --table $(LAYOUT_BUILD)/ir_regions.rst
+	rm -rf $(IR_MAPS)
+	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out $(IR_MAPS) --table $(LAYOUT_BUILD)/ir_regions.rst
+	$(if $(filter 2.0,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
 	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(LAYOUT_BUILD)/power_by_unit.rst
 
 # layout picture for the README
@@ -591,7 +597,7 @@ ir-maps:
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
 	  START_DEF=$(if $(filter 1.1 2.0,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
-	  LAYOUT_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
+	  LAYOUT_IMAGE=$(if $(filter 2.0,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
 	  || { tail -5 $(LAYOUT)/image.log; false; }
 
 # slack by path group

@@ -58,7 +58,8 @@ The rules are in ``flow/views.mk``. The table names the files of release
        ``scripts/pin_table.py``
    * - IR maps
      - ``ir/ir_*.png``
-     - copies of the maps in ``doc/`` drawn by ``scripts/ir_maps.py``
+     - copies of the maps that ``scripts/ir_maps.py`` drew from the
+       release's own sign-off runs (``ir_maps/`` in its build folder)
    * - mean clock arrival
      - ``clock_arrival.txt``
      - the timing model sessions
@@ -71,8 +72,9 @@ final DEF), so that the chip times the block with exactly the extraction it
 was signed off with. That extraction scales the capacitance by 1.12 at the
 slow corner and by 0.88 at the fast one, and holds the kit's via
 resistances, neither of which the flow's own extraction in the clock report
-does. The run takes about two minutes. ``make views`` fails if no IR map
-exists in ``doc/``.
+does. The run takes about two minutes. ``make views`` fails if the release's
+own sign-off has drawn no IR map, so that one grade's views never carry the
+other's maps; the maps in ``doc/`` are release 2.0's.
 
 Corners
 ~~~~~~~

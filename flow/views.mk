@@ -28,13 +28,14 @@ VIEW_SCRIPTS := flow/views.mk flow/views_abstract.tcl flow/views_model.tcl flow/
 $(STAMPS)/views: FORCE | $(STAMPS)/kit
 	$(call stamp,$(VIEW_SCRIPTS) $(typical_libraries),$(LAYOUT_VERSION) $(value layout_report),$(NUM_CORES))
 
-# the IR maps are drawn apart from the flow, so they are copied on every
-# call, and a hand-off without them fails.
+# the IR maps are drawn by the release's own sign-off (make signoff, with
+# the release's RELEASE), so they are copied on every call, and a hand-off
+# without them fails.
 views: $(VIEW_FILES) $(VIEWS)/check.txt
 	cat $(VIEW_WORK)/arrival_*.txt > $(VIEWS)/clock_arrival.txt
 	rm -rf $(VIEWS)/ir && mkdir -p $(VIEWS)/ir
-	ls doc/ir_*.png > /dev/null 2>&1 || { echo "views: no IR maps (doc/ir_*.png)"; false; }
-	cp doc/ir_*.png $(VIEWS)/ir/
+	ls $(IR_MAPS)/ir_*.png > /dev/null 2>&1 || { echo "views: no IR maps in $(IR_MAPS): run this release's make signoff"; false; }
+	cp $(IR_MAPS)/ir_*.png $(VIEWS)/ir/
 	tail -1 $(VIEWS)/check.txt
 
 check-views: $(VIEWS)/check.txt
