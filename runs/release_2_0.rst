@@ -33,6 +33,38 @@ Every step passed, in 2,747 s (45 min 47 s). The sign-off report's last lines:
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS zelkova_rae-g125: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
+The build folder of that run did not outlast its machine, so the closing
+run was repeated on a new machine from a fresh clone at commit 9740cba,
+whose flow, constraints, RTL and sign-off configuration are those of
+2749e34, again with an empty build folder and ``SIGNOFF_FLAGS=--record``.
+It ended in the same verdict (SIGNOFF PASS, 29 passed, record not
+applicable; drc took 3,388 s beside the other run), wrote the same 20
+figures to
+``runs/signoff.csv`` (the file was unchanged), and took 5,117 s (1 h 25 min
+17 s), since ``make signoff RELEASE=1.2`` ran beside it in another clone.
+``eco/release_2_0.digest``, written by ``scripts/layout_digest.py``, holds
+the digest of its final DEF by section, for a later change to start from.
+
+``signoff run signoff/zelkova_rae_g125.toml --release --out
+build/zelkova_rae_g125/signoff/release`` then ran on that layout, with the
+checkout at 9740cba and sign-off's default core count (7.7 cores busy on
+average), in 1,998 s (33 min 18 s), while ``make signoff RELEASE=1.1`` ran
+in another clone. Its last lines:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1989 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS zelkova_rae-g125: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The release bars passed, and record found the run's 22 figures equal to
+those in ``runs/signoff.csv``. The run noted that the kit's extra DRC rules
+are not run for a release of over 10,000 cells and that density was not
+checked (section Metal density). Lock was not applicable in the clone,
+which has no locked limits beside it to compare; ``signoff lock`` in the
+working checkout passed.
+
 Every bench run of the sign-off is the release 1.3 bench at
 ``+period_ns=8.0``, as the grade's design file gives them (the design check
 lists the twelve runs with it). The workload run gave 41,649 cycles of
