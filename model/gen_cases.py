@@ -47,6 +47,28 @@ STREETS_X = (9, 22, 41, 47, 70, 88, 97, 119, 140, -15)
 STREETS_Y = (5, 27, 36, 61, 80, 94, 115, 131, -10)
 
 
+# numpy's own vector kernels for sin, cos, exp, arctan2 and hypot, which it
+# takes on CPUs with AVX-512, differ from the C library's in the last bit,
+# and that moves some pixels by one level. The scenes therefore call the C
+# library's functions point by point, as numpy does on other CPUs, so that
+# the cases regenerate to the same files on any CPU.
+def pointwise(function, count):
+    vector = np.frompyfunc(function, count, 1)
+    return lambda *arguments: vector(*arguments).astype(float)
+
+
+sin = pointwise(math.sin, 1)
+cos = pointwise(math.cos, 1)
+exp = pointwise(math.exp, 1)
+arctan2 = pointwise(math.atan2, 2)
+hypot = pointwise(math.hypot, 2)
+
+
+def wrapped_angle(angle):
+    # the argument of exp(1j * angle), in (-pi, pi]
+    return arctan2(sin(angle), cos(angle))
+
+
 def centre_word(cx, cy):
     return round(cy * 256) << 16 | round(cx * 256)
 
@@ -55,10 +77,10 @@ def wafer_scene(x, y):
     normal = math.radians(EDGE_NORMAL)
     wafer_x = 64 + (WAFER_RADIUS - EDGE_GAP) * math.cos(normal)
     wafer_y = 64 + (WAFER_RADIUS - EDGE_GAP) * math.sin(normal)
-    radius = np.hypot(x - wafer_x, y - wafer_y)
-    direction = np.arctan2(y - wafer_y, x - wafer_x)
+    radius = hypot(x - wafer_x, y - wafer_y)
+    direction = arctan2(y - wafer_y, x - wafer_x)
     notch_direction = normal + math.pi + math.radians(NOTCH_ANGLE)
-    along = np.angle(np.exp(1j * (direction - notch_direction))) * WAFER_RADIUS
+    along = wrapped_angle(direction - notch_direction) * WAFER_RADIUS
     notch = np.clip(NOTCH_DEPTH * (1 - np.abs(along) / NOTCH_WIDTH), 0, None)
     inside = radius < WAFER_RADIUS - notch
 
@@ -68,9 +90,9 @@ def wafer_scene(x, y):
         street |= np.abs(x - position) < STREET_WIDTH / 2
     for position in STREETS_Y:
         street |= np.abs(y - position) < STREET_WIDTH / 2
-    street &= np.hypot(x - 64, y - 64) > STREET_CLEAR
+    street &= hypot(x - 64, y - 64) > STREET_CLEAR
 
-    chuck = CHUCK_LEVEL + 10 * np.sin(x / 9.0) * np.cos(y / 13.0)
+    chuck = CHUCK_LEVEL + 10 * sin(x / 9.0) * cos(y / 13.0)
     return np.where(inside, WAFER_LEVEL - STREET_DEPTH * street, chuck)
 
 
@@ -83,15 +105,15 @@ def symmetric_scene(x, y):
     across = -dx * math.sin(angle) + dy * math.cos(angle)
     value = 40 + 120 * ((np.abs(across) < 6) & (np.abs(along) < 50))
     for bx, by, level in ((30, -18, 90), (-12, 40, 60)):
-        value = value + level * np.exp(-((dx - bx) ** 2 + (dy - by) ** 2) / 60)
-        value = value + level * np.exp(-((dx + bx) ** 2 + (dy + by) ** 2) / 60)
+        value = value + level * exp(-((dx - bx) ** 2 + (dy - by) ** 2) / 60)
+        value = value + level * exp(-((dx + bx) ** 2 + (dy + by) ** 2) / 60)
     return value
 
 
 def split_scene(x, y):
     # bright and dark half planes with a ramp between them
-    direction = np.arctan2(y - 64, x - 64) - math.pi / 4
-    return 127.5 + 127.5 * np.clip(3 * np.sin(direction), -1, 1)
+    direction = arctan2(y - 64, x - 64) - math.pi / 4
+    return 127.5 + 127.5 * np.clip(3 * sin(direction), -1, 1)
 
 
 def render(scene, rot=0, translation=(0.0, 0.0), centre=(64.0, 64.0)):

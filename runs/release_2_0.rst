@@ -570,6 +570,15 @@ What failed on the way and what went unchecked
 * The second full sign-off passed every check but record, and its view
   comparison failed on the abstract's antenna figures and the pin table's
   reset bounds (section Views).
+* On the machine of the repeated closing run, whose CPU has AVX-512, the
+  model test failed: ``sat.ref`` differed from its generator, since numpy's
+  own AVX-512 kernels for sin, cos, exp, arctan2 and hypot differ from the
+  C library's in the last bit and moved some pixels by one level. The
+  generator now calls the C library's functions point by point, and
+  regenerates every committed case unchanged both with and without numpy's
+  AVX-512 kernels (``NPY_DISABLE_CPU_FEATURES=X86_V4``); the model test
+  takes about 30 s instead of 10. The sign-off's bench reads the committed
+  cases and was not affected.
 * Global route overflowed by one track in two cells at the west end of
   channel Y, and detailed routing was started with it.
 * The thinnest margins are the SRAM input hold of +0.032 ns at the fast
