@@ -252,13 +252,45 @@ from placement. Area is the standard-cell area of the stage's netlist.
    * - closing sign-off, release 2.0
      - 2749e34
      - release 1.3 rebuilt, release 2.0 to GDS, sign-off, views and their
-       comparison, release run
+       comparison
      - +0.161
      - 0
      - +0.0317
      - 2 cells by 1 track
      - 0
      - 653,024
+     - `release 2.0`_
+   * - closing sign-off repeated on a new machine, then the release run,
+       release 2.0
+     - 9740cba
+     - release 1.3 rebuilt, release 2.0 to GDS, sign-off with record,
+       views; ``signoff run --release`` on that layout
+     - +0.161
+     - 0
+     - +0.0317
+     - 2 cells by 1 track
+     - 0
+     - 653,024
+     - `release 2.0`_
+   * - release 1.2 signed off again from the grade's checkout
+     - 9740cba
+     - releases 1.1 and 1.2 rebuilt, sign-off with record
+     - +0.530
+     - 0
+     - +0.0611
+     - none
+     - 0
+     - 652,529
+     - `release 2.0`_
+   * - release 1.1 signed off again from the grade's checkout
+     - 9740cba
+     - release 1.1 rebuilt, sign-off with record
+     - +0.530
+     - 0
+     - +0.0617
+     - none
+     - 0
+     - 641,496
      - `release 2.0`_
    * - release 1.3 signed off again with the grade table in the constraints
      - bc61f9b

@@ -72,6 +72,34 @@ result latency and 41,650 of frame interval, as at 8.51 ns, and the virus
 window at 206,809 to 239,560 ns and the pass-2 window at 615,345 to
 719,344 ns, which are 8.0/8.51 of release 1.3's.
 
+The 117.5 MHz line
+------------------
+
+The same checkout still signs off the earlier releases. ``make signoff
+RELEASE=1.3`` from a fresh clone of commit bc61f9b rebuilt releases 1.1
+and 1.2 to their digests, ran the metal-only ECO and gave SIGNOFF PASS (30
+passed, the record check included) in 2,764 s (46 min 4 s). From fresh
+clones of commit 9740cba, on 4 threads and 8 for the router stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - last line of the sign-off report
+     - setup, hold (ns)
+     - time
+   * - ``make signoff RELEASE=1.2``
+     - ``SIGNOFF PASS zelkova_rae-eco: 30 passed; not applicable: lock, rebuilt, levels, faults``
+     - +0.530, +0.0611
+     - 4,662 s (1 h 17 min 42 s), beside the repeated closing run
+   * - ``make signoff RELEASE=1.1``
+     - ``SIGNOFF PASS zelkova_rae: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+     - +0.530, +0.0617
+     - 4,304 s (1 h 11 min 44 s), beside the release run
+
+Both record checks passed (22 of 22 figures equal to ``runs/signoff.csv``),
+and every project script of the two runs passed.
+
 Synthesis and floorplan
 -----------------------
 
