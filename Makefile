@@ -3,18 +3,22 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # grades
-# release 2.0 is the 125 MHz grade, a full layout of rtl/ in a build
-# folder of its own. Releases 1.1 to 1.3 are the 117.5 MHz grade, whose
-# full layout is release 1.1. CLOCK_GRADE picks the clock periods out of
-# the constraints.
-RELEASE ?= 2.0
-ifeq ($(RELEASE),2.0)
+# releases 2.0 and 2.1 are the 125 MHz grade, each a full layout in a
+# build folder of its own: 2.1 of rtl/, 2.0 of release 1.3's sources.
+# Releases 1.1 to 1.3 are the 117.5 MHz grade, whose full layout is
+# release 1.1. CLOCK_GRADE picks the clock periods out of the constraints.
+RELEASE ?= 2.1
+ifeq ($(RELEASE),2.1)
+BUILD := build/zelkova_rae_g125_lp
+export CLOCK_GRADE := g125
+else ifeq ($(RELEASE),2.0)
 BUILD := build/zelkova_rae_g125
 export CLOCK_GRADE := g125
 else
 BUILD := build/zelkova_rae
 export CLOCK_GRADE := g117
 endif
+FULL_125 := $(filter 2.0 2.1,$(RELEASE))
 
 include flow/config.mk
 include tools/tools.mk
@@ -33,15 +37,19 @@ FINAL := $(BUILD)/7_final
 # change is kept in eco/ as patches, which make takes back off a copy of
 # them, newest first, to get an earlier release's sources. The copy must
 # then give the digest taken of that release's sources, before its file
-# list is made to point into it.
+# list is made to point into it. Release 2.0 is release 1.3's sources.
+PATCHES_2_1 := eco/release_2_1_rtl.patch
 PATCHES_1_3 := eco/release_1_3_rtl.patch eco/release_1_3_tb.patch
 PATCHES_1_2 := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
 BASE_SRC := build/zelkova_rae/src
+METAL_SRC := build/zelkova_rae_metal/src
 
 # sources of the full layout: release 1.1's, or for the 125 MHz grade
-# rtl/ with the grade's design file
+# the release's sources with the grade's design file
 G125 := build/zelkova_rae_g125
 G125_SRC := $(G125)/src
+LP := build/zelkova_rae_g125_lp
+LP_SRC := $(LP)/src
 FLOW_SRC := $(BUILD)/src
 
 # release 1.2, an ECO on the release 1.1 layout
@@ -56,7 +64,13 @@ METAL_SYNTH := $(METAL)/1_synth
 METAL_LAYOUT := $(METAL)/9_metal
 
 # the layout that sign-off, the reports and the views take
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
+LAYOUT := $(FINAL)
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_SYNTH := $(SYNTH)
+LAYOUT_SOURCES := $(FLOW_SRC)/design.json
+SIGNOFF_NAME := $(DESIGN)_g125_lp
+else ifeq ($(RELEASE),2.0)
 LAYOUT := $(FINAL)
 LAYOUT_BUILD := $(BUILD)
 LAYOUT_SYNTH := $(SYNTH)
@@ -78,10 +92,10 @@ else ifeq ($(RELEASE),1.3)
 LAYOUT := $(METAL_LAYOUT)
 LAYOUT_BUILD := $(METAL)
 LAYOUT_SYNTH := $(METAL_SYNTH)
-LAYOUT_SOURCES := design.json
+LAYOUT_SOURCES := $(METAL_SRC)/design.json
 SIGNOFF_NAME := $(DESIGN)_metal
 else
-$(error RELEASE is 2.0, 1.3, 1.2 or 1.1)
+$(error RELEASE is 2.1, 2.0, 1.3, 1.2 or 1.1)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 
@@ -139,16 +153,23 @@ define earlier_sources
 	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(1)/design.json
 endef
 
-SOURCE_INPUTS := design.json $(wildcard rtl/*.sv tb/*.sv) $(PATCHES_1_3) $(PATCHES_1_2) scripts/source_digest.py
+SOURCE_INPUTS := design.json $(wildcard rtl/*.sv tb/*.sv) $(PATCHES_2_1) $(PATCHES_1_3) $(PATCHES_1_2) scripts/source_digest.py
 
 $(BASE_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_1.sources
-	$(call earlier_sources,$(BASE_SRC),$(PATCHES_1_3) $(PATCHES_1_2),eco/release_1_1.sources)
+	$(call earlier_sources,$(BASE_SRC),$(PATCHES_2_1) $(PATCHES_1_3) $(PATCHES_1_2),eco/release_1_1.sources)
 
-# the grade's design file is design.json with the grade's clock periods, and
-# every bench run set to the grade's clock
-$(G125_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
+$(METAL_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_3.sources
+	$(call earlier_sources,$(METAL_SRC),$(PATCHES_2_1),eco/release_1_3.sources)
+
+# the grade's design file is the release's with the grade's clock periods,
+# and every bench run set to the grade's clock
+$(G125_SRC)/design.json: $(METAL_SRC)/design.json constraints/func.sdc scripts/grade_design.py
 	mkdir -p $(G125_SRC)
-	python3 scripts/grade_design.py design.json --sdc constraints/func.sdc --grade g125 --out $@
+	python3 scripts/grade_design.py $< --sdc constraints/func.sdc --grade g125 --out $@
+
+$(LP_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
+	mkdir -p $(LP_SRC)
+	python3 scripts/grade_design.py $< --sdc constraints/func.sdc --grade g125 --out $@
 
 sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 base_files = $(call sources_of,$(FLOW_SRC)/design.json)
@@ -191,19 +212,19 @@ $(SCAN)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/scan
 # a new full layout places the spare-cell groups too, with spare flops
 # near the register file. Release 1.1 is rebuilt without them, as it was
 # signed off, and release 1.2 gets them from its ECO stage.
-SPARE_GROUPS := $(if $(filter 2.0,$(RELEASE)),1,0)
+SPARE_GROUPS := $(if $(FULL_125),1,0)
 PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl flow/spare_flops.tcl)
 
 # the 125 MHz grade places the stream input and result output registers at
 # their pins, and holds the stream registers' clock no earlier than the
 # mean arrival that the port budgets count from
-export PORT_REGISTERS_AT_PINS := $(if $(filter 2.0,$(RELEASE)),1,0)
+export PORT_REGISTERS_AT_PINS := $(if $(FULL_125),1,0)
 
 # in a full layout, each spare group beyond the units' shares goes to the
 # farthest cell of the unit that has it, and the spare tie nets are held
 # against the repair steps that follow
-export SPARE_FULL_LAYOUT := $(if $(filter 2.0,$(RELEASE)),1,0)
-CTS_SCRIPTS := flow/cts.tcl $(if $(filter 2.0,$(RELEASE)),flow/port_clocks.tcl)
+export SPARE_FULL_LAYOUT := $(if $(FULL_125),1,0)
+CTS_SCRIPTS := flow/cts.tcl $(if $(FULL_125),flow/port_clocks.tcl)
 
 place: $(PLACE)/$(DESIGN).odb
 
@@ -235,7 +256,7 @@ $(STAMPS)/route: FORCE | $(STAMPS)/kit
 	$(call stamp,flow/route.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
 
 $(ROUTE)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
-$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route $(if $(filter 2.0,$(RELEASE)),$(CTS)/port_paths.txt)
+$(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route $(if $(FULL_125),$(CTS)/port_paths.txt)
 	$(call layout_step,$@,$<,flow/route.tcl)
 	cat $(ROUTE)/global_route.txt
 
@@ -355,19 +376,33 @@ $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
 
 # release 1.2 sources
-.PHONY: release-1.1 release-1.2 release-1.3 eco eco-sources eco-synth eco-mutants
+.PHONY: release-1.1 release-1.2 release-1.3 release-2.0 eco eco-sources eco-synth eco-mutants bench-2.0 bench-1.3
 
 eco-sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
-	$(call earlier_sources,$(ECO_SRC),$(PATCHES_1_3),eco/release_1_2.sources)
+	$(call earlier_sources,$(ECO_SRC),$(PATCHES_2_1) $(PATCHES_1_3),eco/release_1_2.sources)
 
-# the 117.5 MHz line
-# in the 125 MHz grade's build, releases 1.1 to 1.3 are made by a make of
-# their own, since they share stage names with the grade's full layout.
-# Release 1.3's final DEF is the start that the grade's pins, outline and
-# supply landings are compared with.
-ifeq ($(RELEASE),2.0)
+# releases 2.0 and 1.3
+# in the 125 MHz grade's builds, releases 1.1 to 1.3 are made by a make of
+# their own, since they share stage names with the grade's full layouts,
+# and so is release 2.0 in release 2.1's. Release 1.3's final DEF is the
+# start that release 2.0's pins, outline and supply landings are compared
+# with, and release 2.0's the one for release 2.1.
+ifeq ($(RELEASE),2.1)
+release-2.0:
+	$(MAKE) --no-print-directory RELEASE=2.0 $@
+
+$(G125)/7_final/$(DESIGN).def: release-2.0
+else ifeq ($(RELEASE),2.0)
+# the rebuilt layout must give the digest taken of the signed-off one
+release-2.0: $(FINAL)/$(DESIGN).gds eco/release_2_0.digest scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(FINAL)/$(DESIGN).def --check eco/release_2_0.digest > $(FINAL)/digest_check.txt \
+	  || { cat $(FINAL)/digest_check.txt; false; }
+	cat $(FINAL)/digest_check.txt
+endif
+
+ifneq ($(FULL_125),)
 release-1.1 release-1.2 release-1.3:
 	$(MAKE) --no-print-directory RELEASE=$(subst release-,,$@) $@
 
@@ -420,7 +455,7 @@ $(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
 # a metal-only ECO on the release 1.2 layout, which the stages above
 # rebuild unchanged: spare cells of the control groups are wired into the
 # change, and only the wiring of Metal1 to Metal5 and its vias changes.
-# The synthesis of rtl/ is the reference for equivalence.
+# The synthesis of release 1.3's sources is the reference for equivalence.
 .PHONY: metal metal-synth
 
 release-1.2: $(ECO_LAYOUT)/$(DESIGN).gds $(addprefix $(ECO_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
@@ -429,11 +464,13 @@ metal: $(METAL_LAYOUT)/$(DESIGN).gds
 
 metal-synth: $(METAL_SYNTH)/$(DESIGN).v
 
-$(STAMPS)/metal-synth: FORCE | $(STAMPS)/kit
-	$(call stamp,design.json $(VERILOG_FILES:$(PROJECT_DIR)/%=%) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize),$(NUM_CORES))
+metal_files = $(call sources_of,$(METAL_SRC)/design.json)
+
+$(STAMPS)/metal-synth: FORCE $(METAL_SRC)/design.json | $(STAMPS)/kit
+	$(call stamp,$(METAL_SRC)/design.json $(metal_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
 
 $(METAL_SYNTH)/$(DESIGN).v: $(STAMPS)/metal-synth
-	$(call synthesize,$(METAL_SYNTH))
+	$(call synthesize_sources,$(METAL_SYNTH),$(addprefix $(CURDIR)/,$(metal_files)))
 	cp $(SDC_FILE) $(METAL_SYNTH)/$(DESIGN).sdc
 
 # the start is the release 1.2 layout only if its DEF gives the digest
@@ -481,21 +518,25 @@ $(METAL_LAYOUT)/clock_ctl_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-r
 release-1.3: $(METAL_LAYOUT)/$(DESIGN).gds $(addprefix $(METAL_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
 endif
 
-# mutants of the changes after freeze, on the checkout's own sources
-eco-mutants:
-	python3 scripts/eco_mutants.py . --out $(METAL)/mutants
+# mutants of the changes after freeze, on release 1.3's sources
+eco-mutants: $(METAL_SRC)/design.json
+	python3 scripts/eco_mutants.py $(METAL_SRC) --out $(METAL)/mutants
 
 # continuous integration
 model-test:
 	python3 model/test_model.py
 
 # coverage is held from RTL freeze on. The bench of the latest release runs
-# on rtl/, and those of earlier releases on their sources made by make.
-bench:
-	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,mutants,coverage --out $(METAL)/signoff/bench
+# on rtl/, with its own benches, and those of earlier releases on their
+# sources made by make.
+bench: $(LP_SRC)/design.json
+	signoff run signoff/$(DESIGN)_g125_lp.toml --only lock,design,bench,mutants,coverage --out $(LP)/signoff/bench
 
 bench-2.0: $(G125_SRC)/design.json
 	signoff run signoff/$(DESIGN)_g125.toml --only lock,design,bench --out $(G125)/signoff/bench
+
+bench-1.3: $(METAL_SRC)/design.json
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,coverage --out $(METAL)/signoff/bench
 
 bench-1.2: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage --out $(ECO)/signoff/bench
@@ -504,10 +545,10 @@ bench-1.1: $(BASE_SRC)/design.json
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/zelkova_rae/signoff/bench
 
 # earlier releases' sources, each checked against its digest
-sources: $(BASE_SRC)/design.json $(ECO_SRC)/design.json
+sources: $(BASE_SRC)/design.json $(ECO_SRC)/design.json $(METAL_SRC)/design.json
 
 # the configuration of the full layout's release
-FLOW_SIGNOFF := signoff/$(if $(filter 2.0,$(RELEASE)),$(DESIGN)_g125,$(DESIGN)).toml
+FLOW_SIGNOFF := signoff/$(if $(FULL_125),$(SIGNOFF_NAME),$(DESIGN)).toml
 
 early: ci-flow
 	signoff run $(FLOW_SIGNOFF) --early $(PLACE)/$(DESIGN).def --out $(BUILD)/signoff/early
@@ -521,29 +562,45 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test sources bench bench-2.0 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test sources bench bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
 # the whole run at the virus window, then power and drop at the pass-2
 # window of the same workload run, each with the drop at the clock-tree
 # cells, the project's checks of the final layout and netlist, the IR maps,
-# the slack by path group and the hand-off views. It signs off release 2.0
-# unless RELEASE=1.3, 1.2 or 1.1 is given. Release 2.0's run also builds
-# release 1.3, whose final DEF its pins, outline and supply landings are
+# the slack by path group and the hand-off views. It signs off release 2.1
+# unless RELEASE=2.0, 1.3, 1.2 or 1.1 is given. The run of a 125 MHz
+# release also builds the release it was laid out beside (1.3 for 2.0, 2.0
+# for 2.1), whose final DEF its pins, outline and supply landings are
 # compared with, checks the spare flops' reach, times the port paths, and
-# compares its views with release 1.3's. SIGNOFF_FLAGS=--record renews
+# compares its views with that release's. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-GRADE_CHECKS := $(if $(filter 2.0,$(RELEASE)),release-1.3 spare-reach)
-GRADE_REPORTS := $(if $(filter 2.0,$(RELEASE)),port-paths compare-views)
+PREVIOUS := $(if $(filter 2.1,$(RELEASE)),2.0,1.3)
+PREVIOUS_VIEWS := $(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))/views
+GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
+GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views)
 
-signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS)
+# the second window of release 2.1 is the store's heaviest legal load: a
+# frame streaming into one half of the store during pass 1 of the frame
+# before it, which the locked bench's back-pressure run contains. Earlier
+# releases take the workload run's pass-2 window.
+STORE_RUN := +test=backpressure +ctl_delay_ns=0.6 +seed=12 +period_ns=8.0
+STORE_VARS := $(LAYOUT_BUILD)/store_window/vars.txt
+SECOND_WINDOW := $(if $(filter 2.1,$(RELEASE)),store,pass2)
+SECOND_WINDOW_VARS = $(if $(filter 2.1,$(RELEASE)),$$(cat $(STORE_VARS)),-D window=pass2)
+
+$(STORE_VARS): $(LAYOUT_SOURCES) scripts/store_window.py tests/power/store_window_probe.sv
+	python3 scripts/store_window.py --sources $(LAYOUT_SOURCES) --run "$(STORE_RUN)" --out $(@D) --vars $@
+
+signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS) \
+  $(if $(filter 2.1,$(RELEASE)),$(STORE_VARS))
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/ir
-	signoff run signoff/$(SIGNOFF_NAME).toml -D window=pass2 --only power,ir --out $(SIGNOFF_OUT)/pass2
-	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/pass2/ir
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SECOND_WINDOW_VARS) --only power,ir --out $(SIGNOFF_OUT)/$(SECOND_WINDOW)
+	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SECOND_WINDOW)/ir
 	$(MAKE) --no-print-directory ir-maps margins views $(GRADE_REPORTS)
 
 # spare flops of the register file, on the final layout
@@ -561,24 +618,24 @@ port-paths: $(LAYOUT)/$(DESIGN).odb scripts/port_paths.tcl $(SIGNOFF_OUT)/$(SIGN
 	  $(call layout_report,scripts/port_paths.tcl,$(LAYOUT)/port_paths_slow.txt)
 	tail -1 $(LAYOUT)/port_paths_slow.txt
 
-# views against release 1.3's
-# the abstract and the pin order must equal release 1.3's, and every other
-# difference is listed.
+# views against the earlier release's
+# the abstract and the pin order must equal those of the release laid out
+# before (1.3 for 2.0, 2.0 for 2.1), and every other difference is listed.
 compare-views: views
-	$(MAKE) --no-print-directory RELEASE=1.3 view-files
-	python3 scripts/compare_views.py $(VIEWS) $(METAL)/views --abstract $(DESIGN).lef --pin-order pin_order.csv > $(VIEWS)/compare_1_3.txt \
-	  || { tail -20 $(VIEWS)/compare_1_3.txt; false; }
-	cat $(VIEWS)/compare_1_3.txt
+	$(MAKE) --no-print-directory RELEASE=$(PREVIOUS) view-files
+	python3 scripts/compare_views.py $(VIEWS) $(PREVIOUS_VIEWS) --abstract $(DESIGN).lef --pin-order pin_order.csv \
+	  > $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt || { tail -20 $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt; false; }
+	cat $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt
 
 # IR maps and power by unit
 # the maps are drawn from the two sign-off runs of the release's final
 # layout, at 1.25 times their power, into the release's build folder, and
-# name the commit they were made at. Only release 2.0's, the default, are
+# name the commit they were made at. Only release 2.1's, the default, are
 # copied to doc/, so that a sign-off of an earlier release leaves the
 # committed pictures alone and each grade's views take that grade's maps.
 COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 IR_RUNS := --run virus $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(LAYOUT)/$(DESIGN).def \
-  --run pass2 $(SIGNOFF_OUT)/pass2 $(LAYOUT)/$(DESIGN).def
+  --run $(SECOND_WINDOW) $(SIGNOFF_OUT)/$(SECOND_WINDOW) $(LAYOUT)/$(DESIGN).def
 IR_MAPS := $(LAYOUT_BUILD)/ir_maps
 
 .PHONY: ir-maps bench-1.1 bench-1.2 sources
@@ -586,7 +643,7 @@ IR_MAPS := $(LAYOUT_BUILD)/ir_maps
 ir-maps:
 	rm -rf $(IR_MAPS)
 	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out $(IR_MAPS) --table $(LAYOUT_BUILD)/ir_regions.rst
-	$(if $(filter 2.0,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
+	$(if $(filter 2.1,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
 	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(LAYOUT_BUILD)/power_by_unit.rst
 
 # layout picture for the README
@@ -596,8 +653,8 @@ ir-maps:
 # are marked.
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
-	  START_DEF=$(if $(filter 1.1 2.0,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
-	  LAYOUT_IMAGE=$(if $(filter 2.0,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
+	  START_DEF=$(if $(filter 1.1 2.0 2.1,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
+	  LAYOUT_IMAGE=$(if $(filter 2.1,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
 	  || { tail -5 $(LAYOUT)/image.log; false; }
 
 # slack by path group
@@ -630,4 +687,4 @@ margins-%: $(LAYOUT)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/rep
 include flow/views.mk
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(METAL)
+	rm -rf $(BUILD) $(ECO) $(METAL) $(G125) $(LP)

@@ -1,6 +1,6 @@
 include = "signoff/zelkova_rae.limits.toml"
 name = "zelkova_rae-metal"
-design = "design.json"
+design = "build/zelkova_rae_metal/src/design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
 [vars]

@@ -1,0 +1,101 @@
+include = "signoff/zelkova_rae.limits.toml"
+name = "zelkova_rae-g125-lp"
+design = "build/zelkova_rae_g125_lp/src/design.json"
+related_clocks = [["clk", "ctl_clk"]]
+
+# the power window is the virus by default; the store window is another
+# run of the locked bench, with times from scripts/store_window.py
+[vars]
+final = "build/zelkova_rae_g125_lp/7_final"
+workload = "test=workload,period_ns=8.0"
+from = "virus_from_ns"
+to = "virus_to_ns"
+
+[files]
+synth = "build/zelkova_rae_g125_lp/1_synth/zelkova_rae.v"
+def = "$final/zelkova_rae.def"
+gds = "$final/zelkova_rae.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "g125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's own views: the platform's copy of the 512x64 view gives A_DOUT a
+# capacitance limit that reads as zero
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# scan ports in the functional mode, held to the result record's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by its own domain's two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after a first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the ctl_clk tree to the clk tree, which holds the last control flop's bit through the high phase"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are word aligned and the control port ignores address bits 1:0"
+
+[[coverage.exclude]]
+module = "rae_sequencer"
+text = ["error_count <= error_sum[32] ? 32'hFFFFFFFF : error_sum[31:0];"]
+reason = "ERR_COUNT saturates only after 2^32 stream errors, over 4.3e9 cycles, which no simulation reaches"
+
+[power]
+mode = "func"
+workload = "$workload"
+from_ns = "$from"
+to_ns = "$to"
+
+# the main bench again, with a probe on the resampler's clock gate and a check of its bursts
+[[extra_bench]]
+top = "zelkova_rae_tb"
+files = ["tb/zelkova_rae_tb.sv", "tb/zelkova_rae_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +period_ns=8.0"]
+
+# release 2.1 is a new layout in release 2.0's slot: its ports, pins, pin
+# order and outline, and the supply landings on TopMetal2, which the chip's
+# power plan fixes, must equal release 2.0's
+[frozen]
+start = "build/zelkova_rae_g125/7_final/zelkova_rae.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal2"]
+reason = "power recovery of release 2.0, laid out again on the same outline and supply landings"
