@@ -46,6 +46,9 @@ module rae_correlator #(
   localparam logic [1:0] PHASE_ANGLE = 2'd2;
   localparam logic [1:0] PHASE_XY = 2'd3;
 
+  logic               gated_clk;
+  logic               gate_en;
+
   logic [1:0]         phase;
   logic               idle;
   logic               angle_phase;
@@ -143,13 +146,24 @@ module rae_correlator #(
   assign angle_phase = phase == PHASE_ANGLE;
   assign lanes_on = angle_phase | (phase == PHASE_XY);
 
+  // the subtree also runs while idle for a window access and the cycle that
+  // captures its read data, and for the start pulse that loads a phase
+  assign gate_en = ~idle | ref_sum_start | ang_start | xy_start | mem_en | window_pending;
+
+  rae_clock_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (test_en),
+    .gclk    (gated_clk)
+  );
+
   // group schedule
   assign last_cycle = angle_phase ? ANGLE_LAST_CYCLE : XY_LAST_CYCLE;
   assign last_group = angle_phase ? ANGLE_LAST_GROUP : XY_LAST_GROUP;
   assign term_cycle = cycle >= FIRST_TERM_CYCLE;
   assign ref_in_range = ref_index >= 9'sd0 && ref_index <= 9'sd127;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       issuing <= 1'b0;
@@ -206,7 +220,7 @@ module rae_correlator #(
   end
 
   // read requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_rd_en <= 1'b0;
       prof_rd_sel <= 2'd0;
@@ -257,6 +271,9 @@ module rae_correlator #(
   end
 
   // reference memories and control window
+  // the macros stay on the free clock. with A_MEN, A_WEN and A_REN low their
+  // clock pin draws no internal power, so a gate in front of them saves only
+  // the pin's load and would put every control access at its enable's mercy.
   assign memory_address = idle ? mem_addr : ref_address;
   assign angle_men = idle ? mem_en & ~mem_sel : ref_read_angle;
   assign angle_wen = idle & mem_en & mem_we & ~mem_sel;
@@ -285,12 +302,12 @@ module rae_correlator #(
   );
 
   // read data is captured at the macro outputs with no logic in front
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     angle_capture <= angle_dout;
     xy_capture <= xy_dout;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
       window_pending_sel <= 1'b0;
@@ -307,7 +324,7 @@ module rae_correlator #(
   assign mem_rdata = window_source ? xy_capture : angle_capture;
 
   // flags follow the two-cycle read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= 2'd0;
       zero_pipe <= 2'd0;
@@ -340,7 +357,7 @@ module rae_correlator #(
   assign angle_total_next = angle_total + 40'($signed(angle_capture));
   assign xy_total_next = xy_total + 39'($signed(xy_capture));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (idle && ref_sum_start) begin
       angle_total <= 40'sd0;
       xy_total <= 39'sd0;
@@ -350,7 +367,7 @@ module rae_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (sum_rows_pipe[1]) begin
       ref_mean_row <= xy_total_next[38:7];
     end
@@ -360,7 +377,7 @@ module rae_correlator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_sum_done <= 1'b0;
     end else begin
@@ -382,12 +399,12 @@ module rae_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     profile_difference <= 33'($signed(prof_rd_data)) - 33'(profile_mean);
     ref_difference <= 33'(ref_data) - 33'(ref_mean);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     profile_term <= term_valid ? saturate(profile_difference, shift) : 16'sd0;
     taps[0] <= term_zero ? 16'sd0 : saturate(ref_difference, shift);
     for (int m = 1; m < LANES; m++) begin
@@ -398,7 +415,7 @@ module rae_correlator #(
   // lanes, lane l takes the tap that entered LANES-1-l cycles earlier
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rae_mac_lane u_mac (
-      .clk     (clk),
+      .clk     (gated_clk),
       .test_en (test_en),
       .enable  (lanes_on),
       .profile (profile_term),
@@ -409,7 +426,7 @@ module rae_correlator #(
   end
 
   // retire and peak search, one lane a cycle in lane order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (last_pipe[6]) begin
       for (int l = 0; l < LANES; l++) begin
         retire[l] <= lane_sums[l];
@@ -420,7 +437,7 @@ module rae_correlator #(
   assign candidate = retire[search_step];
   assign search_last = angle_phase ? 8'd255 : 8'd64;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       searching <= 1'b0;
       search_step <= '0;
@@ -461,7 +478,7 @@ module rae_correlator #(
   end
 
   // results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ang_done <= 1'b0;
       xy_done <= 1'b0;
@@ -490,5 +507,13 @@ module rae_correlator #(
   // local rules
   assert property (@(posedge clk) rst_n !== 1'b1 || !(mem_en && !idle));
   assert property (@(posedge clk) rst_n !== 1'b1 || !((ang_start || xy_start || ref_sum_start) && !idle));
+
+  // gate enable
+  macro_access_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en || !(angle_men || xy_men));
+  read_return_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en
+    || !$past((angle_men && !angle_wen) || (xy_men && !xy_wen)));
+  drained_when_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en
+    || (idle && !issuing && valid_pipe == 2'd0 && sum_pipe == 2'd0 && last_pipe == 7'd0 && first_pipe == 6'd0
+        && !searching && !finish && !ref_sum_done && !ang_done && !xy_done));
 
 endmodule

@@ -1,6 +1,7 @@
 module rae_gather (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
   input  logic                pt_valid,
   input  logic signed [17:0]  pt_x,
   input  logic signed [17:0]  pt_y,
@@ -39,6 +40,18 @@ module rae_gather (
   logic [StoreLatency:0][7:0]       fy_line;
   logic [StoreLatency:0][17:0]      tag_line;
   logic [1:0]                       parity;
+  logic                             gated_clk;
+  logic                             gate_en;
+
+  // open while a point enters or any stage holds one
+  assign gate_en = pt_valid | (|valid_line) | nb_valid;
+
+  rae_clock_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (test_en),
+    .gclk    (gated_clk)
+  );
 
   // neighbour coordinates, bits 9:1
   assign x0 = pt_x[17:8];
@@ -67,7 +80,7 @@ module rae_gather (
   end
 
   // planes of one column parity share their word and pixel bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     x_issue <= {x_odd[5:0], x_even[5:0]};
     y_issue <= {y_odd[5:0], y_even[5:0]};
   end
@@ -82,7 +95,7 @@ module rae_gather (
   end
 
   // point data waiting for the store
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_line <= '0;
     end else begin
@@ -90,7 +103,7 @@ module rae_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     parity_line <= {parity_line[StoreLatency-1:0], y0[0], x0[0]};
     outside_line <= {outside_line[StoreLatency-1:0], neighbour_outside};
     fx_line <= {fx_line[StoreLatency-1:0], pt_x[7:0]};
@@ -101,7 +114,7 @@ module rae_gather (
   // bank swap
   assign parity = parity_line[StoreLatency];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       nb_valid <= 1'b0;
     end else begin
@@ -109,7 +122,7 @@ module rae_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int d = 0; d < 4; d++) begin
       nb_pix[d] <= outside_line[StoreLatency][d] ? 8'd0 : rd_pix[d[1:0] ^ parity];
     end
@@ -117,5 +130,9 @@ module rae_gather (
     nb_fy <= fy_line[StoreLatency];
     nb_tag <= tag_line[StoreLatency];
   end
+
+  // a point leaves exactly when it would on a free clock
+  point_latency : assert property (@(posedge clk) rst_n !== 1'b1 || !nb_valid || $past(pt_valid, StoreLatency + 2));
+  tag_latency : assert property (@(posedge clk) rst_n !== 1'b1 || !nb_valid || nb_tag == $past(pt_tag, StoreLatency + 2));
 
 endmodule

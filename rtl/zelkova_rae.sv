@@ -221,6 +221,7 @@ module zelkova_rae (
   rae_gather u_gather (
     .clk      (clk),
     .rst_n    (core_reset_n),
+    .test_en  (scan_en),
     .pt_valid (pt_valid),
     .pt_x     (pt_x),
     .pt_y     (pt_y),
@@ -239,6 +240,7 @@ module zelkova_rae (
   rae_interp u_interp (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_en   (scan_en),
     .nb_valid  (nb_valid),
     .nb_pix    (nb_pix),
     .nb_fx     (nb_fx),
