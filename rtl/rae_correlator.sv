@@ -271,9 +271,9 @@ module rae_correlator #(
   end
 
   // reference memories and control window
-  // the macros stay on the free clock. with A_MEN, A_WEN and A_REN low their
-  // clock pin draws no internal power, so a gate in front of them saves only
-  // the pin's load and would put every control access at its enable's mercy.
+  // the macros stay on the free clock. their clock pin draws no internal
+  // power while A_MEN, A_WEN and A_REN are low, so a gate would save only the
+  // pin's load and would make every control access depend on gate_en.
   assign memory_address = idle ? mem_addr : ref_address;
   assign angle_men = idle ? mem_en & ~mem_sel : ref_read_angle;
   assign angle_wen = idle & mem_en & mem_we & ~mem_sel;
@@ -413,6 +413,8 @@ module rae_correlator #(
   end
 
   // lanes, lane l takes the tap that entered LANES-1-l cycles earlier
+  // the lane gates are clocked from the subtree's gate, which is always open
+  // while lanes_on is high, so their clock pins stop with the rest.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rae_mac_lane u_mac (
       .clk     (gated_clk),
