@@ -161,6 +161,15 @@ $(BASE_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_1.sources
 $(METAL_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_3.sources
 	$(call earlier_sources,$(METAL_SRC),$(PATCHES_2_1),eco/release_1_3.sources)
 
+# release 2.1's change, written by git against the last commit that holds
+# release 2.0's sources
+RELEASE_2_0_COMMIT := 4f5c112
+
+.PHONY: release-2.1-patch
+
+release-2.1-patch:
+	git diff --no-color $(RELEASE_2_0_COMMIT) -- rtl tb design.json > $(PATCHES_2_1)
+
 # the grade's design file is the release's with the grade's clock periods,
 # and every bench run set to the grade's clock
 $(G125_SRC)/design.json: $(METAL_SRC)/design.json constraints/func.sdc scripts/grade_design.py
