@@ -11,6 +11,7 @@ module rae_pixel_writer (
   output logic        wr_frame,
   output logic [6:0]  wr_line,
   output logic [4:0]  wr_beat,
+  output logic        wr_last,
   output logic [31:0] wr_data,
   output logic        frame_start,
   output logic        frame_buf,
@@ -100,6 +101,7 @@ module rae_pixel_writer (
   always_ff @(posedge clk) begin
     wr_line <= line_index;
     wr_beat <= beat_index;
+    wr_last <= s_axis_tlast;
     wr_data <= s_axis_tdata;
   end
 

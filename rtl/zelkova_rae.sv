@@ -51,6 +51,7 @@ module zelkova_rae (
   logic                wr_frame;
   logic [6:0]          wr_line;
   logic [4:0]          wr_beat;
+  logic                wr_last;
   logic [31:0]         wr_data;
   logic                frame_start;
   logic                frame_buf;
@@ -178,6 +179,7 @@ module zelkova_rae (
     .wr_frame      (wr_frame),
     .wr_line       (wr_line),
     .wr_beat       (wr_beat),
+    .wr_last       (wr_last),
     .wr_data       (wr_data),
     .frame_start   (frame_start),
     .frame_buf     (frame_buf),
@@ -187,19 +189,21 @@ module zelkova_rae (
   );
 
   rae_image_store u_store (
-    .clk        (clk),
-    .rst_n      (core_reset_n),
-    .test_en    (scan_en),
-    .wr_valid   (wr_valid),
-    .wr_frame   (wr_frame),
-    .wr_line    (wr_line),
-    .wr_beat    (wr_beat),
-    .wr_data    (wr_data),
-    .proc_frame (proc_frame),
-    .rd_valid   (rd_valid),
-    .rd_addr    (rd_addr),
-    .rd_sel     (rd_sel),
-    .rd_pix     (rd_pix)
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .test_en     (scan_en),
+    .wr_valid    (wr_valid),
+    .wr_frame    (wr_frame),
+    .wr_line     (wr_line),
+    .wr_beat     (wr_beat),
+    .wr_last     (wr_last),
+    .wr_data     (wr_data),
+    .frame_start (frame_start),
+    .proc_frame  (proc_frame),
+    .rd_valid    (rd_valid),
+    .rd_addr     (rd_addr),
+    .rd_sel      (rd_sel),
+    .rd_pix      (rd_pix)
   );
 
   // sample path
