@@ -261,6 +261,485 @@ index cc29c83..bb1a3e6 100644
 +  tag_latency : assert property (@(posedge clk) rst_n !== 1'b1 || !nb_valid || nb_tag == $past(pt_tag, StoreLatency + 2));
 +
  endmodule
+diff --git a/rtl/rae_image_store.sv b/rtl/rae_image_store.sv
+index a1f80f0..cc36741 100644
+--- a/rtl/rae_image_store.sv
++++ b/rtl/rae_image_store.sv
+@@ -6,7 +6,9 @@ module rae_image_store (
+   input  logic            wr_frame,
+   input  logic [6:0]      wr_line,
+   input  logic [4:0]      wr_beat,
++  input  logic            wr_last,
+   input  logic [31:0]     wr_data,
++  input  logic            frame_start,
+   input  logic            proc_frame,
+   input  logic            rd_valid,
+   input  logic [3:0][8:0] rd_addr,
+@@ -16,14 +18,43 @@ module rae_image_store (
+ 
+   // rd_pix is valid 5 cycles after rd_valid
+ 
+-  logic [1:0][1:0]       write_enable;
++  logic [1:0]            write_beat;
++  logic                  write_frame;
+   logic [8:0]            write_address;
++  logic [1:0]            write_slot;
++  logic                  write_last;
+   logic [31:0]           write_data;
+-  logic [3:0]            write_mask;
+ 
+-  logic [1:0]            read_enable;
+-  logic [1:0]            read_enable_delayed;
+-  logic [1:0]            gate_enable;
++  logic [1:0][2:0][31:0] hold_data;
++  logic [1:0][2:0]       hold_mask;
++  logic [1:0][8:0]       hold_address;
++  logic [1:0]            hold_frame;
++  logic [1:0]            flush_request;
++  logic                  reset_released;
++  logic                  reset_flushed;
++  logic                  restart_flush;
++
++  logic [1:0]            held;
++  logic [1:0]            completes;
++  logic [1:0]            flush;
++  logic [1:0]            direct;
++  logic [1:0]            collect;
++  logic [1:0][2:0]       slot_load;
++  logic [1:0][2:0]       hold_clock;
++  logic [1:0]            channel_frame;
++  logic [1:0][8:0]       channel_address;
++  logic [1:0][3:0]       channel_mask;
++  logic [1:0][3:0][31:0] channel_beats;
++
++  logic [1:0]            read_request;
++  logic [1:0]            request_delayed;
++  logic [1:0]            select_enable;
++  logic [3:0]            read_issue;
++  logic [3:0]            capture_issue;
++  logic [3:0]            read_valid;
++  logic [3:0]            read_stale;
++  logic [3:0]            read_hit;
++  logic [3:0]            store_write;
+   logic [3:0][8:0]       read_address;
+   logic [3:0][2:0]       select_issue;
+   logic [3:0][2:0]       select_access;
+@@ -33,11 +64,13 @@ module rae_image_store (
+   logic [1:0][3:0]       macro_enable;
+   logic [1:0][3:0]       macro_write;
+   logic [1:0][3:0]       macro_read;
++  logic [1:0]            frame_write;
+   logic [1:0][3:0][8:0]  macro_address;
+   logic [1:0][3:0][63:0] macro_data;
+   logic [1:0][3:0][63:0] macro_mask;
+   logic [1:0][3:0][63:0] dout;
+-  logic [1:0][3:0]       gated_clock;
++  logic [1:0][3:0]       capture_clock;
++  logic [1:0]            select_clock;
+ 
+   logic [63:0]           capture_f0_p0;
+   logic [63:0]           capture_f0_p1;
+@@ -67,43 +100,188 @@ module rae_image_store (
+     return pixel;
+   endfunction
+ 
+-  // write registers, enables by frame and line parity
++  // beat registers, one channel a line parity
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      write_enable <= '0;
++      write_beat <= '0;
+     end else begin
+-      for (int f = 0; f < 2; f++) begin
+-        for (int c = 0; c < 2; c++) begin
+-          write_enable[f][c] <= wr_valid & (wr_frame == f[0]) & (wr_line[0] == c[0]);
+-        end
++      for (int c = 0; c < 2; c++) begin
++        write_beat[c] <= wr_valid & (wr_line[0] == c[0]);
+       end
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
++    write_frame <= wr_frame;
+     write_address <= {wr_line[6:1], wr_beat[4:2]};
++    write_slot <= wr_beat[1:0];
++    write_last <= wr_last;
+     write_data <= wr_data;
+-    write_mask <= 4'b0001 << wr_beat[1:0];
+   end
+ 
+-  // read issue registers
++  // write decision of each channel
++  // A plane word is written once, in the cycle of its fourth beat or of the
++  // beat that ends its line. A held word that no later beat will complete
++  // (its line was cut by a restart or a reset) is flushed when the channel
++  // starts its next word, or after a reset. A beat that ends its line in the
++  // same cycle as such a flush is held and written in the next cycle, which
++  // is free because the next beat of the stream belongs to the other line
++  // parity or starts a word.
++  always_comb begin
++    restart_flush = reset_released & ~reset_flushed;
++    for (int c = 0; c < 2; c++) begin
++      held[c] = |hold_mask[c];
++      completes[c] = write_beat[c] & ((write_slot == 2'd3) | write_last);
++      flush[c] = held[c] & ((write_beat[c] & (write_slot == 2'd0)) | flush_request[c] | restart_flush);
++      direct[c] = completes[c] & ~flush[c];
++      collect[c] = write_beat[c] & ~direct[c];
++      for (int s = 0; s < 3; s++) begin
++        slot_load[c][s] = collect[c] & (write_slot == s[1:0]);
++      end
++
++      channel_frame[c] = flush[c] ? hold_frame[c] : write_frame;
++      channel_address[c] = flush[c] ? hold_address[c] : write_address;
++      channel_mask[c] = {1'b0, hold_mask[c]} | ({4{direct[c]}} & (4'b0001 << write_slot));
++      channel_beats[c][3] = write_data;
++      for (int s = 0; s < 3; s++) begin
++        channel_beats[c][s] = (direct[c] && write_slot == s[1:0]) ? write_data : hold_data[c][s];
++      end
++    end
++  end
++
++  // held words
++  // The held words and their masks have no reset, so that a reset keeps the
++  // beats that release 2.0 had already written. After a reset they are
++  // written in the second cycle, one cycle before the first new beat can
++  // reach the store.
++  always_ff @(posedge clk) begin
++    for (int c = 0; c < 2; c++) begin
++      if (collect[c]) begin
++        hold_mask[c] <= (flush[c] ? 3'b000 : hold_mask[c]) | (3'b001 << write_slot);
++        hold_address[c] <= write_address;
++        hold_frame[c] <= write_frame;
++      end else if (direct[c] || flush[c] || restart_flush) begin
++        hold_mask[c] <= 3'b000;
++      end
++      flush_request[c] <= collect[c] & completes[c];
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      read_enable <= '0;
+-      read_enable_delayed <= '0;
+-      gate_enable <= '0;
++      reset_released <= 1'b0;
++      reset_flushed <= 1'b0;
+     end else begin
+-      read_write_apart : assert (rst_n !== 1'b1 || ((read_enable[0] == 1'b0 || write_enable[0] == 2'b00) && (read_enable[1] == 1'b0 || write_enable[1] == 2'b00)));
++      reset_released <= 1'b1;
++      reset_flushed <= reset_released;
++    end
++  end
++
++  rae_clock_gate u_hold_gate_c0_s0 (
++    .clk     (clk),
++    .en      (slot_load[0][0]),
++    .test_en (test_en),
++    .gclk    (hold_clock[0][0])
++  );
++
++  rae_clock_gate u_hold_gate_c0_s1 (
++    .clk     (clk),
++    .en      (slot_load[0][1]),
++    .test_en (test_en),
++    .gclk    (hold_clock[0][1])
++  );
++
++  rae_clock_gate u_hold_gate_c0_s2 (
++    .clk     (clk),
++    .en      (slot_load[0][2]),
++    .test_en (test_en),
++    .gclk    (hold_clock[0][2])
++  );
++
++  rae_clock_gate u_hold_gate_c1_s0 (
++    .clk     (clk),
++    .en      (slot_load[1][0]),
++    .test_en (test_en),
++    .gclk    (hold_clock[1][0])
++  );
++
++  rae_clock_gate u_hold_gate_c1_s1 (
++    .clk     (clk),
++    .en      (slot_load[1][1]),
++    .test_en (test_en),
++    .gclk    (hold_clock[1][1])
++  );
++
++  rae_clock_gate u_hold_gate_c1_s2 (
++    .clk     (clk),
++    .en      (slot_load[1][2]),
++    .test_en (test_en),
++    .gclk    (hold_clock[1][2])
++  );
++
++  always_ff @(posedge hold_clock[0][0]) begin
++    hold_data[0][0] <= write_data;
++  end
++
++  always_ff @(posedge hold_clock[0][1]) begin
++    hold_data[0][1] <= write_data;
++  end
++
++  always_ff @(posedge hold_clock[0][2]) begin
++    hold_data[0][2] <= write_data;
++  end
++
++  always_ff @(posedge hold_clock[1][0]) begin
++    hold_data[1][0] <= write_data;
++  end
++
++  always_ff @(posedge hold_clock[1][1]) begin
++    hold_data[1][1] <= write_data;
++  end
++
++  always_ff @(posedge hold_clock[1][2]) begin
++    hold_data[1][2] <= write_data;
++  end
++
++  // read issue
++  // Each bank keeps the address of its last read of the processing frame. A
++  // read of the same word is not issued to the macro and takes the word from
++  // the bank's capture register, whose clock stayed off.
++  always_comb begin
++    for (int p = 0; p < 4; p++) begin
++      store_write[p] = macro_write[proc_frame][p];
++      read_stale[p] = test_en | frame_start | (proc_frame != read_frame[1]) | store_write[p];
++      read_hit[p] = read_valid[p] & ~read_stale[p] & (rd_addr[p] == read_address[p]);
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      read_request <= '0;
++      request_delayed <= '0;
++      select_enable <= '0;
++      read_issue <= '0;
++      capture_issue <= '0;
++      read_valid <= '0;
++    end else begin
++      read_write_apart : assert (rst_n !== 1'b1 || ((read_request[0] == 1'b0 || frame_write[0] == 1'b0) && (read_request[1] == 1'b0 || frame_write[1] == 1'b0)));
+       for (int f = 0; f < 2; f++) begin
+-        read_enable[f] <= rd_valid & (proc_frame == f[0]);
++        read_request[f] <= rd_valid & (proc_frame == f[0]);
+       end
+-      read_enable_delayed <= read_enable;
+-      gate_enable <= read_enable | read_enable_delayed;
++      for (int p = 0; p < 4; p++) begin
++        read_issue[p] <= rd_valid & ~read_hit[p];
++        read_valid[p] <= ~test_en & (rd_valid | (read_valid[p] & ~read_stale[p]));
++      end
++      request_delayed <= read_request;
++      capture_issue <= read_issue;
++      select_enable <= request_delayed;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    read_address <= rd_addr;
++    if (rd_valid) begin
++      read_address <= rd_addr;
++    end
+     select_issue <= rd_sel;
+     select_access <= select_issue;
+     select_final <= select_access;
+@@ -111,21 +289,33 @@ module rae_image_store (
+     read_frame[4:2] <= read_frame[3:1];
+   end
+ 
++  // held words never reach a frame that is read
++  always_ff @(posedge clk) begin
++    for (int c = 0; c < 2; c++) begin
++      word_in_order : assert (rst_n !== 1'b1 || !(write_beat[c] && write_slot != 2'd0) || (held[c] && hold_address[c] == write_address && hold_frame[c] == write_frame));
++      deferred_word_starts : assert (rst_n !== 1'b1 || !(collect[c] && completes[c]) || write_slot == 2'd0);
++      for (int f = 0; f < 2; f++) begin
++        written_before_read : assert (rst_n !== 1'b1 || !read_request[f] || !(held[c] && hold_frame[c] == f[0]));
++      end
++    end
++  end
++
+   // macro inputs
+   always_comb begin
+     for (int f = 0; f < 2; f++) begin
+       for (int p = 0; p < 4; p++) begin
+-        macro_write[f][p] = write_enable[f][p / 2];
+-        macro_read[f][p] = read_enable[f];
++        macro_write[f][p] = (flush[p / 2] | direct[p / 2]) & (channel_frame[p / 2] == f[0]);
++        macro_read[f][p] = read_request[f] & read_issue[p];
+         macro_enable[f][p] = macro_write[f][p] | macro_read[f][p];
+-        macro_address[f][p] = macro_write[f][p] ? write_address : read_address[p];
++        macro_address[f][p] = macro_write[f][p] ? channel_address[p / 2] : read_address[p];
+         for (int i = 0; i < 8; i++) begin
+           for (int k = 0; k < 8; k++) begin
+-            macro_data[f][p][8 * i + k] = write_data[8 * (2 * (k % 2) + p % 2) + i];
+-            macro_mask[f][p][8 * i + k] = write_mask[k / 2];
++            macro_data[f][p][8 * i + k] = channel_beats[p / 2][k / 2][8 * (2 * (k % 2) + p % 2) + i];
++            macro_mask[f][p][8 * i + k] = channel_mask[p / 2][k / 2];
+           end
+         end
+       end
++      frame_write[f] = |macro_write[f];
+     end
+   end
+ 
+@@ -219,101 +409,123 @@ module rae_image_store (
+     .dout (dout[1][3])
+   );
+ 
+-  // capture clock gates, open for the capture and pixel select of a read
++  // capture clock gates, open only for the capture of an issued read
+   rae_clock_gate u_gate_f0_p0 (
+     .clk     (clk),
+-    .en      (gate_enable[0]),
++    .en      (request_delayed[0] & capture_issue[0]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[0][0])
++    .gclk    (capture_clock[0][0])
+   );
+ 
+   rae_clock_gate u_gate_f0_p1 (
+     .clk     (clk),
+-    .en      (gate_enable[0]),
++    .en      (request_delayed[0] & capture_issue[1]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[0][1])
++    .gclk    (capture_clock[0][1])
+   );
+ 
+   rae_clock_gate u_gate_f0_p2 (
+     .clk     (clk),
+-    .en      (gate_enable[0]),
++    .en      (request_delayed[0] & capture_issue[2]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[0][2])
++    .gclk    (capture_clock[0][2])
+   );
+ 
+   rae_clock_gate u_gate_f0_p3 (
+     .clk     (clk),
+-    .en      (gate_enable[0]),
++    .en      (request_delayed[0] & capture_issue[3]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[0][3])
++    .gclk    (capture_clock[0][3])
+   );
+ 
+   rae_clock_gate u_gate_f1_p0 (
+     .clk     (clk),
+-    .en      (gate_enable[1]),
++    .en      (request_delayed[1] & capture_issue[0]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[1][0])
++    .gclk    (capture_clock[1][0])
+   );
+ 
+   rae_clock_gate u_gate_f1_p1 (
+     .clk     (clk),
+-    .en      (gate_enable[1]),
++    .en      (request_delayed[1] & capture_issue[1]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[1][1])
++    .gclk    (capture_clock[1][1])
+   );
+ 
+   rae_clock_gate u_gate_f1_p2 (
+     .clk     (clk),
+-    .en      (gate_enable[1]),
++    .en      (request_delayed[1] & capture_issue[2]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[1][2])
++    .gclk    (capture_clock[1][2])
+   );
+ 
+   rae_clock_gate u_gate_f1_p3 (
+     .clk     (clk),
+-    .en      (gate_enable[1]),
++    .en      (request_delayed[1] & capture_issue[3]),
+     .test_en (test_en),
+-    .gclk    (gated_clock[1][3])
++    .gclk    (capture_clock[1][3])
+   );
+ 
+-  // read capture at the macro outputs, then pixel select
+-  always_ff @(posedge gated_clock[0][0]) begin
++  // pixel select clock gates, open for every read
++  rae_clock_gate u_select_gate_f0 (
++    .clk     (clk),
++    .en      (select_enable[0]),
++    .test_en (test_en),
++    .gclk    (select_clock[0])
++  );
++
++  rae_clock_gate u_select_gate_f1 (
++    .clk     (clk),
++    .en      (select_enable[1]),
++    .test_en (test_en),
++    .gclk    (select_clock[1])
++  );
++
++  // read capture at the macro outputs
++  always_ff @(posedge capture_clock[0][0]) begin
+     capture_f0_p0 <= dout[0][0];
+-    pixel_f0_p0 <= select_pixel(capture_f0_p0, select_final[0]);
+   end
+ 
+-  always_ff @(posedge gated_clock[0][1]) begin
++  always_ff @(posedge capture_clock[0][1]) begin
+     capture_f0_p1 <= dout[0][1];
+-    pixel_f0_p1 <= select_pixel(capture_f0_p1, select_final[1]);
+   end
+ 
+-  always_ff @(posedge gated_clock[0][2]) begin
++  always_ff @(posedge capture_clock[0][2]) begin
+     capture_f0_p2 <= dout[0][2];
+-    pixel_f0_p2 <= select_pixel(capture_f0_p2, select_final[2]);
+   end
+ 
+-  always_ff @(posedge gated_clock[0][3]) begin
++  always_ff @(posedge capture_clock[0][3]) begin
+     capture_f0_p3 <= dout[0][3];
+-    pixel_f0_p3 <= select_pixel(capture_f0_p3, select_final[3]);
+   end
+ 
+-  always_ff @(posedge gated_clock[1][0]) begin
++  always_ff @(posedge capture_clock[1][0]) begin
+     capture_f1_p0 <= dout[1][0];
+-    pixel_f1_p0 <= select_pixel(capture_f1_p0, select_final[0]);
+   end
+ 
+-  always_ff @(posedge gated_clock[1][1]) begin
++  always_ff @(posedge capture_clock[1][1]) begin
+     capture_f1_p1 <= dout[1][1];
+-    pixel_f1_p1 <= select_pixel(capture_f1_p1, select_final[1]);
+   end
+ 
+-  always_ff @(posedge gated_clock[1][2]) begin
++  always_ff @(posedge capture_clock[1][2]) begin
+     capture_f1_p2 <= dout[1][2];
+-    pixel_f1_p2 <= select_pixel(capture_f1_p2, select_final[2]);
+   end
+ 
+-  always_ff @(posedge gated_clock[1][3]) begin
++  always_ff @(posedge capture_clock[1][3]) begin
+     capture_f1_p3 <= dout[1][3];
++  end
++
++  // pixel select
++  always_ff @(posedge select_clock[0]) begin
++    pixel_f0_p0 <= select_pixel(capture_f0_p0, select_final[0]);
++    pixel_f0_p1 <= select_pixel(capture_f0_p1, select_final[1]);
++    pixel_f0_p2 <= select_pixel(capture_f0_p2, select_final[2]);
++    pixel_f0_p3 <= select_pixel(capture_f0_p3, select_final[3]);
++  end
++
++  always_ff @(posedge select_clock[1]) begin
++    pixel_f1_p0 <= select_pixel(capture_f1_p0, select_final[0]);
++    pixel_f1_p1 <= select_pixel(capture_f1_p1, select_final[1]);
++    pixel_f1_p2 <= select_pixel(capture_f1_p2, select_final[2]);
+     pixel_f1_p3 <= select_pixel(capture_f1_p3, select_final[3]);
+   end
+ 
 diff --git a/rtl/rae_interp.sv b/rtl/rae_interp.sv
 index e85ec37..64b7ead 100644
 --- a/rtl/rae_interp.sv
@@ -334,11 +813,82 @@ index e85ec37..64b7ead 100644
 +  tag_latency : assert property (@(posedge clk) rst_n !== 1'b1 || !smp_valid || smp_tag == $past(nb_tag, 2));
 +
  endmodule
+diff --git a/rtl/rae_pixel_writer.sv b/rtl/rae_pixel_writer.sv
+index 2586872..1850902 100644
+--- a/rtl/rae_pixel_writer.sv
++++ b/rtl/rae_pixel_writer.sv
+@@ -11,6 +11,7 @@ module rae_pixel_writer (
+   output logic        wr_frame,
+   output logic [6:0]  wr_line,
+   output logic [4:0]  wr_beat,
++  output logic        wr_last,
+   output logic [31:0] wr_data,
+   output logic        frame_start,
+   output logic        frame_buf,
+@@ -100,6 +101,7 @@ module rae_pixel_writer (
+   always_ff @(posedge clk) begin
+     wr_line <= line_index;
+     wr_beat <= beat_index;
++    wr_last <= s_axis_tlast;
+     wr_data <= s_axis_tdata;
+   end
+ 
 diff --git a/rtl/zelkova_rae.sv b/rtl/zelkova_rae.sv
-index d1cdde0..00c7387 100644
+index d1cdde0..efd6034 100644
 --- a/rtl/zelkova_rae.sv
 +++ b/rtl/zelkova_rae.sv
-@@ -221,6 +221,7 @@ module zelkova_rae (
+@@ -51,6 +51,7 @@ module zelkova_rae (
+   logic                wr_frame;
+   logic [6:0]          wr_line;
+   logic [4:0]          wr_beat;
++  logic                wr_last;
+   logic [31:0]         wr_data;
+   logic                frame_start;
+   logic                frame_buf;
+@@ -178,6 +179,7 @@ module zelkova_rae (
+     .wr_frame      (wr_frame),
+     .wr_line       (wr_line),
+     .wr_beat       (wr_beat),
++    .wr_last       (wr_last),
+     .wr_data       (wr_data),
+     .frame_start   (frame_start),
+     .frame_buf     (frame_buf),
+@@ -187,19 +189,21 @@ module zelkova_rae (
+   );
+ 
+   rae_image_store u_store (
+-    .clk        (clk),
+-    .rst_n      (core_reset_n),
+-    .test_en    (scan_en),
+-    .wr_valid   (wr_valid),
+-    .wr_frame   (wr_frame),
+-    .wr_line    (wr_line),
+-    .wr_beat    (wr_beat),
+-    .wr_data    (wr_data),
+-    .proc_frame (proc_frame),
+-    .rd_valid   (rd_valid),
+-    .rd_addr    (rd_addr),
+-    .rd_sel     (rd_sel),
+-    .rd_pix     (rd_pix)
++    .clk         (clk),
++    .rst_n       (core_reset_n),
++    .test_en     (scan_en),
++    .wr_valid    (wr_valid),
++    .wr_frame    (wr_frame),
++    .wr_line     (wr_line),
++    .wr_beat     (wr_beat),
++    .wr_last     (wr_last),
++    .wr_data     (wr_data),
++    .frame_start (frame_start),
++    .proc_frame  (proc_frame),
++    .rd_valid    (rd_valid),
++    .rd_addr     (rd_addr),
++    .rd_sel      (rd_sel),
++    .rd_pix      (rd_pix)
+   );
+ 
+   // sample path
+@@ -221,6 +225,7 @@ module zelkova_rae (
    rae_gather u_gather (
      .clk      (clk),
      .rst_n    (core_reset_n),
@@ -346,7 +896,7 @@ index d1cdde0..00c7387 100644
      .pt_valid (pt_valid),
      .pt_x     (pt_x),
      .pt_y     (pt_y),
-@@ -239,6 +240,7 @@ module zelkova_rae (
+@@ -239,6 +244,7 @@ module zelkova_rae (
    rae_interp u_interp (
      .clk       (clk),
      .rst_n     (core_reset_n),
