@@ -262,7 +262,7 @@ index cc29c83..bb1a3e6 100644
 +
  endmodule
 diff --git a/rtl/rae_image_store.sv b/rtl/rae_image_store.sv
-index a1f80f0..cc36741 100644
+index a1f80f0..d685f0a 100644
 --- a/rtl/rae_image_store.sv
 +++ b/rtl/rae_image_store.sv
 @@ -6,7 +6,9 @@ module rae_image_store (
@@ -275,7 +275,7 @@ index a1f80f0..cc36741 100644
    input  logic            proc_frame,
    input  logic            rd_valid,
    input  logic [3:0][8:0] rd_addr,
-@@ -16,14 +18,43 @@ module rae_image_store (
+@@ -16,14 +18,42 @@ module rae_image_store (
  
    // rd_pix is valid 5 cycles after rd_valid
  
@@ -291,8 +291,9 @@ index a1f80f0..cc36741 100644
 -  logic [1:0]            read_enable;
 -  logic [1:0]            read_enable_delayed;
 -  logic [1:0]            gate_enable;
-+  logic [1:0][2:0][31:0] hold_data;
-+  logic [1:0][2:0]       hold_mask;
++  logic [1:0][31:0]      hold_data;
++  logic [1:0]            held;
++  logic [1:0]            hold_pair;
 +  logic [1:0][8:0]       hold_address;
 +  logic [1:0]            hold_frame;
 +  logic [1:0]            flush_request;
@@ -300,13 +301,11 @@ index a1f80f0..cc36741 100644
 +  logic                  reset_flushed;
 +  logic                  restart_flush;
 +
-+  logic [1:0]            held;
 +  logic [1:0]            completes;
 +  logic [1:0]            flush;
 +  logic [1:0]            direct;
 +  logic [1:0]            collect;
-+  logic [1:0][2:0]       slot_load;
-+  logic [1:0][2:0]       hold_clock;
++  logic [1:0]            hold_clock;
 +  logic [1:0]            channel_frame;
 +  logic [1:0][8:0]       channel_address;
 +  logic [1:0][3:0]       channel_mask;
@@ -324,7 +323,7 @@ index a1f80f0..cc36741 100644
    logic [3:0][8:0]       read_address;
    logic [3:0][2:0]       select_issue;
    logic [3:0][2:0]       select_access;
-@@ -33,11 +64,13 @@ module rae_image_store (
+@@ -33,11 +63,13 @@ module rae_image_store (
    logic [1:0][3:0]       macro_enable;
    logic [1:0][3:0]       macro_write;
    logic [1:0][3:0]       macro_read;
@@ -339,7 +338,7 @@ index a1f80f0..cc36741 100644
  
    logic [63:0]           capture_f0_p0;
    logic [63:0]           capture_f0_p1;
-@@ -67,43 +100,188 @@ module rae_image_store (
+@@ -67,43 +99,144 @@ module rae_image_store (
      return pixel;
    endfunction
  
@@ -371,48 +370,48 @@ index a1f80f0..cc36741 100644
  
 -  // read issue registers
 +  // write decision of each channel
-+  // A plane word is written once, in the cycle of its fourth beat or of the
-+  // beat that ends its line. A held word that no later beat will complete
-+  // (its line was cut by a restart or a reset) is flushed when the channel
-+  // starts its next word, or after a reset. A beat that ends its line in the
-+  // same cycle as such a flush is held and written in the next cycle, which
-+  // is free because the next beat of the stream belongs to the other line
-+  // parity or starts a word.
++  // A plane word is written in two halves, each in the cycle of its second
++  // beat (beat 1 or 3 of the word) or of the beat that ends its line. A
++  // held beat that no later beat will complete (its line was cut by a
++  // restart or a reset) is flushed when the channel starts its next half,
++  // or after a reset. A beat that ends its line in the same cycle as such a
++  // flush is held and written in the next cycle, which is free because the
++  // next beat of the stream belongs to the other line parity or starts a
++  // half. Held beats are always the first of a half, so only the even
++  // positions of a word can come from the hold register.
 +  always_comb begin
 +    restart_flush = reset_released & ~reset_flushed;
 +    for (int c = 0; c < 2; c++) begin
-+      held[c] = |hold_mask[c];
-+      completes[c] = write_beat[c] & ((write_slot == 2'd3) | write_last);
-+      flush[c] = held[c] & ((write_beat[c] & (write_slot == 2'd0)) | flush_request[c] | restart_flush);
++      completes[c] = write_beat[c] & (write_slot[0] | write_last);
++      flush[c] = held[c] & ((write_beat[c] & ~write_slot[0]) | flush_request[c] | restart_flush);
 +      direct[c] = completes[c] & ~flush[c];
 +      collect[c] = write_beat[c] & ~direct[c];
-+      for (int s = 0; s < 3; s++) begin
-+        slot_load[c][s] = collect[c] & (write_slot == s[1:0]);
-+      end
 +
 +      channel_frame[c] = flush[c] ? hold_frame[c] : write_frame;
 +      channel_address[c] = flush[c] ? hold_address[c] : write_address;
-+      channel_mask[c] = {1'b0, hold_mask[c]} | ({4{direct[c]}} & (4'b0001 << write_slot));
-+      channel_beats[c][3] = write_data;
-+      for (int s = 0; s < 3; s++) begin
-+        channel_beats[c][s] = (direct[c] && write_slot == s[1:0]) ? write_data : hold_data[c][s];
++      channel_mask[c] = ({4{held[c] & (flush[c] | direct[c])}} & (4'b0001 << {hold_pair[c], 1'b0}))
++                      | ({4{direct[c]}} & (4'b0001 << write_slot));
++      for (int s = 0; s < 4; s += 2) begin
++        channel_beats[c][s] = (direct[c] & ~write_slot[0]) ? write_data : hold_data[c];
++        channel_beats[c][s + 1] = write_data;
 +      end
 +    end
 +  end
 +
-+  // held words
-+  // The held words and their masks have no reset, so that a reset keeps the
++  // held beats
++  // The held beats and their flags have no reset, so that a reset keeps the
 +  // beats that release 2.0 had already written. After a reset they are
 +  // written in the second cycle, one cycle before the first new beat can
 +  // reach the store.
 +  always_ff @(posedge clk) begin
 +    for (int c = 0; c < 2; c++) begin
 +      if (collect[c]) begin
-+        hold_mask[c] <= (flush[c] ? 3'b000 : hold_mask[c]) | (3'b001 << write_slot);
++        held[c] <= 1'b1;
++        hold_pair[c] <= write_slot[1];
 +        hold_address[c] <= write_address;
 +        hold_frame[c] <= write_frame;
 +      end else if (direct[c] || flush[c] || restart_flush) begin
-+        hold_mask[c] <= 3'b000;
++        held[c] <= 1'b0;
 +      end
 +      flush_request[c] <= collect[c] & completes[c];
 +    end
@@ -432,70 +431,26 @@ index a1f80f0..cc36741 100644
 +    end
 +  end
 +
-+  rae_clock_gate u_hold_gate_c0_s0 (
++  rae_clock_gate u_hold_gate_c0 (
 +    .clk     (clk),
-+    .en      (slot_load[0][0]),
++    .en      (collect[0]),
 +    .test_en (test_en),
-+    .gclk    (hold_clock[0][0])
++    .gclk    (hold_clock[0])
 +  );
 +
-+  rae_clock_gate u_hold_gate_c0_s1 (
++  rae_clock_gate u_hold_gate_c1 (
 +    .clk     (clk),
-+    .en      (slot_load[0][1]),
++    .en      (collect[1]),
 +    .test_en (test_en),
-+    .gclk    (hold_clock[0][1])
++    .gclk    (hold_clock[1])
 +  );
 +
-+  rae_clock_gate u_hold_gate_c0_s2 (
-+    .clk     (clk),
-+    .en      (slot_load[0][2]),
-+    .test_en (test_en),
-+    .gclk    (hold_clock[0][2])
-+  );
-+
-+  rae_clock_gate u_hold_gate_c1_s0 (
-+    .clk     (clk),
-+    .en      (slot_load[1][0]),
-+    .test_en (test_en),
-+    .gclk    (hold_clock[1][0])
-+  );
-+
-+  rae_clock_gate u_hold_gate_c1_s1 (
-+    .clk     (clk),
-+    .en      (slot_load[1][1]),
-+    .test_en (test_en),
-+    .gclk    (hold_clock[1][1])
-+  );
-+
-+  rae_clock_gate u_hold_gate_c1_s2 (
-+    .clk     (clk),
-+    .en      (slot_load[1][2]),
-+    .test_en (test_en),
-+    .gclk    (hold_clock[1][2])
-+  );
-+
-+  always_ff @(posedge hold_clock[0][0]) begin
-+    hold_data[0][0] <= write_data;
++  always_ff @(posedge hold_clock[0]) begin
++    hold_data[0] <= write_data;
 +  end
 +
-+  always_ff @(posedge hold_clock[0][1]) begin
-+    hold_data[0][1] <= write_data;
-+  end
-+
-+  always_ff @(posedge hold_clock[0][2]) begin
-+    hold_data[0][2] <= write_data;
-+  end
-+
-+  always_ff @(posedge hold_clock[1][0]) begin
-+    hold_data[1][0] <= write_data;
-+  end
-+
-+  always_ff @(posedge hold_clock[1][1]) begin
-+    hold_data[1][1] <= write_data;
-+  end
-+
-+  always_ff @(posedge hold_clock[1][2]) begin
-+    hold_data[1][2] <= write_data;
++  always_ff @(posedge hold_clock[1]) begin
++    hold_data[1] <= write_data;
 +  end
 +
 +  // read issue
@@ -544,15 +499,15 @@ index a1f80f0..cc36741 100644
      select_issue <= rd_sel;
      select_access <= select_issue;
      select_final <= select_access;
-@@ -111,21 +289,33 @@ module rae_image_store (
+@@ -111,21 +244,33 @@ module rae_image_store (
      read_frame[4:2] <= read_frame[3:1];
    end
  
-+  // held words never reach a frame that is read
++  // held beats never reach a frame that is read
 +  always_ff @(posedge clk) begin
 +    for (int c = 0; c < 2; c++) begin
-+      word_in_order : assert (rst_n !== 1'b1 || !(write_beat[c] && write_slot != 2'd0) || (held[c] && hold_address[c] == write_address && hold_frame[c] == write_frame));
-+      deferred_word_starts : assert (rst_n !== 1'b1 || !(collect[c] && completes[c]) || write_slot == 2'd0);
++      half_in_order : assert (rst_n !== 1'b1 || !(write_beat[c] && write_slot[0]) || (held[c] && hold_address[c] == write_address && hold_frame[c] == write_frame && hold_pair[c] == write_slot[1]));
++      deferred_half_starts : assert (rst_n !== 1'b1 || !(collect[c] && completes[c]) || !write_slot[0]);
 +      for (int f = 0; f < 2; f++) begin
 +        written_before_read : assert (rst_n !== 1'b1 || !read_request[f] || !(held[c] && hold_frame[c] == f[0]));
 +      end
@@ -583,7 +538,7 @@ index a1f80f0..cc36741 100644
      end
    end
  
-@@ -219,101 +409,123 @@ module rae_image_store (
+@@ -219,101 +364,123 @@ module rae_image_store (
      .dout (dout[1][3])
    );
  
