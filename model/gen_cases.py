@@ -31,6 +31,18 @@ ANGLE_OFFSET = 0x00312345
 ROW_OFFSET = -0x00800000
 COLUMN_OFFSET = 0x01000000
 
+# store hazards. At this centre and rotation 0, the first point of pass 1 and
+# the last of pass 2 both sample pixel (127, 127) alone, the last pixel that a
+# frame writes, so one word of bank 3 is read at the end of one frame and at
+# the start of the next.
+WORD_CENTRE = (123.0, 127.0)
+WORD_PIXELS = (0x11, 0xEE, 0x5A)
+
+# the cut frame stops after beat 12 + k of line 4, in its fourth word, and the
+# frame that follows ends line 4 after beat 11, so that the cut word stays
+CUT_LINE = 4
+CUT_WORD = 3
+
 # wafer scene
 WAFER_RADIUS = 160.0
 EDGE_GAP = 25.0
@@ -327,6 +339,45 @@ def err_tuser_beats(dropped, image):
     return beats
 
 
+def midword_short_beats(image):
+    lines = frame_lines(image)
+    for line, last in ((9, 5), (20, 2), (33, 0)):
+        lines[line] = lines[line][:last] + [(lines[line][last][0], 0, 1)]
+    return [beat for line in lines for beat in line]
+
+
+def midword_long_beats(image):
+    lines = frame_lines(image)
+    for line, extra in ((12, 3), (127, 2)):
+        lines[line][31] = (lines[line][31][0], 0, 0)
+        lines[line] += [(0xA5A5A5A5 ^ (0x01010101 * k), 0, int(k == extra - 1)) for k in range(extra)]
+    return [beat for line in lines for beat in line]
+
+
+def midword_cut_beats(cut, image, beat):
+    # the cut frame up to beat 12 + k of the cut line, then a frame whose cut
+    # line ends before the cut word
+    count = CUT_LINE * model.BEATS + 4 * CUT_WORD + beat + 1
+    lines = frame_lines(image)
+    lines[CUT_LINE] = lines[CUT_LINE][:4 * CUT_WORD - 1] + [(lines[CUT_LINE][4 * CUT_WORD - 1][0], 0, 1)]
+    return list(model.frame_beats(cut))[:count] + [beat for line in lines for beat in line]
+
+
+def read_table(files):
+    # reads per bank that the model gives for every centre of the cases, pass 1
+    # and then pass 2 at each rotation
+    centres = sorted({int(text.split()[0], 16) for name, text in files.items() if name.endswith(".cfg")})
+    values = [len(centres)]
+    for centre in centres:
+        cx = centre & 0xFFFF
+        cy = centre >> 16
+        values.append(centre)
+        values += list(model.store_reads(cx, cy, 0)[0])
+        for rot in range(model.ANGLES):
+            values += list(model.store_reads(cx, cy, rot)[1])
+    return hex_lines(values, 8)
+
+
 # cases
 
 def generate():
@@ -404,6 +455,20 @@ def generate():
     add_stream("err_short", err_short_beats(edge_r9), reference, CENTRE, EDGE_SHIFT, preload)
     add_stream("err_long", err_long_beats(edge_r200_t), reference, CENTRE, EDGE_SHIFT, preload)
     add_stream("err_tuser", err_tuser_beats(random_image(0x5A4B0020), edge_r9), reference, CENTRE, EDGE_SHIFT, preload)
+
+    # store hazards, each frame against its own profiles so that the rotation is 0
+    word_centre = centre_word(*WORD_CENTRE)
+    for index, label in enumerate("abc"):
+        image = random_image(0x5A4B0050 + index)
+        image[127, 127] = WORD_PIXELS[index]
+        own = model.reference_from(model.process_frame(image, np.zeros(512), word_centre, EDGE_SHIFT))
+        add(f"word_{label}", image, own, word_centre, EDGE_SHIFT)
+
+    add_stream("midword_short", midword_short_beats(random_image(0x5A4B0060)), reference, CENTRE, EDGE_SHIFT, preload)
+    add_stream("midword_long", midword_long_beats(random_image(0x5A4B0061)), reference, CENTRE, EDGE_SHIFT, preload)
+    for beat in range(4):
+        add_stream(f"midword_cut{beat}", midword_cut_beats(random_image(0x5A4B0001), random_image(0x5A4B0062), beat),
+                   reference, CENTRE, EDGE_SHIFT, preload)
     return files, records
 
 
@@ -414,6 +479,7 @@ def main(arguments):
     target.mkdir(parents=True, exist_ok=True)
     for name, text in sorted(files.items()):
         (target / name).write_text(text)
+    (target / "store_reads.tab").write_text(read_table(files))
     for name, result in records.items():
         print(f"{name:14s} {result.record:016x} rot {result.rot:3d} tx {result.tx:3d} ty {result.ty:3d} err {result.err} peak {result.peak & 0xFFFFFFFF:08x}")
     print(f"{len(files)} files in {target}, {time.time() - start:.1f} s")

@@ -259,6 +259,34 @@ def frame_beats(image, tuser=True):
             yield data, tuser and y == 0 and b == 0, b == BEATS - 1
 
 
+# image store activity
+
+PLANE_WRITES = SIZE // 2 * BEATS // 4
+
+
+def bank_words(x, y):
+    # word address that the gather gives bank 2 py + px for each point, from
+    # bits 6:1 of the neighbour's line and 6:4 of its column of that parity,
+    # also where the neighbour lies outside the image
+    x0 = wrap(np.asarray(x, dtype=np.int64).ravel(), 18) >> 8 & 1023
+    y0 = wrap(np.asarray(y, dtype=np.int64).ravel(), 18) >> 8 & 1023
+    columns = ((x0 >> 1) + (x0 & 1) & 511, x0 >> 1)
+    lines = ((y0 >> 1) + (y0 & 1) & 511, y0 >> 1)
+    return np.stack([(lines[p >> 1] & 63) << 3 | (columns[p & 1] & 63) >> 3 for p in range(4)])
+
+
+def store_reads(cx, cy, rot):
+    # reads issued to each bank in pass 1 and in pass 2: the first one after
+    # the frame start, then one at every change of the bank's word
+    first = bank_words(*polar_points(cx, cy))
+    second = bank_words(*derotated_points(cx, cy, rot))
+    words = np.concatenate([first, second], axis=1)
+    issued = np.ones(words.shape, dtype=bool)
+    issued[:, 1:] = words[:, 1:] != words[:, :-1]
+    count = first.shape[1]
+    return issued[:, :count].sum(axis=1), issued[:, count:].sum(axis=1)
+
+
 # case files
 
 def read_hex(path):
