@@ -1,0 +1,23 @@
+bind zelkova_rae_tb rae_activity_check u_activity_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .ctl_clk        (ctl_clk),
+  .ctl_rst_n      (ctl_rst_n),
+  .scan_en        (scan_en),
+  .s_axis_tvalid  (s_axis_tvalid),
+  .s_axis_tready  (s_axis_tready),
+  .s_axis_tlast   (s_axis_tlast),
+  .s_axis_tuser   (s_axis_tuser),
+  .res_data       (res_data),
+  .res_valid      (res_valid),
+  .s_axil_awaddr  (s_axil_awaddr),
+  .s_axil_awvalid (s_axil_awvalid),
+  .s_axil_awready (s_axil_awready),
+  .s_axil_wdata   (s_axil_wdata),
+  .s_axil_wstrb   (s_axil_wstrb),
+  .s_axil_wvalid  (s_axil_wvalid),
+  .s_axil_wready  (s_axil_wready),
+  .s_axil_araddr  (s_axil_araddr),
+  .s_axil_arvalid (s_axil_arvalid),
+  .s_axil_arready (s_axil_arready)
+);
