@@ -20,6 +20,7 @@ package rae_activity_pkg;
   int unsigned pass_now = 0;
   int unsigned pass_cycles = 0;
   int unsigned passes_closed = 0;
+  int unsigned failures = 0;
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -172,7 +173,6 @@ module rae_activity_check (
   int          centres;
 
   int unsigned cycle = 0;
-  int unsigned failures = 0;
   int unsigned reported = 0;
   int unsigned frames_checked = 0;
   int unsigned writes_checked = 0;
@@ -238,20 +238,21 @@ module rae_activity_check (
     centres = int'(table_words[0]);
     if (centres == 0 || centres > CENTRES || table_words[centres * CENTRE_WORDS] == 0) begin
       $error("activity: read table %s missing or unreadable", path);
+      failures++;
       centres = 0;
     end
     #1;
     for (int f = 0; f < 2; f++)
       for (int p = 0; p < 4; p++)
         if (macros[f][p] != 1)
-          $error("activity: %0d store macros matched frame %0d plane %0d, expected 1", macros[f][p], f, p);
+          fail($sformatf("%0d store macros matched frame %0d plane %0d, expected 1", macros[f][p], f, p));
     if (unknown_macros != 0)
-      $error("activity: %0d store macros with no frame and plane in their name", unknown_macros);
+      fail($sformatf("%0d store macros with no frame and plane in their name", unknown_macros));
     if (gates[UNIT_RESAMPLER] != 1)
-      $error("activity: %0d clock gates matched the resampler, expected 1", gates[UNIT_RESAMPLER]);
+      fail($sformatf("%0d clock gates matched the resampler, expected 1", gates[UNIT_RESAMPLER]));
     for (int unit = UNIT_CORRELATOR; unit < UNITS; unit++)
       if (gates[unit] == 0)
-        $error("activity: no clock gate of the %s was found", unit_name(unit));
+        fail($sformatf("no clock gate of the %s was found", unit_name(unit)));
   end
 
   function automatic int centre_slot(input logic [31:0] word);
