@@ -425,7 +425,8 @@ module rae_power_tb;
 
     // the last beat was taken at the rising edge before the reset falls, and
     // its write lands two cycles later, before the reset acts. A pending word
-    // must be written after the reset ends and before the first beat.
+    // must be written after the reset ends, and by the edge that can take the
+    // first beat, which a later flush on that beat would miss.
     rst_n = 0;
     core_wait(2);
     #1;
@@ -462,6 +463,8 @@ module rae_power_tb;
               $sformatf("%s: %0d writes after the core reset, expected %0d", name, writes_after - writes_before, (beat == 3) ? 0 : 2));
         if (write_cycle != 0) begin
           check(write_cycle > release_cycle, $sformatf("%s: the pending word was written during the core reset", name));
+          check(write_cycle <= ready_cycle + 1, $sformatf("%s: the pending word was written %0d cycles after s_axis_tready rose, after the first beat could be taken",
+                                                         name, int'(write_cycle) - int'(ready_cycle)));
           $display("%s: the pending word was written %0d cycles after rst_n rose, s_axis_tready rose %0d cycles after", name,
                    int'(write_cycle) - int'(release_cycle), int'(ready_cycle) - int'(release_cycle));
         end
