@@ -91,6 +91,23 @@ files = ["tb/zelkova_rae_tb.sv", "tb/zelkova_rae_gate_check.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +period_ns=8.0"]
 
+# the main bench again, with probes on the store macros and the clock gates:
+# reads per bank and pass against the model's word changes, writes per plane
+# of a clean frame, and no gated edge of the correlator, gather or
+# interpolator outside their phases
+[[extra_bench]]
+top = "zelkova_rae_tb"
+files = ["tb/zelkova_rae_tb.sv", "tests/power/activity_probe.sv", "tests/power/activity_bind.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +period_ns=8.0", "+test=poses +period_ns=8.0"]
+
+# the hazards of the skipped reads, the collected writes and the idle gates
+[[extra_bench]]
+top = "rae_power_tb"
+files = ["tests/power/activity_probe.sv", "tests/power/rae_power_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=words +period_ns=8.0", "+test=clears +period_ns=8.0", "+test=errors +period_ns=8.0", "+test=beats +period_ns=8.0", "+test=references +period_ns=8.0"]
+
 # release 2.1 is a new layout in release 2.0's slot: its ports, pins, pin
 # order and outline, and the supply landings on TopMetal2, which the chip's
 # power plan fixes, must equal release 2.0's
