@@ -389,16 +389,20 @@ module rae_power_tb;
 
   // a stream case after a core reset: edge_r0 into frame 0 and rand0 into
   // frame 1, then the stream, whose frame goes to frame 0 again
-  task automatic preload(input string name);
+  // frames streamed ahead of the case, so that its first frame goes into
+  // buffer 0 after two of them and into buffer 1 after one
+  task automatic preload(input string name, input int frames = 2);
     core_reset();
     read_case(name, 0);
     prepare();
     read_case("edge_r0", 1);
     send_image();
     expect_record("edge_r0", 0);
-    read_case("rand0", 1);
-    send_image();
-    expect_record("rand0", 0);
+    if (frames == 2) begin
+      read_case("rand0", 1);
+      send_image();
+      expect_record("rand0", 0);
+    end
     read_case(name, 0);
   endtask
 
@@ -410,7 +414,7 @@ module rae_power_tb;
   endtask
 
   // the cut frame, a core reset after its last beat, then the frame that follows
-  task automatic run_cut(input int beat);
+  task automatic run_cut(input int beat, input int cut_buffer);
     string       name;
     int          count;
     int unsigned writes_before;
@@ -418,9 +422,16 @@ module rae_power_tb;
     int unsigned release_cycle;
     int unsigned write_cycle;
     int unsigned ready_cycle;
+    int unsigned buffer_writes;
+    logic [63:0] record;
     name = $sformatf("midword_cut%0d", beat);
     count = CUT_LINE * 32 + 4 * CUT_WORD + beat + 1;
-    preload(name);
+
+    // the writer starts again in buffer 0 after the reset, so a cut frame in
+    // buffer 1 shows a pending half word that follows the new write frame.
+    // The model's record of the frame that follows takes the cut frame's
+    // pixels in buffer 0, so it is checked only there.
+    preload(name, 2 - cut_buffer);
     send_stream(0, count);
 
     // the last beat was taken at the rising edge before the reset falls, and
@@ -431,6 +442,7 @@ module rae_power_tb;
     core_wait(2);
     #1;
     writes_before = total_writes();
+    buffer_writes = writes[cut_buffer][0] + writes[cut_buffer][1] + writes[cut_buffer][2] + writes[cut_buffer][3];
     write_cycle = 0;
     for (int i = 2; i < RESET_CYCLES; i++) begin
       @(posedge clk);
@@ -461,6 +473,10 @@ module rae_power_tb;
         writes_after = total_writes();
         check(writes_after - writes_before == ((beat % 2) ? 0 : 2),
               $sformatf("%s: %0d writes after the core reset, expected %0d", name, writes_after - writes_before, (beat % 2) ? 0 : 2));
+        buffer_writes = writes[cut_buffer][0] + writes[cut_buffer][1] + writes[cut_buffer][2] + writes[cut_buffer][3] - buffer_writes;
+        check(buffer_writes == writes_after - writes_before,
+              $sformatf("%s: %0d of the writes after the core reset went into buffer %0d, which holds the cut frame",
+                        name, buffer_writes, cut_buffer));
         if (write_cycle != 0) begin
           check(write_cycle > release_cycle, $sformatf("%s: the pending word was written during the core reset", name));
           check(write_cycle <= ready_cycle + 1, $sformatf("%s: the pending word was written %0d cycles after s_axis_tready rose, after the first beat could be taken",
@@ -470,8 +486,13 @@ module rae_power_tb;
         end
       end
     join
-    expect_record(name, 1);
-    check_profiles(name);
+    if (cut_buffer == 0) begin
+      expect_record(name, 1);
+      check_profiles(name);
+    end else begin
+      wait_record(record);
+      sequence_number++;
+    end
   endtask
 
   // a frame with a scan shift pulse in pass 2 at row 64, column 4, where no
@@ -547,7 +568,8 @@ module rae_power_tb;
       // a core reset after each beat of a word
       "beats": begin
         for (int beat = 0; beat < 4; beat++)
-          run_cut(beat);
+          run_cut(beat, 0);
+        run_cut(2, 1);
       end
 
       // references loaded and summed while the correlator is otherwise idle
