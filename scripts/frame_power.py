@@ -128,15 +128,18 @@ def simulate(options, out, nets, ports):
     errors = [line for line in text.splitlines() if line.startswith('ERROR') or 'phase probe: the run ended' in line]
     if errors:
         raise InputError('the workload run reported %s' % errors[0])
+    # a window that the bench names must be the bench's own
     figures = dict(re.findall(r'^FIGURE (\w+) (\S+)$', text, re.M))
     for name, start, stop in options.window:
         for edge, value in (('from', start), ('to', stop)):
             key = '%s_%s_ns' % (name, edge)
-            if key in figures and float(figures[key]) != float(value):
+            if key not in figures:
+                print('window %s: the bench gives no %s' % (name, key))
+            elif float(figures[key]) != float(value):
                 raise InputError('window %s: the bench gives %s = %s, not %s' % (name, key, figures[key], value))
     if not counts.exists():
         raise InputError('the workload run wrote no %s' % counts)
-    return counts, figures, text
+    return counts
 
 
 def read_counts(path, nets, ports):
@@ -175,7 +178,6 @@ def read_counts(path, nets, ports):
 
 
 def write_activity(out, bins, toggles, high, nets, half_period):
-    files = []
     for index, (name, samples) in enumerate(bins):
         if samples == 0:
             continue
@@ -184,11 +186,9 @@ def write_activity(out, bins, toggles, high, nets, half_period):
         with open(path, 'w') as stream:
             for net, (plain, reference) in enumerate(nets):
                 stream.write('{%s} %.6g %.6g\n' % (plain, toggles[net][index] / duration, high[net][index] / samples))
-        files.append(index)
-    return files
 
 
-# The analysis takes no activity set on the output of a cell whose output arcs are clocked and
+# the analysis takes no activity set on the output of a cell whose output arcs are clocked and
 # that has no register group, as the SRAM macros' Liberty gives it, nor on the nets behind it. The
 # copies for power give those arcs as combinational, which leaves their delay and slew as they are.
 def power_liberty(paths, out):
@@ -282,7 +282,7 @@ def literals(when):
     return result
 
 
-# The analysis charges a clock pin's energy under a when condition by the product of the
+# the analysis charges a clock pin's energy under a when condition by the product of the
 # condition's pin duties, as if they were independent. The enable and the read or write strobe
 # of an SRAM port are high together, so a port that is busy in a fraction d of the cycles is
 # charged d squared of its access energy. Each port's clock energy is taken again from the
@@ -461,6 +461,9 @@ def main():
     options = parser.parse_args()
     if len(options.window) > 4:
         raise InputError('at most 4 windows')
+    for name, start, stop in options.window:
+        if not re.match(r'^\w+$', name):
+            raise InputError('window name %r is not a word' % name)
     if not 1 <= options.frames <= 4:
         raise InputError('from 1 to 4 frames can be averaged')
 
@@ -489,7 +492,7 @@ def main():
             raise InputError('%s is missing, so there is no earlier run to reuse' % counts)
         print('the counts of the earlier workload run in %s are reused' % out)
     else:
-        counts, figures, log = simulate(options, out, nets, ports)
+        counts = simulate(options, out, nets, ports)
     simulated = time.time()
     bins, toggles, high, accesses = read_counts(counts, nets, ports)
 

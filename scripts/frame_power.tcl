@@ -9,7 +9,7 @@ sta::set_path_divider $divider
 read_spef $::env(POWER_SPEF)
 sta::set_path_divider /
 
-# The ports' drive, loads and constant test controls come from the functional constraints, but
+# the ports' drive, loads and constant test controls come from the functional constraints, but
 # no clock does, because the analysis puts a clock's own rate on every pin of its network, also
 # behind a closed clock gate, and takes no activity set there.
 set constraints [open $::env(POWER_SDC)]

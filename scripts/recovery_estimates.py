@@ -150,7 +150,6 @@ def main():
     gate = library[GATE]
     flop_area = flop['area']
     rows = []
-    notes = []
 
     # energies of a 512x64 access
     read_energy = clock_energy(store, 'A_MEN & !A_WEN & A_REN')
@@ -165,7 +164,6 @@ def main():
     ]
     din_energy = pin_energy(store, 'A_DIN', True)
     bm_energy = pin_energy(store, 'A_BM', True)
-    address_energy = pin_energy(store, 'A_ADDR', True)
 
     # accesses of the store's ports by phase, counted in the run
     store_ports = [number for number, (instance, cell, prefix, found) in enumerate(ports)
@@ -238,10 +236,12 @@ def main():
 
     def pin_toggles(names, kind):
         return sum(toggles[net][bins[name]] for name in names for net in store_pins[kind])
+
     din_frame = pin_toggles(write_names, 'A_DIN') * din_energy
     bm_frame = pin_toggles(write_names, 'A_BM') * bm_energy
     din_window = pin_toggles(['window_%s' % options.window], 'A_DIN') * din_energy
     bm_window = pin_toggles(['window_%s' % options.window], 'A_BM') * bm_energy
+
     # writes as the analysis charges them now, by the product of enable and write duty, and with a
     # quarter of each duty after the change
     def charged_writes(names):
@@ -280,25 +280,14 @@ def main():
                   and not gated_by.get(i, False)]
     datapath = [i for i in masters if unit.get(i) in ('gather', 'interpolator') and SEQUENTIAL.match(masters[i])
                 and not gated_by.get(i, False)]
-    # clock-tree cells that drive only such registers, through other such cells
+    # loads of each clock-tree buffer and inverter
     drives = defaultdict(set)
     for net, members in def_nets.items():
         for instance, pin in members:
             if instance in clock and pin in ('X', 'Y'):
                 drives[instance] |= {other for other, other_pin in members if other != instance}
 
-    def exclusive(sinks):
-        found = set()
-        changed = True
-        while changed:
-            changed = False
-            for cell, loads in drives.items():
-                if cell in found or not loads:
-                    continue
-                if all(load in sinks or load in found for load in loads):
-                    found.add(cell)
-                    changed = True
-        return found
+
     # a leaf cell of the tree counts with the share of its loads that the new gate takes
     def leaf_share(sinks, phases):
         total = 0.0
@@ -316,8 +305,7 @@ def main():
                 if entry:
                     total += (entry[4] - entry[3]) * share * cycles[phase] / total_cycles
         return total
-    correlator_tree = exclusive(set(correlator))
-    datapath_tree = exclusive(set(datapath))
+
     gate_power = 1e-12 * cycle_energy(gate) / (period * 1e-9)
     quiet_correlator = ['pass1', 'pass2', 'idle']
     quiet_datapath = ['angular', 'translation', 'idle']
@@ -356,7 +344,7 @@ def main():
         window_share[group_of[g]].append(toggles[net][window_bin] / window_samples)
     window_share = {group: float(np.mean(values)) for group, values in window_share.items()}
 
-    # A leaf cell ahead of the gates that drives clones of a gate would run behind that gate, for
+    # a leaf cell ahead of the gates that drives clones of a gate would run behind that gate, for
     # the share of its loads that they are, and each clone's own clock pin would go with it.
     def closed_power(entry, share, opened):
         return (entry[4] - entry[3]) * share * (1.0 - opened)
@@ -427,8 +415,8 @@ def main():
     for i in hold_cells:
         kinds[def_masters[i]] += 1
     rows.append(['5 control-clock window', item5, item5_window, -hold_area, item5, item5_window,
-                 '%d delay and hold cells in front of the s_axil input registers (%s)'
-                 % (len(hold_cells), ', '.join('%d %s' % (n, c) for c, n in sorted(kinds.items())))])
+                 '%d delay and hold cells in front of the s_axil input registers (%s), %.1f uW in the frame average'
+                 % (len(hold_cells), ', '.join('%d %s' % (n, c) for c, n in sorted(kinds.items())), 1e6 * item5)])
 
     # item 6: every logic cell above the smallest drive taken down to it, an upper bound
     item6 = 0.0

@@ -134,7 +134,7 @@ package phase_probe_pkg;
 
 endpackage
 
-// Every net is sampled 1 ns after each clk edge, when the zero-delay netlist has settled, so a
+// every net is sampled 1 ns after each clk edge, when the zero-delay netlist has settled, so a
 // sample holds the value of the half period that the edge starts. Both samples of a cycle go to
 // the phase that the sequencer's state register holds after the cycle's rising edge.
 module phase_probe (
