@@ -315,6 +315,21 @@ def main():
     item3_window = window_of(datapath) + leaf_share(set(datapath), None) - 2 * gate_power
     detail3 = {phase: 1e3 * (average_of(correlator, [phase]) if phase in quiet_correlator else 0.0)
                * total_cycles / cycles[phase] for phase in PHASES}
+    def leaf_phase(sinks, phase):
+        return leaf_share(sinks, [phase]) * total_cycles / cycles[phase]
+
+    idle_rows = []
+    for title, members, quiet in (('correlator registers outside the lanes', correlator, quiet_correlator),
+                                  ('gather and interpolator registers', datapath, quiet_datapath)):
+        for part, value_of in (('registers', lambda phase: average_of(members, [phase]) * total_cycles / cycles[phase]),
+                               ('leaf tree share', lambda phase: leaf_phase(set(members), phase))):
+            values = [value_of(phase) if phase in quiet else None for phase in PHASES]
+            mean = sum(value * cycles[phase] for value, phase in zip(values, PHASES) if value is not None) / total_cycles
+            in_window = (window_of(members) if part == 'registers' else leaf_share(set(members), None)) \
+                if members is datapath else None
+            idle_rows.append(['%s, %s' % (title, part if part == 'leaf tree share' else '%d cells' % len(members))]
+                             + ['%.2f' % (1e3 * value) if value is not None else '' for value in values]
+                             + ['%.2f' % (1e3 * mean), '%.2f' % (1e3 * in_window) if in_window is not None else ''])
     rows.append(['3 idle units', item3, item3_window, 2 * gate['area'] + 10 * library['sg13g2_nor2_1']['area'],
                  item3, item3_window,
                  'correlator: %d ungated registers (%.2f mW in pass 1, %.2f in pass 2); gather and interpolator: '
@@ -454,6 +469,11 @@ def main():
     lines += ['', '.. list-table:: image-store reads a frame (four banks)', '   :header-rows: 1', '',
               '   * - pass', '     - reads now', '     - word changes', '     - skipped', '     - saving in the pass (mW)']
     for row in read_rows:
+        lines += ['   * - %s' % row[0]] + ['     - %s' % value for value in row[1:]]
+    lines += ['', '.. list-table:: power that the idle gates stop, in the phases where they are closed (mW)',
+              '   :header-rows: 1', '', '   * - cells'] + ['     - %s' % phase for phase in PHASES]
+    lines += ['     - frame average', '     - %s window' % options.window]
+    for row in idle_rows:
         lines += ['   * - %s' % row[0]] + ['     - %s' % value for value in row[1:]]
     lines += ['', '.. list-table:: estimates of the recovery items', '   :header-rows: 1', '',
               '   * - item', '     - frame average (mW)', '     - share', '     - %s window (mW)' % options.window,
