@@ -1,5 +1,5 @@
-Release 2.1: power of release 2.0 by phase, and the recovery estimates
-=====================================================================
+Release 2.1 power: release 2.0 by phase and the recovery estimates
+==================================================================
 
 Release 2.0 draws 63.03 mW in sign-off's virus window and 59.06 mW in its
 pass-2 window. Release 2.1 is held to the whole-frame average of the
@@ -40,14 +40,13 @@ Units follow ``scripts/power_by_unit.py``, with the clock trees apart.
 Two settings differ from a timing session, each because the analysis
 would otherwise ignore the measured activity:
 
-- no clock is defined, since the analysis puts a clock's own rate on every
-  pin of its network, also behind a closed gate, and takes no activity
-  there (4,231 pins, 3.0%, in a first run that read the constraints'
-  clocks);
-- the macros' Liberty is copied for the run with the read-data arcs given as
-  combinational, since the analysis takes no activity on the output of a
-  cell whose output arcs are clocked and that has no register group, nor
-  on the nets behind it (1,736 pins, 1.2%).
+- No clock is defined. The analysis puts a clock's own rate on every pin
+  of its network, also behind a closed gate, and takes no activity there
+  (4,231 pins, 3.0%, in a first run that read the constraints' clocks).
+- The macros' Liberty is copied for the run with the read-data arcs given
+  as combinational. The analysis takes no activity on the output of a cell
+  whose output arcs are clocked and that has no register group, nor on the
+  nets behind it (1,736 pins, 1.2%).
 
 The run fails on a missing input, an unparsed line of the counts or of a
 power table, a bin without cycles, a clk net whose transitions differ from
@@ -102,9 +101,9 @@ it.
 Release 2.0
 -----------
 
-Run on release 2.0's final netlist, DEF and sign-off parasitics, with the
-scripts at commit bb59201 (frame power run of release 2.0). Powers are in
-mW, with the SRAM ports counted.
+Frame power run of release 2.0, on its final netlist, DEF and sign-off
+parasitics, with the scripts at commit cfc4c03. Powers are in mW, with the
+SRAM ports counted.
 
 .. list-table:: power by phase
    :header-rows: 1
@@ -341,19 +340,20 @@ part from the root, and its output net to the part behind the gates.
      - 0.66
      - 0.95
 
-The average is 56.31 mW, near the plan's estimate of 58 mW from the
-release 1.1 windows. Release 2.1's 15% cut brings it to at most 47.9 mW
+The average is 56.31 mW, near the estimate of 58 mW made from the release
+1.1 windows. Release 2.1's 15% cut brings it to at most 47.9 mW
 when measured the same way.
 
 Estimates of the recovery items
 -------------------------------
 
-``scripts/recovery_estimates.py`` takes the frame power run, the slow
-Liberty, the final DEF and netlist, and the model's sample points of the
-averaged frames' cases (wl_rand0 at rot 255, virus at rot 0). Savings are
-in mW of the frame average and of the virus window, with the SRAM ports
-counted, and beside them as the analysis will charge them by duty product.
-Area is the Liberty area of the added or removed cells.
+The estimates run (``scripts/recovery_estimates.py`` at commit 4c7b7eb)
+takes the frame power run of release 2.0, the slow Liberty, the final DEF
+and netlist, and the model's sample points of the averaged frames' cases
+(wl_rand0 at rot 255, virus at rot 0). Savings are in mW of the frame
+average and of the virus window, with the SRAM ports counted, and beside
+them as the analysis will charge them by duty product. Area is the Liberty
+area of the added or removed cells.
 
 .. list-table:: access energy of the 512x64 macro at the slow corner (pJ, per clock edge)
    :header-rows: 1
@@ -399,7 +399,9 @@ half a write's energy.
 
 Reads now are the counted read edges of the run. Word changes are the
 model's, counted along the resampler's point order with the gather's bank
-addresses.
+addresses. Banks 0 to 3 change words 5,078, 5,056, 5,129 and 5,111 times in
+pass 1 of either case, and in pass 2 1,290, 1,262, 1,290 and 1,262 times at
+rot 255 and 1,089, 1,024, 1,088 and 1,024 times at rot 0.
 
 .. list-table:: estimates
    :header-rows: 1
@@ -418,8 +420,8 @@ addresses.
      - +3,295
      - 20.80, 0.00
      - reads only where a bank's word changes, less 40 flops of last address
-       and valid bit; 0.69 more if the capture clock is also gated on a
-       skipped read
+       and valid bit (0.69 more if the capture clock is also gated on a
+       skipped read)
    * - 2 store writes
      - 1.77
      - 3.1%
@@ -444,9 +446,9 @@ addresses.
      - 0.90
      - 0
      - 1.39, 0.90
-     - 179 leaf cells ahead of the gates drive the 994 clones, for their
-       share of loads while the gate is closed; 0.87 of it is the clones'
-       own clock pins
+     - the 179 leaf cells that drive the 994 clones, for the clones' share of
+       their loads while the gate is closed, and the clones' own clock pins
+       (0.87)
    * - 5 control-clock window
      - 0.00
      - 0.0%, dropped
@@ -462,8 +464,57 @@ addresses.
      - 0.12
      - 0
      - 0.05, 0.12
-     - bound: internal power of all 1,440 logic cells above the smallest
+     - a bound, the internal power of all 1,440 logic cells above the smallest
        drive, taken down to it
+
+.. list-table:: power that the idle gates would stop, in the phases where they are closed (mW)
+   :header-rows: 1
+
+   * - cells
+     - pass 1
+     - angular
+     - pass 2
+     - translational
+     - idle
+     - frame average
+     - virus window
+   * - 1,137 correlator registers outside the lanes
+     - 4.71
+     -
+     - 4.71
+     -
+     - 4.71
+     - 3.71
+     -
+   * - their leaf tree cells' share
+     - 0.62
+     -
+     - 0.62
+     -
+     - 0.62
+     - 0.49
+     -
+   * - 428 gather and interpolator registers
+     -
+     - 1.84
+     -
+     - 1.83
+     - 1.83
+     - 0.39
+     - 1.84
+   * - their leaf tree cells' share
+     -
+     - 0.22
+     -
+     - 0.22
+     - 0.22
+     - 0.05
+     - 0.22
+
+The registers' figures are their power less leakage, almost all of it
+internal power of the clock pins, since their data holds in these phases.
+Item 3 in the estimates adds the two rows of each unit and takes off the
+two new gates' own clock pins.
 
 Items 1 to 4 are above 0.5% of the average. Item 5 is worth 0.3 uW of
 power and stays a timing change, with its 160 cells and 2,424 um2 counted
@@ -477,7 +528,7 @@ Item 1 saves more than the plan's 13 mW, because the workload's rotations
 are small (rot 255 and 0), where a bank's word changes every 16 points in
 pass 2. A large rotation changes words more often. Item 2 is small in the
 average because the workload streams 4,096 beats a frame, but it is most
-of the virus window's cut: 12.4 mW of writes and 5.9 mW of data and mask
+of the virus window's cut, with 12.4 mW of writes and 5.9 mW of data and mask
 pins, less 0.2 mW for the collection registers' clock. Item 3's correlator
 figure is the plan's 4.5 mW in each pass.
 
@@ -512,9 +563,9 @@ checkout's root, on 4 threads. ``R`` is the release's build folder
      --liberty $L $S/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
      --table build/power/release_2_0/estimates.rst
 
-The first took 5 min 57 s (simulation 195 s, power of 13 bins 142 s, and
-the tables), and wrote the counts, the activity and instance power of each
-bin, ``summary.json`` and the tables into its folder. The second took 34 s.
+The first took 6 min 58 s (simulation 183 s, power of 13 bins 207 s, and
+the tables, beside other jobs on the machine), and wrote the counts, the activity and instance power of each
+bin, ``summary.json`` and the tables into its folder. The second took 33 s.
 ``--reuse-counts`` takes the counts of an earlier run in the same folder and
 runs only the power (3 min 15 s).
 
