@@ -50,8 +50,9 @@ would otherwise ignore the measured activity:
 
 The run fails on a missing input, an unparsed line of the counts or of a
 power table, a bin without cycles, a clk net whose transitions differ from
-the samples, an SRAM clock whose edges differ from the counted ones, and
-more than 2% of the pins unannotated. The first run failed that way at
+the samples, a net whose phases do not add up to the averaged frames, an
+SRAM clock whose edges differ from the counted ones, and more than 2% of
+the pins unannotated. The first run failed that way at
 4.2% unannotated (the two causes above), and a counts file cut short
 failed with ``FAIL .../counts.txt:21642: unparsed line``.
 
@@ -545,7 +546,8 @@ Commands
 Both scripts were run on release 2.0's layout of the closing run, from the
 checkout's root, on 4 threads. ``R`` is the release's build folder
 (``build/zelkova_rae_g125``), ``S`` the kit's SRAM Liberty folder and
-``L`` the platform's slow cell Liberty.
+``L`` the platform's slow cell Liberty, so that the four libraries are the
+flow's ``SLOW_LIB_FILES``.
 
 ::
 
@@ -567,7 +569,7 @@ The first took 6 min 58 s (simulation 183 s, power of 13 bins 207 s, and
 the tables, beside other jobs on the machine), and wrote the counts, the activity and instance power of each
 bin, ``summary.json`` and the tables into its folder. The second took 33 s.
 ``--reuse-counts`` takes the counts of an earlier run in the same folder and
-runs only the power (3 min 15 s).
+runs only the power (3 to 4 min).
 
 Not run or not checked
 ----------------------

@@ -509,6 +509,13 @@ def main():
         if toggles[0][index[name]] != bins[index[name]][1]:
             raise InputError('bin %s: clk made %d transitions in %d samples'
                              % (name, toggles[0][index[name]], bins[index[name]][1]))
+    # the phases of the averaged frames must add up to their union, net by net
+    phase_bins = [index['%s_%d' % (phase, frame)] for frame in frames for phase in PHASES]
+    union = index['frames']
+    for net in range(len(nets)):
+        if (sum(toggles[net][number] for number in phase_bins) != toggles[net][union]
+                or sum(high[net][number] for number in phase_bins) != high[net][union]):
+            raise InputError('the phases of net %s do not add up to the averaged frames' % nets[net][0])
     used = [index[name] for name in wanted]
     write_activity(out, [bins[number] if number in used else (name, 0) for number, (name, samples) in enumerate(bins)],
                    toggles, high, nets, options.period / 2)
@@ -546,7 +553,6 @@ def main():
     columns.update({'%s window' % name: pair[1] for name, pair in windows.items()})
     tables_text, summary = summarize(columns, cycles, unit, clock, gates, behind)
     text = '\n'.join([text] + tables_text)
-    union = index['frames']
     union_power = 1e3 * sum(entry[4] for entry in tables[union].values())
 
     print('simulation %.0f s, power %.0f s, %d nets, %d SRAM ports, %d clock-tree cells (%d gates, %d behind them)'
