@@ -103,8 +103,9 @@ Release 2.0
 -----------
 
 Frame power run of release 2.0, on its final netlist, DEF and sign-off
-parasitics, with the scripts at commit cfc4c03. Powers are in mW, with the
-SRAM ports counted.
+parasitics, with the scripts at commit cfc4c03 and the kinds of cell as at
+the next commit, which counts the delay cells as combinational. Powers are
+in mW, with the SRAM ports counted.
 
 .. list-table:: power by phase
    :header-rows: 1
@@ -293,20 +294,20 @@ phases.
      - 10.49
    * - sequential
      - 14.01
-     - 21.34
-     - 13.31
-     - 19.17
+     - 21.32
+     - 13.27
+     - 19.16
      - 10.18
-     - 15.19
-     - 21.31
+     - 15.17
+     - 21.27
    * - combinational
      - 2.15
-     - 8.81
-     - 1.42
+     - 8.83
+     - 1.46
      - 6.82
      - 0.60
-     - 3.18
-     - 9.84
+     - 3.20
+     - 9.87
 
 The clock trees contain 560 buffers and inverters and 994 clock gates,
 which are clones of 20 gates placed at their sinks, so no tree cell lies

@@ -24,7 +24,7 @@ PHASE_TITLES = {
     'idle': 'idle',
 }
 KINDS = ['SRAM macros', 'clock-tree cells and clock gates', 'sequential', 'combinational']
-SEQUENTIAL = re.compile(r'^sg13g2_(s?df|dl|sdl)')
+SEQUENTIAL = re.compile(r'^sg13g2_(s?df|s?dl[hl]|sdl)')
 # an unannotated pin share above this fails the run
 UNANNOTATED_LIMIT = 0.02
 
@@ -224,6 +224,8 @@ def run_timer(options, out, indices):
         missing = re.search(r'^bin %d: (\d+) nets of the counts are not in the timing netlist$' % index, text, re.M)
         if not found or not missing:
             raise InputError('%s has no annotation line for bin %d' % (log, index))
+        if int(missing.group(1)):
+            raise InputError('bin %d: %s nets of the counts are not in the timing netlist' % (index, missing.group(1)))
         share = int(found.group(1)) / max(int(found.group(2)), 1)
         if share > UNANNOTATED_LIMIT:
             raise InputError('bin %d: %s of %s pins unannotated (%.1f%%, limit %.0f%%)'
