@@ -104,7 +104,7 @@ Release 2.0
 
 Frame power run of release 2.0, on its final netlist, DEF and sign-off
 parasitics, with the scripts at commit cfc4c03 and the kinds of cell as at
-the next commit, which counts the delay cells as combinational. Powers are
+commit fa3f893, which counts the delay cells as combinational. Powers are
 in mW, with the SRAM ports counted.
 
 .. list-table:: power by phase
