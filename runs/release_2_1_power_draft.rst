@@ -51,10 +51,11 @@ would otherwise ignore the measured activity:
 The run fails on a missing input, an unparsed line of the counts or of a
 power table, a bin without cycles, a clk net whose transitions differ from
 the samples, a net whose phases do not add up to the averaged frames, an
-SRAM clock whose edges differ from the counted ones, and more than 2% of
-the pins unannotated. The first run failed that way at
-4.2% unannotated (the two causes above), and a counts file cut short
-failed with ``FAIL .../counts.txt:21642: unparsed line``.
+SRAM clock whose edges differ from the counted ones, a net of the counts
+that the timer lacks, and more than 2% of the pins unannotated. The first
+run failed that way at 4.2% unannotated (the two causes above), and a
+counts file cut short failed with ``FAIL .../counts.txt:21642: unparsed
+line``.
 
 SRAM ports
 ~~~~~~~~~~
@@ -532,14 +533,14 @@ pass 2. A large rotation changes words more often. Item 2 is small in the
 average because the workload streams 4,096 beats a frame, but it is most
 of the virus window's cut, with 12.4 mW of writes and 5.9 mW of data and mask
 pins, less 0.2 mW for the collection registers' clock. Item 3's correlator
-figure is the plan's 4.5 mW in each pass.
+registers draw 4.71 mW in each pass, near the plan's 4.5 mW.
 
 Note that the analysis charges a port busy in a share d of the cycles d
 squared of its accesses (section SRAM ports). A skipped read that drops
 both ``A_MEN`` and ``A_REN`` makes the measured saving of item 1 larger
 than the true one (20.80 against 17.72 mW), and item 2 shows less in the
-virus window than it saves (13.49 against 18.15 mW). The figures of
-release 2.1 are therefore compared with the ports counted.
+virus window than it saves (13.49 against 18.15 mW). Release 2.1's figures
+should therefore be compared with the ports counted.
 
 Commands
 --------
