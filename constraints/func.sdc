@@ -11,11 +11,21 @@ create_clock -name clk -period $core_period [get_ports clk]
 # control clock
 # ctl_clk is clk divided by two outside the block, so both clocks share
 # their origin. Its edges reach the pin 0 to 0.6 ns after the clk edge they
-# follow, which is applied as source latency so that every crossing path is
-# closed over the whole window.
+# follow. CTL_WINDOW=latency applies the window as source latency, which
+# charges it to the control port and to paths inside ctl_clk as well.
+# CTL_WINDOW=crossings charges it to the crossings alone, below.
+set control_window latency
+if {[info exists ::env(CTL_WINDOW)]} {
+  set control_window $::env(CTL_WINDOW)
+}
+if {$control_window ni {latency crossings}} {
+  error "CTL_WINDOW is latency or crossings, not $control_window"
+}
 create_clock -name ctl_clk -period $control_period [get_ports ctl_clk]
-set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
-set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+if {$control_window eq "latency"} {
+  set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
+  set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+}
 
 # behind the clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -24,6 +34,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# crossings
+# a ctl_clk edge up to 0.6 ns late shortens hold into ctl_clk and setup
+# out of it. The window is added to the uncertainty of those two checks
+# alone, because an inter-clock uncertainty replaces that of the clocks.
+if {$control_window eq "crossings"} {
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -setup 0.26
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -hold [expr {0.05 + 0.6}]
+  set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -setup [expr {0.26 + 0.6}]
+  set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -hold 0.05
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -1,11 +1,20 @@
 # scan clock
 # the tester drives both clock pins with the 25 MHz scan clock. ctl_clk keeps
 # the arrival window of the functional mode, since nothing narrower is known
-# for the scan clock at that pin.
+# for the scan clock at that pin, and CTL_WINDOW applies it as there.
+set control_window latency
+if {[info exists ::env(CTL_WINDOW)]} {
+  set control_window $::env(CTL_WINDOW)
+}
+if {$control_window ni {latency crossings}} {
+  error "CTL_WINDOW is latency or crossings, not $control_window"
+}
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
-set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
-set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+if {$control_window eq "latency"} {
+  set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
+  set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+}
 
 # behind the clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -14,6 +23,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# crossings
+# the window added to hold into ctl_clk and setup out of it
+if {$control_window eq "crossings"} {
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -setup 0.26
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -hold [expr {0.05 + 0.6}]
+  set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -setup [expr {0.26 + 0.6}]
+  set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -hold 0.05
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -28,3 +28,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# power recovery
+# each is off for release 2.0, which rebuilds unchanged, and on for
+# release 2.1. CTL_WINDOW puts the ctl_clk arrival window on ctl_clk as
+# source latency or on the crossings alone, in the constraints and in the
+# hold repair of the clock tree and routing stages.
+export CTL_WINDOW ?= latency

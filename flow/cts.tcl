@@ -177,6 +177,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
 set sram_clocks {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_property $pin instance] is_memory]} {
@@ -185,18 +186,29 @@ foreach pin [all_registers -clock_pins] {
 }
 set_clock_uncertainty -hold 0.12 $sram_clocks
 
-# outputs on ctl_clk
-# the router's timer gives the ctl_clk arrival window back on output paths
-# that count from a reference pin, and sign-off's timer does not. For the
-# repair these outputs get a minimum output delay 0.7 ns lower, the window
-# and the common part of the tree, and the constraints are read again after.
-set control_outputs {}
-foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
-  if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
-    lappend control_outputs [get_property $path endpoint]
-  }
+# with the ctl_clk window on the crossings, an inter-clock uncertainty
+# replaces that of the SRAM clock pins, so the crossings into clk, which
+# include writes of the reference SRAMs, get the SRAM margin as a whole
+if {$::env(CTL_WINDOW) eq "crossings"} {
+  set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -hold 0.12
 }
-set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+
+# outputs on ctl_clk
+# where the window is source latency, the router's timer gives it back on
+# output paths that count from a reference pin, and sign-off's timer does
+# not. For the repair these outputs then get a minimum output delay 0.7 ns
+# lower, the window and the common part of the tree, and the constraints
+# are read again after. With the window on the crossings the router reads
+# their hold 14 ps lower than sign-off, and they keep their delay.
+if {$::env(CTL_WINDOW) eq "latency"} {
+  set control_outputs {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
+      lappend control_outputs [get_property $path endpoint]
+    }
+  }
+  set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+}
 repair_timing -hold -hold_margin 0.03
 read_sdc $::env(SDC_FILE)
 detailed_placement

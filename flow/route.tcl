@@ -34,6 +34,9 @@ foreach pin [all_registers -clock_pins] {
 # ctl_clk therefore reads about 0.22 ns better here than at sign-off, so
 # those captures get 0.30 ns of hold uncertainty in place of 0.05. The
 # error runs the safe way for captures in clk, which keep 0.10 ns.
+# With the window on the crossings alone, the same margins go on the
+# inter-clock uncertainty, which replaces that of the pins, so that paths
+# inside ctl_clk into these registers are not charged.
 set crossing_clocks [dict create ctl_clk {} clk {}]
 foreach {from to} {clk ctl_clk ctl_clk clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
@@ -45,8 +48,8 @@ foreach {from to} {clk ctl_clk ctl_clk clk} {
   }
 }
 # control outputs. The router's timer credits the ctl_clk arrival window
-# back on their hold, and sign-off's does not, so they are repaired to 0.7 ns
-# more here.
+# back on their hold where it is source latency, and sign-off's does not,
+# so they are then repaired to 0.7 ns more here.
 set control_outputs {}
 foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
   if {[get_name [get_property $path endpoint_clock]] eq "ctl_clk"} {
@@ -61,9 +64,14 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -skip_pin_swap
   set_clock_uncertainty -hold 0.12 $sram_clocks
-  set_clock_uncertainty -hold 0.30 [dict get $crossing_clocks ctl_clk]
-  set_clock_uncertainty -hold 0.10 [dict get $crossing_clocks clk]
-  set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+  if {$::env(CTL_WINDOW) eq "crossings"} {
+    set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctl_clk] -hold [expr {0.05 + 0.6 + 0.25}]
+    set_clock_uncertainty -from [get_clocks ctl_clk] -to [get_clocks clk] -hold 0.12
+  } else {
+    set_clock_uncertainty -hold 0.30 [dict get $crossing_clocks ctl_clk]
+    set_clock_uncertainty -hold 0.10 [dict get $crossing_clocks clk]
+    set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.7 $control_outputs
+  }
   set_input_delay {*}[at_mean_arrival ctl_clk] -min -0.06 $control_inputs
   repair_timing -hold -hold_margin 0.03
   read_sdc $::env(SDC_FILE)
