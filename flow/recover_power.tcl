@@ -9,7 +9,6 @@
 # router's own recovery gave back no cell on this design.
 set floor 1.0
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc smaller_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} {
@@ -17,7 +16,7 @@ proc smaller_master {master} {
   }
   set best NULL
   set best_drive 0
-  foreach lib [$::db getLibs] {
+  foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
       if {[regexp {^(.*)_([0-9]+)$} [$other getName] -> other_stem other_drive]
           && $other_stem eq $stem && $other_drive < $drive && $other_drive > $best_drive
