@@ -34,6 +34,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # release 2.1. CTL_WINDOW puts the ctl_clk arrival window on ctl_clk as
 # source latency or on the crossings alone, in the constraints and in the
 # hold repair of the clock tree and routing stages. POWER_RECOVERY downsizes
-# cells with slack after the clock tree's repair.
+# cells with slack after the clock tree's repair. RESULT_PORT_PATH gives each
+# result register's port pin a net of its own after placement.
 export CTL_WINDOW ?= latency
 export POWER_RECOVERY ?= 0
+export RESULT_PORT_PATH ?= 0

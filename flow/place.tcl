@@ -22,6 +22,11 @@ if {$::env(PORT_REGISTERS_AT_PINS)} {
 # scan chains
 apply {{script} {source $script}} [file join [file dirname [info script]] stitch.tcl]
 
+# result port paths
+if {$::env(RESULT_PORT_PATH)} {
+  apply {{script} {source $script}} [file join [file dirname [info script]] result_ports.tcl]
+}
+
 # electrical repair
 # the repair leaves the nets of ports under case analysis alone. It is
 # lifted for the repair, so that scan_en, which reaches every flop, and
