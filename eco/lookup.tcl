@@ -138,3 +138,25 @@ proc scan_source {net} {
     return $driver
   }
 }
+
+# spare cells of a unit's groups by kind, such as nand2 or flop, in the
+# order of the database. The spare flops of the register file are flops
+# of the control unit too, where the layout has them, and count while their
+# data input is still on its own tie net and their output drives nothing.
+proc free_spares {unit} {
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp "^(spare_${unit}_\[0-9\]+)_(\[a-z0-9\]+?)(_\[ab\])?\$" $name -> group kind]} {
+      dict lappend free $kind $inst
+    } elseif {$unit eq "control" && [regexp {^(spare_regs_[0-9]+)_flop$} $name -> group]} {
+      set data [[$inst findITerm D] getNet]
+      set output [[$inst findITerm Q] getNet]
+      if {$data ne "NULL" && [$data getName] eq "${group}_low"
+          && ($output eq "NULL" || [llength [$output getITerms]] < 2)} {
+        dict lappend free flop $inst
+      }
+    }
+  }
+  return $free
+}

@@ -82,7 +82,8 @@ proc partner {iterm} {
 # wiring
 # every net whose pins change is routed again
 # spare cells and release 1.2's patch cells are marked dont_touch, which
-# is lifted for the change and put back after it
+# is lifted for the change and put back after it. So are the tie nets of
+# the register file's spare flops.
 proc reconnect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -90,9 +91,13 @@ proc reconnect {inst pin net} {
   }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  if {[$iterm getNet] ne "NULL"} {
-    lappend ::eco_nets [$iterm getNet]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_nets $old
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
   $iterm connect $net
   $inst setDoNotTouch $held
@@ -137,17 +142,13 @@ proc output_iterm {inst} {
 
 # spare cells
 # the change lies in the control unit, so its cells come from the control
-# groups. Each is taken from the nearest group that still has a free cell
-# of its kind, measured from the logic that it joins. A function with a
-# new register takes its other cells from the register's group where that
-# has them, so that the function's wiring stays short.
-set ::spare_free [dict create]
+# groups, and its flops also from the register file's spare flops where
+# the layout has them. Each is taken from the nearest group that still has
+# a free cell of its kind, measured from the logic that it joins. A function
+# with a new register takes its other cells from the register's group where
+# that has them, so that the function's wiring stays short.
+set ::spare_free [free_spares control]
 set ::function_group [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(spare_control_[0-9]+)_([a-z0-9]+?)(_[ab])?$} [$inst getName] -> group kind]} {
-    dict lappend ::spare_free $kind $inst
-  }
-}
 
 proc group_of {inst} {
   regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> group
