@@ -110,7 +110,7 @@ KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)
   $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 # the functional constraints source sign-off's port budget procedures
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
+FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW POWER_RECOVERY RESULT_PORT_PATH DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
   SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
 
 # $(1) the stage's own files, $(2) its tool's version and command, $(3) its
@@ -208,7 +208,7 @@ CTS_SCRIPTS := flow/cts.tcl $(if $(filter 2.0,$(RELEASE)),flow/port_clocks.tcl)
 place: $(PLACE)/$(DESIGN).odb
 
 $(STAMPS)/place: FORCE | $(STAMPS)/kit
-	$(call stamp,$(PLACE_SCRIPTS) flow/port_registers.tcl flow/stitch.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(PLACE_SCRIPTS) flow/port_registers.tcl flow/stitch.tcl flow/result_ports.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 	$(call layout_step,$@,$<,$(PLACE_SCRIPTS))
@@ -219,7 +219,7 @@ $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 cts: $(CTS)/$(DESIGN).odb
 
 $(STAMPS)/cts: FORCE | $(STAMPS)/kit
-	$(call stamp,$(CTS_SCRIPTS) flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(CTS_SCRIPTS) flow/recover_power.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/cts
 	$(call layout_step,$@,$<,$(CTS_SCRIPTS))
