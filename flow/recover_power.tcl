@@ -1,10 +1,10 @@
 # power recovery
-# every logic cell whose worst setup path keeps more than the floor is
-# taken one drive strength down, in rounds, and a cell whose path then
-# falls under the floor, or drives a net that then misses a slew or
-# capacitance limit, gets its old size back. A group of paths whose worst
-# slack is under the floor is thus left as it is, and every other group
-# keeps at least the floor. Clock tree cells and clock gates, port buffers,
+# every logic cell whose worst setup path, and that of each of its loads,
+# keeps more than the floor is taken one drive strength down, in rounds.
+# A cell where either then falls under the floor, or that drives a net
+# that then misses a slew or capacitance limit, gets its old size back. A
+# group of paths whose worst slack is under the floor is thus left as it
+# is, and every other group keeps at least the floor. Clock tree cells and clock gates, port buffers,
 # hold cells, spare cells and cells under dont_touch are left alone. The
 # router's own recovery gave back no cell on this design.
 set floor 1.0
@@ -40,6 +40,37 @@ proc output_slack {inst} {
     }
   }
   return -1e9
+}
+
+# worst setup slack behind a cell's output: at each load, the output of a
+# logic cell or the pin of a register, SRAM or port. A smaller driver gives
+# its loads a slower edge, which the timer carries on along their worst
+# path whatever input that path comes in by.
+proc load_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+        set slack [get_property [get_pins [string map {\\ {}} [$cell getName]]/[[$load getMTerm] getName]] slack_max]
+        set slack [expr {$slack eq "INF" ? 1e9 : $slack}]
+      } else {
+        set slack [output_slack $cell]
+      }
+      set worst [expr {min($worst, $slack)}]
+    }
+    foreach port [[$iterm getNet] getBTerms] {
+      set slack [get_property [get_ports [$port getName]] slack_max]
+      set worst [expr {min($worst, $slack eq "INF" ? 1e9 : $slack)}]
+    }
+  }
+  return $worst
 }
 
 # drivers of the nets that miss a slew or capacitance limit
@@ -95,7 +126,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $candidates {
     set master [$inst getMaster]
     set next [dict get $smaller [$master getName]]
-    if {$next ne "NULL" && [output_slack $inst] > $floor + 0.1} {
+    if {$next ne "NULL" && [output_slack $inst] > $floor + 0.1 && [load_slack $inst] > $floor + 0.1} {
       lappend chosen $inst $master $next
     }
   }
@@ -114,7 +145,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set weak [electrical_drivers]
   set back 0
   foreach {inst master} $swapped {
-    if {[output_slack $inst] < $floor || [dict exists $weak [$inst getName]]} {
+    if {[output_slack $inst] < $floor || [load_slack $inst] < $floor || [dict exists $weak [$inst getName]]} {
       $inst swapMaster $master
       incr back
     }
