@@ -124,7 +124,7 @@ KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)
   $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 # the functional constraints source sign-off's port budget procedures
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW POWER_RECOVERY RESULT_PORT_PATH DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
+FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW RESULT_PORT_PATH DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
   SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
 
 # $(1) the stage's own files, $(2) its tool's version and command, $(3) its
@@ -189,6 +189,12 @@ synth: $(SYNTH)/$(DESIGN).v
 $(STAMPS)/synth: FORCE $(FLOW_SRC)/design.json | $(STAMPS)/kit
 	$(call stamp,$(FLOW_SRC)/design.json $(base_files) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(value synthesize_sources),$(NUM_CORES))
 
+# synthesis takes the window as source latency in every release, as
+# release 2.0 was synthesized, because the form of the window changes no
+# path that synthesis times, and under the other form it gave 563 more
+# cells on release 2.0's RTL, which the outline has no room for
+$(STAMPS)/synth $(SYNTH)/$(DESIGN).v: CTL_WINDOW = latency
+
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
 	$(call synthesize_sources,$(SYNTH),$(addprefix $(CURDIR)/,$(base_files)))
 	cp $(SDC_FILE) $(SYNTH)/$(DESIGN).sdc
@@ -229,6 +235,11 @@ PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl
 # mean arrival that the port budgets count from
 export PORT_REGISTERS_AT_PINS := $(if $(FULL_125),1,0)
 
+# release 2.1 charges the ctl_clk window to the crossings alone and gives
+# each result port its own net from its register
+export CTL_WINDOW := $(if $(filter 2.1,$(RELEASE)),crossings,latency)
+export RESULT_PORT_PATH := $(if $(filter 2.1,$(RELEASE)),1,0)
+
 # in a full layout, each spare group beyond the units' shares goes to the
 # farthest cell of the unit that has it, and the spare tie nets are held
 # against the repair steps that follow
@@ -249,7 +260,7 @@ $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
 cts: $(CTS)/$(DESIGN).odb
 
 $(STAMPS)/cts: FORCE | $(STAMPS)/kit
-	$(call stamp,$(CTS_SCRIPTS) flow/recover_power.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(CTS_SCRIPTS) flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
 $(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/cts
 	$(call layout_step,$@,$<,$(CTS_SCRIPTS))

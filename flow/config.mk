@@ -33,9 +33,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # each is off for release 2.0, which rebuilds unchanged, and on for
 # release 2.1. CTL_WINDOW puts the ctl_clk arrival window on ctl_clk as
 # source latency or on the crossings alone, in the constraints and in the
-# hold repair of the clock tree and routing stages. POWER_RECOVERY downsizes
-# cells with slack after the clock tree's repair. RESULT_PORT_PATH gives each
-# result register's port pin a net of its own after placement.
+# hold repair of the clock tree and routing stages. RESULT_PORT_PATH gives
+# each result register's port pin a net of its own after placement.
 export CTL_WINDOW ?= latency
-export POWER_RECOVERY ?= 0
 export RESULT_PORT_PATH ?= 0

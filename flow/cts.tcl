@@ -178,12 +178,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 
-# power recovery
-# ahead of the hold repair, which then sees the smaller input loads
-if {$::env(POWER_RECOVERY)} {
-  apply {{script} {source $script}} [file join [file dirname [info script]] recover_power.tcl]
-}
-
 set sram_clocks {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_property $pin instance] is_memory]} {

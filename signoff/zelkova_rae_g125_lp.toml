@@ -19,11 +19,12 @@ gds = "$final/zelkova_rae.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CLOCK_GRADE = "g125" }
+vars = { CLOCK_GRADE = "g125", CTL_WINDOW = "crossings" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CTL_WINDOW = "crossings" }
 
 # the kit's own views: the platform's copy of the 512x64 view gives A_DOUT a
 # capacitance limit that reads as zero
