@@ -275,3 +275,85 @@ hold, the result outputs, scan shift, the power and the cycle figures at
        ``ctl_clk`` at twice that and the same 0 to 0.6 ns offset.
      - the grade's design file from ``scripts/grade_design.py``, and the
        bench logs and virus power of its sign-off run
+
+Power recovery of the 125 MHz grade
+-----------------------------------
+
+The plan's section on release 2.1 was reviewed in the same way, with the
+requirements and the whole plan as input, for the hazards of the power
+changes in operation, at errors and changes of mode, and against the
+budgets. The plan was changed as stated for P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The correlator's idle gate stops the reference memories while they
+       are used. With ``CTRL.HOLD`` set and the engine idle, the gate is
+       closed, so reference writes answer OKAY but write nothing, the
+       mean pass after the hold is released reads held outputs, and the
+       next frame correlates against stale references.
+     - high
+     - The correlator's gate enable also covers every reference access
+       over the control port, the reference-mean pass and every
+       frame-start load of correlator registers. The reference SRAMs stay
+       on the free clock.
+     - ``+test=references`` of the hazard bench in ``tests/power``: a
+       reference load, read-back and mean pass with the correlator
+       otherwise idle, then a frame checked against the model; the locked
+       bench's reference reload runs
+   * - P2
+     - Collecting beats in the pixel writer sends packed 128-bit plane
+       words through the spine in one cycle, the case that R9 counted at
+       about 185 nets against about 250 tracks.
+     - medium
+     - Each store channel collects the beats of its own two planes beside
+       them, and only beats cross the spine.
+     - global-route congestion of the spine and the channels (run record
+       Release 2.1, section Congestion)
+   * - P3
+     - The new registers have no area bound on the locked outline.
+       Release 2.0 starts at 56.39%, and about 270 flops with comparators
+       and gates add about half a point, more with a second word register
+       per macro.
+     - medium
+     - Skipped reads take their data from the gated capture registers of
+       the whole word, never from a second word register. Starting
+       utilization at most 57.0%, and more goes back to review. Whole-word
+       collection gave 57.06% with the spare cells, so each channel holds
+       one beat and writes half words.
+     - floorplan utilization by ``scripts/check_floorplan.py``, with each
+       item's area, beside release 2.0's (run record Release 2.1, section
+       Area)
+   * - P4
+     - The locked bench cannot see a lost saving. A skip-valid bit stuck
+       at 0 or a gate enable stuck at 1 leaves every port cycle and result
+       unchanged, so the bench, the model and equivalence pass while the
+       saving is gone.
+     - medium
+     - The items' own benches count activity against the model: reads per
+       bank per pass, writes per plane per frame, and clock edges of each
+       gated subtree outside its phases. The record gives each item's
+       measured saving beside its estimate.
+     - the activity probe and hazard bench in ``tests/power``, which
+       sign-off runs as extra benches, each seen to fail on release 2.0's
+       RTL and on mutants of the new logic
+   * - P5
+     - Frames sent back to back stream during pass 1, where the store
+       reads and writes, so after the recovery the pass-2 window is no
+       longer the store's heaviest load, and a phase average could book
+       the writes to the wrong phase.
+     - low
+     - The IR script's second window is the store's heaviest legal load,
+       a frame streaming into one half of the store during pass 1 of the
+       frame before it, found in the locked bench's back-pressure run by
+       ``scripts/store_window.py``. The phase average books each cycle's
+       power, writes included, to the phase of that cycle.
+     - static drop of that window at 1.25 times its power, held to both
+       limits, and the frame power by phase (run record Release 2.1)

@@ -13,7 +13,8 @@ specification: the algorithm and its number formats, the units and their
 interfaces, the clocking, the floorplan and the power grid. What is seen at
 the ports and registers is specified in the Zelkova-RAE interface document.
 Release 2.0 lays the same RTL out again for 125 MHz (section The 125 MHz
-grade).
+grade), and release 2.1 cuts the power of that grade with the same ports
+and cycles (section Power recovery).
 
 Algorithm
 ---------
@@ -248,7 +249,9 @@ sending side.
 Bit 8b + k of a plane word holds bit b of pixel k, so selecting one pixel of
 a word is an 8:1 multiplexer local to each output bit. A beat of line y
 writes two pixels into each of the two planes of parity ``y mod 2``, with the
-bit mask selecting their 16 bits, so no word is packed in registers.
+bit mask selecting their 16 bits. Up to release 2.0 no word is packed in
+registers, and release 2.1 collects each half word's beats beside its
+planes (section Power recovery).
 
 Engine control
 ~~~~~~~~~~~~~~
@@ -973,3 +976,266 @@ analysed power). The drop at the clock-tree cells and the pass-2 window
 are checked again at 125 MHz, with the workload run at 8.0 ns giving the
 activity and the virus window. The measured figures are in the run record
 Release 2.0.
+
+Power recovery
+--------------
+
+Release 2.1 is the 125 MHz grade with its power cut. Its ports, register
+map, ``ID`` (0x5A4B0102, since the function is unchanged) and cycle
+behaviour at every port are those of release 2.0, and it is laid out again
+at 8.0 ns on release 2.0's outline, pins, grid, landings, spare groups and
+spare flops. Releases 2.0 and 1.3 stay signed off and are built from the
+same checkout, from their sources made by taking the release 2.1 change
+(``eco/release_2_1_rtl.patch``) off a copy of ``rtl/``. Release 2.1's
+sign-off configuration is ``signoff/zelkova_rae_g125_lp.toml``
+(``zelkova_rae-g125-lp``), whose ``[frozen]`` check compares the ports,
+pins, pin order, outline and TopMetal2 landings with release 2.0's final
+DEF, which make rebuilds for it.
+
+The changes below are given in the order of their estimated saving. The
+estimates, the measured savings and the area of each are in the run record
+Release 2.1.
+
+Store reads
+~~~~~~~~~~~
+
+Successive sample points often read the same word of a bank. A plane word
+holds eight pixels of one parity across 16 image columns of two image rows,
+so in pass 2 a bank's word changes about every 16 points at small
+rotations, and in pass 1 the radius steps are below a pixel at the inner
+radii. The image store keeps, for each bank (plane) of the processing
+frame, the address of the last read issued to it and a valid bit. A read
+whose address for a bank equals that bank's kept address, with the valid
+bit set, is not issued to the macro (``A_MEN`` and ``A_REN`` stay low), and
+the bank's data comes from its capture register, which keeps the whole
+word because its clock gate opens only for the capture of an issued read.
+The pixel select after the capture runs for every read, issued or skipped,
+since the pixel position can differ. No second word register is kept.
+
+The capture registers keep the word because the macro's own output is not
+relied on: its model holds ``A_DOUT`` while ``A_MEN`` or ``A_REN`` is low,
+but its Liberty gives ``A_DOUT`` only an unconditional arc from ``A_CLK``,
+with no state in which it holds.
+
+The valid bit is cleared by the core reset, by ``scan_en``, by a change of
+the frame to be processed, by every frame start, and by any write to the
+bank's macro. A skipped read therefore returns exactly what an issued read
+would, and the read latency is unchanged. The number of reads issued to a
+bank in a pass is the number of changes of its word address, plus one for
+the first read after each clearing event.
+
+Store writes
+~~~~~~~~~~~~
+
+A beat of line y writes two pixels into each of the two planes of parity
+``y mod 2``, so in release 2.0 each plane word is written four times, once
+for each of its beats. In release 2.1 each store channel holds the first
+beat of each half word (beats 0 and 1, or 2 and 3, of a word) in a
+register beside its two planes, and writes the half word once, with the
+mask of both beats, in the cycle in which release 2.0 writes its second
+beat. The hold register (32 bits for each channel, with its word address,
+frame and half) is shared by the two frames, since only one frame is
+written at a time. Stream beats, not packed words, still cross the spine.
+Collecting all four beats of a word would have saved a quarter more of the
+writes, but its 192 flops put the starting utilization at 57.06% with the
+spare cells, over the bound in section Targets.
+
+Every stream case writes exactly the pixels that release 2.0 writes, with
+the same final contents of the store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - write
+   * - second beat of a half word
+     - the half word, in the cycle of that beat
+   * - short line (``s_axis_tlast`` on the first beat of a half word)
+     - that beat alone, in its cycle
+   * - long line
+     - beats past the 32nd are not collected
+   * - restart (``s_axis_tuser`` inside a frame)
+     - the held beat, when its channel receives the first beat of another
+       half word, which comes before the frame can be processed
+   * - refused last beat
+     - the half word, when the beat is accepted
+   * - core reset
+     - the held beat, in the second cycle after the reset ends, two cycles
+       before the first new beat can reach the store
+
+Where a held beat must be flushed in the cycle of a beat that ends its
+line, that beat is held in turn and written in the next cycle, which is
+free because the next beat of the stream belongs to the other line parity
+or starts a half word. The hold register and its flags have no reset, so
+that a core reset keeps the beats that release 2.0 had already written. A
+flag left set by power-up or scan shift writes only into a buffer that no
+frame reads before a whole new frame has been written over it. A clean
+frame makes 1,024 writes to each of its four planes.
+
+Idle units
+~~~~~~~~~~
+
+The correlator's registers outside the MAC lanes are clocked through one
+clock gate at the root of the correlator's subtree, so that the buffers
+behind it stop too, and the lanes' own gates sit behind it. The gate is
+open while a correlation runs, and also for every reference access over
+the control port, for the reference-mean pass after ``CTRL.HOLD`` is
+released and for every frame-start load of correlator registers, because
+these run while no correlation does. The gather and the interpolator are
+each clocked through one root gate, open while a point is in their
+pipeline and in the cycle a point enters. Every enable is formed from
+registers. The reference SRAMs stay on the free clock, because their clock
+pin draws no power while ``A_MEN`` is low (slow Liberty of the 256x32
+macro).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open in the cycle of
+     - edges in a frame
+   * - correlator
+     - ``ref_sum_start``, ``ang_start`` or ``xy_start``, every cycle of the
+       mean pass and of both correlations, a reference access (a read takes
+       a second cycle for its data)
+     - 8,843 of 41,650, and the reference traffic
+   * - gather
+     - a point's ``pt_valid`` through its ``nb_valid`` (N + 7 edges for a
+       run of N points)
+     - 32,782
+   * - interpolator
+     - a point's ``nb_valid`` through its ``smp_valid`` (N + 2 edges)
+     - 32,772
+
+Clock tree
+~~~~~~~~~~
+
+The clock stage already clusters each gate's sinks by location before the
+tree is built, and places a copy of the gate at each cluster, so no tree
+buffer lies behind a gate and a closed gate stops its sinks' clock pins.
+``scripts/clock_power.tcl`` reports the trees' power from the root to the
+gates, in the gate copies and behind them. The idle gates above add the
+sinks of three units to what a closed gate stops.
+
+Control-clock window
+~~~~~~~~~~~~~~~~~~~~
+
+The 0 to 0.6 ns window of ``ctl_clk`` belongs to the pair of clocks. The
+control port's budgets count from ``ctl_clk`` at the boundary, so the
+window is charged to the paths between the two clocks and to no path that
+starts and ends on one clock. Up to release 2.0 the constraints put the
+window on ``ctl_clk`` as source latency. Two ``ctl_clk`` registers share a
+clock pin that returns it as reconvergence pessimism, but the control
+port's paths have none in common with the edge their budgets count from,
+so each was charged 0.6 ns for setup and for hold, and release 2.0
+carries some 4.5 ns of hold cells on control inputs.
+
+In release 2.1 (``CTL_WINDOW=crossings``) ``ctl_clk`` has no source
+latency, and the window is added to the inter-clock uncertainty of the two
+checks that it shortens: hold into ``ctl_clk``, where the capturing edge
+can come late, and setup out of ``ctl_clk``, where the launching edge can.
+The other two checks are worst at the early edge, where the window adds
+nothing. An inter-clock uncertainty replaces that of the clocks, so each
+entry includes the specification's 0.26 ns setup or 50 ps hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - check
+     - worst ``ctl_clk`` edge
+     - window charged
+     - uncertainty
+   * - ``clk`` to ``ctl_clk``
+     - setup
+     - early, at capture
+     - 0
+     - 0.26 ns
+   * - ``clk`` to ``ctl_clk``
+     - hold
+     - late, at capture
+     - 0.6 ns
+     - 0.65 ns
+   * - ``ctl_clk`` to ``clk``
+     - setup
+     - late, at launch
+     - 0.6 ns
+     - 0.86 ns
+   * - ``ctl_clk`` to ``clk``
+     - hold
+     - early, at launch
+     - 0
+     - 0.05 ns
+   * - inside ``ctl_clk``, control port included
+     - setup and hold
+     - the same edge at both ends
+     - 0
+     - 0.26 ns, 0.05 ns
+   * - inside ``clk``
+     - setup and hold
+     - none
+     - 0
+     - 0.26 ns, 0.05 ns
+
+On release 2.0's layout with sign-off's parasitics both forms give every
+crossing the same slack to the picosecond in each direction, check and
+corner, and the control port gains 0.600 ns in setup and hold at both
+corners. The shift-mode constraints select the window by the same setting.
+Synthesis keeps the source-latency form in every release, since the form
+changes no path that synthesis times. The change saves no measurable power
+(the hold cells in front of the control inputs switch only with control
+traffic, 0.3 uW in the workload), and is made for the margin and the area
+of the hold cells that it frees.
+
+Result outputs
+~~~~~~~~~~~~~~
+
+In release 2.0 each result register's net fed the ``res_data`` port and the
+register file's read-back, so the port sat behind two buffers. In release
+2.1 (``RESULT_PORT_PATH=1``) each result register's read-back and scan
+loads are put behind one buffer beside it after placement, and the port
+buffer takes the register's net alone, which later repair leaves as it is.
+
+Sizing
+~~~~~~
+
+A power-recovery sizing step after the clock tree's repair was tried and
+dropped. Its estimate was 0.05 mW of the frame average, under the 0.5%
+below which a recovery item is not made, because about 35,000 of the cells
+are of the smallest drive already, and on a layout it changed the
+workload's power by nothing measurable.
+
+Targets
+~~~~~~~
+
+Each target is measured at 8.0 ns and the slow corner the same way on
+release 2.0 and release 2.1:
+
+* the whole-frame average power of the workload run, at least 15% below
+  release 2.0's 56.31 mW, so at most 47.9 mW;
+* the virus-window power of sign-off at least 10% below release 2.0's
+  63.03 mW, so at most 56.7 mW, with both IR limits met;
+* the store window, a frame streaming into one half of the store during
+  pass 1 of the frame before it, held to the same IR limits;
+* worst setup and hold in sign-off not below release 2.0's (+0.161 ns and
+  +0.032 ns), the result outputs at least +0.9 ns, and insertion delay and
+  skew within their limits at three corners;
+* frame interval and result latency at release 2.0's 41,650 and 41,649
+  cycles;
+* starting utilization at most 57.0%, release 2.0's 56.39% with the spare
+  cells plus 0.6 point (about 21,000 um2) for the collection and address
+  registers, the comparators and the gates. More area goes back to
+  review.
+
+The whole-frame average comes from ``scripts/frame_power.py``, which books
+each cycle's power to the phase that the cycle is in (pass 1, angular
+correlation, pass 2, translational correlation, idle) over the steady
+frames of the workload run, so that the frame average is the cycle-weighted
+sum of the phase powers. The power analysis that sign-off uses charges an
+SRAM port busy in a share d of the cycles d squared of its accesses,
+because it multiplies the duties of the enable and the strobe, so the
+script counts each port's clock edges by the state of its enables and
+charges the counted accesses. The store window is found in the locked
+bench's back-pressure run by ``scripts/store_window.py``, and sign-off's
+power and drop are taken over it.
