@@ -599,7 +599,7 @@ ci: model-test sources bench bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck ear
 PREVIOUS := $(if $(filter 2.1,$(RELEASE)),2.0,1.3)
 PREVIOUS_VIEWS := $(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))/views
 GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
-GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views)
+GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views) $(if $(filter 2.1,$(RELEASE)),frame-power)
 
 # the second window of release 2.1 is the store's heaviest legal load: a
 # frame streaming into one half of the store during pass 1 of the frame
@@ -702,6 +702,20 @@ margins-%: $(LAYOUT)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/rep
 	  SIGNOFF_REPORT=$(abspath $(MARGIN_SIGNOFF))/report.json MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
 	  $(call layout_report,scripts/path_groups.tcl,$(LAYOUT)/margins_$*.txt)
 	sed -n '/^slack by/,$$p' $(LAYOUT)/margins_$*.txt
+
+# whole-frame power by phase
+# the locked workload run on the final netlist, every cycle booked to its
+# phase, on sign-off's parasitics at the slow corner, with the bench's
+# virus and pass-2 windows beside the frame average
+FRAME_POWER := $(LAYOUT_BUILD)/frame_power
+
+.PHONY: frame-power
+
+frame-power: $(LAYOUT)/$(DESIGN).odb $(MARGIN_SIGNOFF)/report.json
+	python3 scripts/frame_power.py --netlist $(LAYOUT)/$(DESIGN).v --def $(LAYOUT)/$(DESIGN).def \
+	  --spef $(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef --liberty $(SLOW_LIB_FILES) \
+	  --window virus 206809 239560 --window pass2 615345 719344 --threads $(NUM_CORES) \
+	  --out $(FRAME_POWER) --table $(LAYOUT_BUILD)/frame_power.rst
 
 # hand-off views
 include flow/views.mk
