@@ -302,6 +302,17 @@ $(PLACE)/port_paths.txt $(CTS)/port_paths.txt: %/port_paths.txt: %/$(DESIGN).odb
 $(PLACE)/margins_placed.txt $(CTS)/margins_placed.txt: %/margins_placed.txt: %/$(DESIGN).odb scripts/path_groups.tcl
 	$(call placed_report,scripts/path_groups.tcl)
 
+# global-route congestion of the database with its clock tree, routed as the
+# route stage starts, before any detailed routing
+.PHONY: congestion
+
+congestion: $(CTS)/congestion.txt
+
+$(CTS)/congestion.txt: $(CTS)/$(DESIGN).odb scripts/congestion.tcl
+	LAYOUT_DB=$(abspath $<) CORNER_LIB_FILES='$(slow_libraries)' SDC_FILE=$(abspath constraints/func.sdc) \
+	  CONGESTION_REPORT=$(abspath $(CTS))/congestion.rpt $(call layout_report,scripts/congestion.tcl,$@)
+	tail -3 $@
+
 # final database, netlist and GDS
 # the cells' and SRAMs' layouts from the kit are merged into the final DEF
 # with the kit's layer map, each cell kept as an instance. The technology
