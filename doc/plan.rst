@@ -1077,7 +1077,9 @@ Idle units
 
 The correlator's registers outside the MAC lanes are clocked through one
 clock gate at the root of the correlator's subtree, so that the buffers
-behind it stop too, and the lanes' own gates sit behind it. The gate is
+behind it stop too. The lanes' own gates sit beside it on the free clock,
+because a gate behind a gate is clocked about 0.5 ns ahead of its
+registers, which took the clock skew over its limit. The gate is
 open while a correlation runs, and also for every reference access over
 the control port, for the reference-mean pass after ``CTRL.HOLD`` is
 released and for every frame-start load of correlator registers, because

@@ -1,5 +1,5 @@
 diff --git a/rtl/rae_correlator.sv b/rtl/rae_correlator.sv
-index 4b7d35a..8bd39b9 100644
+index 4b7d35a..90e303f 100644
 --- a/rtl/rae_correlator.sv
 +++ b/rtl/rae_correlator.sv
 @@ -46,6 +46,9 @@ module rae_correlator #(
@@ -123,20 +123,18 @@ index 4b7d35a..8bd39b9 100644
      profile_term <= term_valid ? saturate(profile_difference, shift) : 16'sd0;
      taps[0] <= term_zero ? 16'sd0 : saturate(ref_difference, shift);
      for (int m = 1; m < LANES; m++) begin
-@@ -396,9 +413,11 @@ module rae_correlator #(
+@@ -396,6 +413,10 @@ module rae_correlator #(
    end
  
    // lanes, lane l takes the tap that entered LANES-1-l cycles earlier
-+  // the lane gates are clocked from the subtree's gate, which is always open
-+  // while lanes_on is high, so their clock pins stop with the rest.
++  // the lane gates sit beside the subtree's gate on the free clock, not
++  // behind it, because a gate behind a gate is clocked about 0.5 ns ahead of
++  // its registers at the slow corner, which took the clock skew over its
++  // limit. lanes_on is high only while the subtree's gate is open.
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      rae_mac_lane u_mac (
--      .clk     (clk),
-+      .clk     (gated_clk),
-       .test_en (test_en),
-       .enable  (lanes_on),
-       .profile (profile_term),
-@@ -409,7 +428,7 @@ module rae_correlator #(
+       .clk     (clk),
+@@ -409,7 +430,7 @@ module rae_correlator #(
    end
  
    // retire and peak search, one lane a cycle in lane order
@@ -145,7 +143,7 @@ index 4b7d35a..8bd39b9 100644
      if (last_pipe[6]) begin
        for (int l = 0; l < LANES; l++) begin
          retire[l] <= lane_sums[l];
-@@ -420,7 +439,7 @@ module rae_correlator #(
+@@ -420,7 +441,7 @@ module rae_correlator #(
    assign candidate = retire[search_step];
    assign search_last = angle_phase ? 8'd255 : 8'd64;
  
@@ -154,7 +152,7 @@ index 4b7d35a..8bd39b9 100644
      if (!rst_n) begin
        searching <= 1'b0;
        search_step <= '0;
-@@ -461,7 +480,7 @@ module rae_correlator #(
+@@ -461,7 +482,7 @@ module rae_correlator #(
    end
  
    // results
@@ -163,12 +161,13 @@ index 4b7d35a..8bd39b9 100644
      if (!rst_n) begin
        ang_done <= 1'b0;
        xy_done <= 1'b0;
-@@ -491,4 +510,12 @@ module rae_correlator #(
+@@ -491,4 +512,13 @@ module rae_correlator #(
    assert property (@(posedge clk) rst_n !== 1'b1 || !(mem_en && !idle));
    assert property (@(posedge clk) rst_n !== 1'b1 || !((ang_start || xy_start || ref_sum_start) && !idle));
  
 +  // gate enable
 +  macro_access_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en || !(angle_men || xy_men));
++  lanes_within_gate : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en || !lanes_on);
 +  read_return_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en
 +    || !$past((angle_men && !angle_wen) || (xy_men && !xy_wen)));
 +  drained_when_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en

@@ -413,11 +413,13 @@ module rae_correlator #(
   end
 
   // lanes, lane l takes the tap that entered LANES-1-l cycles earlier
-  // the lane gates are clocked from the subtree's gate, which is always open
-  // while lanes_on is high, so their clock pins stop with the rest.
+  // the lane gates sit beside the subtree's gate on the free clock, not
+  // behind it, because a gate behind a gate is clocked about 0.5 ns ahead of
+  // its registers at the slow corner, which took the clock skew over its
+  // limit. lanes_on is high only while the subtree's gate is open.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rae_mac_lane u_mac (
-      .clk     (gated_clk),
+      .clk     (clk),
       .test_en (test_en),
       .enable  (lanes_on),
       .profile (profile_term),
@@ -512,6 +514,7 @@ module rae_correlator #(
 
   // gate enable
   macro_access_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en || !(angle_men || xy_men));
+  lanes_within_gate : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en || !lanes_on);
   read_return_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en
     || !$past((angle_men && !angle_wen) || (xy_men && !xy_wen)));
   drained_when_gated : assert property (@(posedge clk) rst_n !== 1'b1 || gate_en
