@@ -610,7 +610,7 @@ ci: model-test sources bench bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck ear
 PREVIOUS := $(if $(filter 2.1,$(RELEASE)),2.0,1.3)
 PREVIOUS_VIEWS := $(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))/views
 GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
-GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views) $(if $(filter 2.1,$(RELEASE)),frame-power)
+GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-power) $(if $(filter 2.1,$(RELEASE)),frame-power)
 
 # the second window of release 2.1 is the store's heaviest legal load: a
 # frame streaming into one half of the store during pass 1 of the frame
@@ -713,6 +713,22 @@ margins-%: $(LAYOUT)/$(DESIGN).odb scripts/path_groups.tcl $(MARGIN_SIGNOFF)/rep
 	  SIGNOFF_REPORT=$(abspath $(MARGIN_SIGNOFF))/report.json MATCH_TOLERANCE_NS=$(MARGIN_TOLERANCE) \
 	  $(call layout_report,scripts/path_groups.tcl,$(LAYOUT)/margins_$*.txt)
 	sed -n '/^slack by/,$$p' $(LAYOUT)/margins_$*.txt
+
+# hold cells by path group at the fast corner, and the clock trees' power
+# before, in and behind the clock gates at the virus window, on sign-off's
+# parasitics and power
+.PHONY: hold-cells clock-power
+
+hold-cells: $(LAYOUT)/$(DESIGN).odb scripts/hold_cells.tcl $(MARGIN_SIGNOFF)/report.json
+	LAYOUT_DB=$(abspath $<) TIMING_MODE=func TIMING_CORNER=$(fast_signoff_corner) CORNER_LIB_FILES='$(fast_libraries)' \
+	  SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(abspath $(MARGIN_SIGNOFF))/parasitics/$(fast_signoff_corner).spef \
+	  $(call layout_report,scripts/hold_cells.tcl,$(LAYOUT)/hold_cells.txt)
+	sed -n '/^hold cells by path group/,$$p' $(LAYOUT)/hold_cells.txt
+
+clock-power: $(LAYOUT)/$(DESIGN).odb scripts/clock_power.tcl $(MARGIN_SIGNOFF)/report.json
+	LAYOUT_DB=$(abspath $<) CORNER_LIB_FILES='$(slow_libraries)' POWER_TABLE=$(abspath $(MARGIN_SIGNOFF))/power/instances.tsv \
+	  $(call layout_report,scripts/clock_power.tcl,$(LAYOUT)/clock_power.txt)
+	tail -12 $(LAYOUT)/clock_power.txt
 
 # whole-frame power by phase
 # the locked workload run on the final netlist, every cycle booked to its
