@@ -124,7 +124,7 @@ KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)
   $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 # the functional constraints source sign-off's port budget procedures
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW RESULT_PORT_PATH DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
+FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW RESULT_PORT_PATH PORT_CLOCK_SLOW_ONLY DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
   SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
 
 # $(1) the stage's own files, $(2) its tool's version and command, $(3) its
@@ -239,6 +239,10 @@ export PORT_REGISTERS_AT_PINS := $(if $(FULL_125),1,0)
 # each result port its own net from its register
 export CTL_WINDOW := $(if $(filter 2.1,$(RELEASE)),crossings,latency)
 export RESULT_PORT_PATH := $(if $(filter 2.1,$(RELEASE)),1,0)
+
+# release 2.1 holds the stream registers' clocks to the mean at the slow
+# corner alone, with a faster delay buffer
+export PORT_CLOCK_SLOW_ONLY := $(if $(filter 2.1,$(RELEASE)),1,0)
 
 # in a full layout, each spare group beyond the units' shares goes to the
 # farthest cell of the unit that has it, and the spare tie nets are held

@@ -37,3 +37,4 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # each result register's port pin a net of its own after placement.
 export CTL_WINDOW ?= latency
 export RESULT_PORT_PATH ?= 0
+export PORT_CLOCK_SLOW_ONLY ?= 0
