@@ -70,10 +70,12 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_WORK)/extraction/report.json
 # the fast model takes the slow clock-to-output. The constraints lose the
 # input drivers, which the writer would count into every arc, the derates,
 # which it applies to the checks and not to the arcs, and the ctl_clk source
-# latency, which it leaves out, so that the chip applies its own.
+# latency, which it leaves out, so that the chip applies its own. The
+# latency stands inside the branch that CTL_WINDOW selects, so the lines are
+# matched with their indent.
 $(VIEW_WORK)/model.sdc: $(STAMPS)/views
 	mkdir -p $(VIEW_WORK)
-	sed -e '/^set_driving_cell /d' -e '/^set_timing_derate /d' -e '/^set_clock_latency -source /d' $(SDC_FILE) > $@
+	sed -e '/^ *set_driving_cell /d' -e '/^ *set_timing_derate /d' -e '/^ *set_clock_latency -source /d' $(SDC_FILE) > $@
 	! grep -n -e set_driving_cell -e set_timing_derate -e 'set_clock_latency -source' $@
 
 $(VIEWS)/$(DESIGN)_%.lib: $(LAYOUT)/$(DESIGN).odb $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views
