@@ -621,20 +621,21 @@ GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-powe
 # before it, which the locked bench's back-pressure run contains. Earlier
 # releases take the workload run's pass-2 window.
 STORE_RUN := +test=backpressure +ctl_delay_ns=0.6 +seed=12 +period_ns=8.0
-STORE_VARS := $(LAYOUT_BUILD)/store_window/vars.txt
+STORE_CONFIG := $(LAYOUT_BUILD)/store_window/$(SIGNOFF_NAME).toml
 SECOND_WINDOW := $(if $(filter 2.1,$(RELEASE)),store,pass2)
-SECOND_WINDOW_VARS = $(if $(filter 2.1,$(RELEASE)),$$(cat $(STORE_VARS)),-D window=pass2)
+SECOND_WINDOW_RUN = $(if $(filter 2.1,$(RELEASE)),$(STORE_CONFIG),signoff/$(SIGNOFF_NAME).toml -D window=pass2)
 
-$(STORE_VARS): $(LAYOUT_SOURCES) scripts/store_window.py tests/power/store_window_probe.sv
-	python3 scripts/store_window.py --sources $(LAYOUT_SOURCES) --run "$(STORE_RUN)" --out $(@D) --vars $@
+$(STORE_CONFIG): $(LAYOUT_SOURCES) signoff/$(SIGNOFF_NAME).toml scripts/store_window.py tests/power/store_window_probe.sv
+	python3 scripts/store_window.py --sources $(LAYOUT_SOURCES) --run "$(STORE_RUN)" --out $(@D) \
+	  --config signoff/$(SIGNOFF_NAME).toml --config-out $@
 
 signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS) \
-  $(if $(filter 2.1,$(RELEASE)),$(STORE_VARS))
+  $(if $(filter 2.1,$(RELEASE)),$(STORE_CONFIG))
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/ir
-	signoff run signoff/$(SIGNOFF_NAME).toml $(SECOND_WINDOW_VARS) --only power,ir --out $(SIGNOFF_OUT)/$(SECOND_WINDOW)
+	signoff run $(SECOND_WINDOW_RUN) --only power,ir --out $(SIGNOFF_OUT)/$(SECOND_WINDOW)
 	python3 scripts/clock_ir.py $(LAYOUT)/$(DESIGN).def $(SIGNOFF_OUT)/$(SECOND_WINDOW)/ir
 	$(MAKE) --no-print-directory ir-maps margins views $(GRADE_REPORTS)
 

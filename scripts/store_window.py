@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Find the store window of a locked bench run: the stretch in which a frame
 streams into one half of the image store while pass 1 of the frame before it
-reads the other half. Prints the run's name and the window's times, in ns,
-as sign-off variables."""
+reads the other half. Writes a copy of the sign-off configuration whose
+power is taken from that run over that window, since a time given to
+sign-off as a variable reads as text."""
 import argparse
 import json
 import os
@@ -21,7 +22,8 @@ def main():
     parser.add_argument('--sources', required=True, help='design file of the release (rtl and bench)')
     parser.add_argument('--run', required=True, help="the bench run's plusargs, as in the design file")
     parser.add_argument('--out', required=True, help='folder for the simulation')
-    parser.add_argument('--vars', required=True, help='file for the sign-off variables')
+    parser.add_argument('--config', required=True, help='sign-off configuration of the release')
+    parser.add_argument('--config-out', required=True, help='copy of it with the store window as its power window')
     options = parser.parse_args()
 
     design = json.load(open(options.sources))
@@ -44,8 +46,18 @@ def main():
         sys.exit('store_window: only %d beats streamed during a pass 1, %d expected' % (beats, LEAST_BEATS))
 
     name = ','.join(argument.lstrip('+') for argument in options.run.split())
-    with open(options.vars, 'w') as out:
-        out.write('-D workload=%s -D from=%d -D to=%d\n' % (name, int(start) + 1, int(end)))
+    text = open(options.config).read()
+    power = {'workload': '"%s"' % name, 'from_ns': '%d' % (int(start) + 1), 'to_ns': '%d' % int(end)}
+    section = re.search(r'^\[power\]\n(.*?)(?=^\[|\Z)', text, re.MULTILINE | re.DOTALL)
+    if not section:
+        sys.exit('store_window: %s has no [power] table' % options.config)
+    body = section.group(1)
+    for key, value in power.items():
+        body, count = re.subn(r'^%s = .*$' % key, '%s = %s' % (key, value), body, flags=re.MULTILINE)
+        if count != 1:
+            sys.exit('store_window: [power] of %s has %d lines for %s' % (options.config, count, key))
+    with open(options.config_out, 'w') as out:
+        out.write(text[:section.start(1)] + body + text[section.end(1):])
     print('store window of %s: %d beats from %.3f to %.3f ns' % (name, beats, start, end))
     return 0
 

@@ -3,8 +3,8 @@ name = "zelkova_rae-g125-lp"
 design = "build/zelkova_rae_g125_lp/src/design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
-# the power window is the virus by default; the store window is another
-# run of the locked bench, with times from scripts/store_window.py
+# the power window is the virus; scripts/store_window.py writes a copy of
+# this configuration for the store window, another run of the locked bench
 [vars]
 final = "build/zelkova_rae_g125_lp/7_final"
 workload = "test=workload,period_ns=8.0"
