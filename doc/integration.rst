@@ -9,14 +9,17 @@ These notes describe release 1.3, the layout of release 1.2 changed in its
 signal wiring alone (section Release 1.3). Release 1.2 is the layout of
 release 1.1 with a functional ECO and spare-cell groups added (section
 Release 1.2). Release 2.0 is a second grade of the same design at 125 MHz,
-which the chip can take into the same slot (section The two grades).
+which the chip can take into the same slot (section The two grades), and
+release 2.1 is that grade with its power cut, in the same slot again
+(section Release 2.1).
 
 Views
 -----
 
-``make views`` builds every view of release 2.0 from its final database
-into ``build/zelkova_rae_g125/views`` and checks the timing models and the
-abstract before it ends. With ``RELEASE=1.3`` it builds those of release
+``make views`` builds every view of release 2.1 from its final database
+into ``build/zelkova_rae_g125_lp/views`` and checks the timing models and
+the abstract before it ends. With ``RELEASE=2.0`` it builds those of
+release 2.0 into ``build/zelkova_rae_g125/views``, with ``RELEASE=1.3`` those of release
 1.3 from ``build/zelkova_rae_metal/9_metal`` into
 ``build/zelkova_rae_metal/views``, with ``RELEASE=1.2`` those of release
 1.2 from ``build/zelkova_rae_eco/8_eco`` into
@@ -74,7 +77,7 @@ slow corner and by 0.88 at the fast one, and holds the kit's via
 resistances, neither of which the flow's own extraction in the clock report
 does. The run takes about two minutes. ``make views`` fails if the release's
 own sign-off has drawn no IR map, so that one grade's views never carry the
-other's maps; the maps in ``doc/`` are release 2.0's.
+other's maps; the maps in ``doc/`` are release 2.1's.
 
 Corners
 ~~~~~~~
@@ -628,8 +631,8 @@ the chip. Every other requirement on the chip holds in both grades as
 stated there. The port budgets keep their nanoseconds (section Port
 budgets), the reset lengths their cycles, and scan shift runs at 25 MHz.
 
-Spare cells of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells of releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 places its spare groups in the full flow, 65 groups of the same
 eleven cells, every cell free. Each group beyond the units' shares sits at
@@ -637,10 +640,11 @@ the farthest cell of its unit, so every unit's logic has a group within
 400 um. Two more spare flops with a tie-low each, ``spare_regs_00_flop``
 and ``spare_regs_01_flop``, stand beside the register file, so that every
 register-file flop has a free spare flop of the control unit within
-150 um (137 um at most). A metal-only change on release 2.0 follows the
-procedure above. ``eco/metal_patch.tcl`` looks spare cells up by the names
-``spare_control_NN``, so a change there takes the ``spare_regs`` flops by
-adding their names to that lookup. In release 2.0 the revision ties
+150 um (137 um at most). Release 2.1 places the same groups and flops
+(133 um at most). A metal-only change on either follows the procedure
+above. ``eco/lookup.tcl`` takes the free ``spare_regs`` flops as control
+flops wherever a layout has them, and ``eco/metal_patch.tcl`` lifts their
+tie nets' dont-touch while it rewires them. In release 2.0 the revision ties
 ``u_regs.u_revision.u_bit0`` to ``u_bit7`` feed the read data through the
 gates that synthesis built for them, and a new revision swaps those tie
 cells.
@@ -657,3 +661,66 @@ specification, and 0.553% at the clock-tree cells. The pass-2 window draws
 59.06 mW with 0.321% of drop at 1.25 times (run record Release 2.0). The
 chip's power plan must take the grade's own figure, and the IR maps of
 each grade come with its views.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 125 MHz grade with its power cut. Its ports, pins, pin
+order, outline and TopMetal2 landings equal release 2.0's (sign-off's
+frozen check against release 2.0's final DEF), and its function, register
+map, cycle behaviour and ``ID`` (0x5A4B0102) are release 2.0's, so the chip
+tells the two apart by its own part number, as it tells the grades apart.
+``ctl_clk`` keeps every requirement of section Clocks at 125 MHz.
+
+What the chip retakes
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip takes every view of release 2.1 anew from ``make views``
+(``build/zelkova_rae_g125_lp/views``). Compared file by file with release
+2.0's, the abstract equals it but for its antenna figures and the pin order
+but for its budgets. The GDS, netlist, SPEF and timing models differ, since
+every cell place and wire is new, and so do the scan chains (8 chains of
+577 or 578 flops), so scan patterns are made from release 2.1's netlist.
+The constraints of release 2.1 charge the ``ctl_clk`` window to the paths
+between the two clocks as inter-clock uncertainty instead of as source
+latency on ``ctl_clk`` (the Zelkova-RAE plan, section Power recovery); the
+window itself is still a requirement on the chip, and the timing models
+leave it out as before.
+
+Power of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are at the slow corner, from each release's sign-off and, for
+the frame average, from ``make frame-power`` on its final layout (run
+records Release 2.0 and Release 2.1). The chip's power plan takes the
+release's own figures, and the IR maps of each release come with its
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - virus window
+     - drop at 1.25 x, VDD and VSS
+     - second window
+     - whole-frame average of the workload
+   * - 1.3, 117.5 MHz
+     - 59.75 mW
+     - 0.525%, 0.492%
+     - 55.97 mW (pass 2)
+     - not measured
+   * - 2.0, 125 MHz
+     - 63.03 mW
+     - 0.553%, 0.557%
+     - 59.06 mW (pass 2), 71.86 mW (store window)
+     - 56.31 mW
+   * - 2.1, 125 MHz
+     - 54.77 mW
+     - 0.507%, 0.480%
+     - 33.65 mW (store window)
+     - 34.29 mW
+
+The store window is the store's heaviest legal load, a frame streaming
+into one half of the store during pass 1 of the frame before it, which a
+camera that sends frames back to back makes. In release 2.0 it draws more
+than the virus window, and in release 2.1 less than half of it.

@@ -302,6 +302,48 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 652,529
      - `release 1.3`_
+   * - release 2.1, first layout (half words, lane gates behind the subtree's gate)
+     - 64aa4c1
+     - GDS, clock report failed (skew 0.869 ns at slow)
+     - +0.17 (global route)
+     - 0
+     - +0.04 (global route)
+     - none
+     - 0
+     - 
+     - `release 2.1`_
+   * - release 2.1, second layout (lane gates beside it)
+     - f299356
+     - GDS, clock report failed (skew 0.650 ns at slow)
+     - 
+     - 
+     - 
+     - none
+     - 0
+     - 
+     - `release 2.1`_
+   * - release 2.1 closing run, fresh clone, with record
+     - dca977e
+     - sign-off (SIGNOFF PASS, 29 passed), then store window, views and
+       reports at 22a6431; make margins failed at func slow by 22 ps
+     - +0.251
+     - 0
+     - +0.0537
+     - none
+     - 0
+     - 681,220
+     - `release 2.1`_
+   * - releases 2.0 and 1.3 signed off again from fresh clones
+     - dca977e
+     - rebuilt to their digests, SIGNOFF PASS (30 passed each), views at
+       5398b5c
+     - +0.161, +0.531
+     - 0
+     - +0.0317, +0.0612
+     - none
+     - 0
+     - 
+     - `release 2.1`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
@@ -316,3 +358,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _release 1.2: release_1_2.rst
 .. _release 1.3: release_1_3.rst
 .. _release 2.0: release_2_0.rst
+.. _release 2.1: release_2_1.rst

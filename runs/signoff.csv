@@ -59,6 +59,26 @@ zelkova_rae-g125,setup_slack_ns,0.16118
 zelkova_rae-g125,synth_cells,31063
 zelkova_rae-g125,timed_endpoints,23530
 zelkova_rae-g125,wire_length_um,2.81256e+06
+zelkova_rae-g125-lp,bench_frame_cycles,41650
+zelkova_rae-g125-lp,bench_pass2_from_ns,615345
+zelkova_rae-g125-lp,bench_pass2_to_ns,719344
+zelkova_rae-g125-lp,bench_result_latency_cycles,41649
+zelkova_rae-g125-lp,bench_virus_from_ns,206809
+zelkova_rae-g125-lp,bench_virus_to_ns,239560
+zelkova_rae-g125-lp,cell_area_um2,681220
+zelkova_rae-g125-lp,core_area_um2,3.63047e+06
+zelkova_rae-g125-lp,die_area_um2,3.69889e+06
+zelkova_rae-g125-lp,die_aspect_ratio,1.40007
+zelkova_rae-g125-lp,excepted_endpoints,8
+zelkova_rae-g125-lp,exceptions,9
+zelkova_rae-g125-lp,hold_slack_ns,0.053723
+zelkova_rae-g125-lp,max_delays_ns,24
+zelkova_rae-g125-lp,period_ns,8
+zelkova_rae-g125-lp,power_mw,54.7688
+zelkova_rae-g125-lp,setup_slack_ns,0.250941
+zelkova_rae-g125-lp,synth_cells,31510
+zelkova_rae-g125-lp,timed_endpoints,25282
+zelkova_rae-g125-lp,wire_length_um,2.95219e+06
 zelkova_rae-metal,bench_frame_cycles,41650
 zelkova_rae-metal,bench_pass2_from_ns,654573
 zelkova_rae-metal,bench_pass2_to_ns,765202
