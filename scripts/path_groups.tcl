@@ -295,10 +295,12 @@ dict for {group queries} $groups {
 # against the whole design and the sign-off report
 # the groups must between them hold the worst path of the session. The
 # session is held to the sign-off figure of its mode and corner where that
-# figure is the worst of the whole sign-off. Elsewhere it is only printed,
-# because the router's timer derates the capture clock of an output delay
-# taken from a register's clock pin, which sign-off's does not, and comes
-# out up to 0.17 ns lower at s_axis_tready.
+# figure is the worst of the whole sign-off, and elsewhere only printed.
+# The match leaves out paths from an input port straight to an output port.
+# Such a path takes both budgets from one register's clock pin, whose
+# arrival the router's timer derates on the capture side while sign-off's
+# takes one arrival at both ends, so it reads up to 0.17 ns lower here
+# (s_axis_tlast to s_axis_tready). It is printed apart.
 # SIGNOFF_REPORT=none reads a layout before sign-off, such as the placed
 # database, where the groups are held to the design's worst alone.
 set figures {}
@@ -311,23 +313,50 @@ if {[info exists ::env(SIGNOFF_REPORT)] && $::env(SIGNOFF_REPORT) eq "none"} {
   set figures [read $report]
   close $report
 }
+
+proc worst_apart {side} {
+  set through {}
+  set other {}
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 200 -endpoint_path_count 20] {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set ports [expr {[get_property [get_property $end startpoint] is_port] && [get_property [get_property $end endpoint] is_port]}]
+    set kind [expr {$ports ? "through" : "other"}]
+    if {[set $kind] eq "" || $slack < [lindex [set $kind] 0]} {
+      set $kind [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return [list $through $other]
+}
+
 set tolerance $::env(MATCH_TOLERANCE_NS)
 if {![string is double -strict $tolerance] || $tolerance <= 0} {
   lappend failures "the tolerance must be a positive number of ns"
   set tolerance 0
 }
 foreach {side word} {max setup min hold} {
-  set design [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set whole [expr {[sta::worst_slack_cmd $side] * 1e9}]
   set groups_worst [dict get $lowest $side]
   if {$groups_worst eq ""} {
     lappend failures "no $word path in any group"
     continue
   }
-  if {abs($groups_worst - $design) > $tolerance} {
+  if {abs($groups_worst - $whole) > $tolerance} {
     lappend failures "$word groups miss the worst path"
   }
+  lassign [worst_apart $side] through other
+  if {$through ne ""} {
+    puts [format "%s port to port: %.4f ns, %s to %s" $word {*}$through]
+  }
+  if {$other eq ""} {
+    lappend failures "no $word path but from port to port among the worst"
+    continue
+  }
+  set design [lindex $other 0]
   if {$figures eq ""} {
-    puts [format "%s: groups %.4f, design %.4f ns" $word $groups_worst $design]
+    puts [format "%s: groups %.4f, design %.4f, other than port to port %.4f ns" $word $groups_worst $whole $design]
     continue
   }
   set figure {}
@@ -343,8 +372,8 @@ foreach {side word} {max setup min hold} {
     continue
   }
   set held [expr {$session == $overall}]
-  puts [format "%s: groups %.4f, design %.4f, sign-off %.4f ns here and %.4f overall%s" \
-    $word $groups_worst $design $session $overall [expr {$held ? ", held" : ""}]]
+  puts [format "%s: groups %.4f, design %.4f, other than port to port %.4f, sign-off %.4f ns here and %.4f overall%s" \
+    $word $groups_worst $whole $design $session $overall [expr {$held ? ", held" : ""}]]
   if {$held && abs($design - $session) > $tolerance} {
     lappend failures "$word differs from sign-off"
   }
