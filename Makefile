@@ -99,7 +99,7 @@ $(error RELEASE is 2.1, 2.0, 1.3, 1.2 or 1.1)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 
-.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench early floorplan-check scan-shift reset-check signoff image stamps
+.PHONY: synth floorplan scan place ci-flow eqcheck ci clean model-test bench gather-gate early floorplan-check scan-shift reset-check signoff image stamps
 
 # tools and packages
 # sign-off needs all of them, so it stops before its first stage where one
@@ -579,6 +579,14 @@ bench-1.2: $(ECO_SRC)/design.json
 bench-1.1: $(BASE_SRC)/design.json
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/zelkova_rae/signoff/bench
 
+# the gather's clock gate alone, with points that come with gaps, which no
+# pass at the top level sends
+gather-gate:
+	mkdir -p $(LP)/gather_gate
+	tools/simulate.sh gather_gate_tb $(LP)/gather_gate/sim.log tests/power/gather_gate_tb.sv rtl/rae_gather.sv rtl/rae_clock_gate.sv \
+	  || { tail -20 $(LP)/gather_gate/sim.log; false; }
+	grep '^PASS gather gate' $(LP)/gather_gate/sim.log
+
 # earlier releases' sources, each checked against its digest
 sources: $(BASE_SRC)/design.json $(ECO_SRC)/design.json $(METAL_SRC)/design.json
 
@@ -597,7 +605,7 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test sources bench bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
