@@ -322,10 +322,30 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 2.1`_
-   * - release 2.1 closing run, fresh clone, with record
+   * - release 2.1 first closing run, fresh clone, with record
      - dca977e
      - sign-off (SIGNOFF PASS, 29 passed), then store window, views and
        reports at 22a6431; make margins failed at func slow by 22 ps
+     - +0.251
+     - 0
+     - +0.0537
+     - none
+     - 0
+     - 681,220
+     - `release 2.1`_
+   * - release 2.1 closing run, fresh clone, with record
+     - 9eff826
+     - make signoff passed (SIGNOFF PASS, 29 passed), the same layout
+     - +0.251
+     - 0
+     - +0.0537
+     - none
+     - 0
+     - 681,220
+     - `release 2.1`_
+   * - release 2.1 release run on that layout
+     - 9eff826
+     - signoff run --release (SIGNOFF PASS, 31 passed)
      - +0.251
      - 0
      - +0.0537

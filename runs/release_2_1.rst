@@ -18,50 +18,122 @@ Closing run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--record`` was run from a fresh clone of
-commit dca977e with an empty build folder, on 4 threads and 8 for the
-router stages, beside two other sign-off runs (releases 2.0 and 1.3, below)
-on the same machine. It synthesized ``rtl/`` at 8.0 ns, laid release 2.1
-out to the GDS, made release 2.0's sources from the checkout, rebuilt
-release 2.0's layout and checked it against the digest of the signed-off
-one, and ran the sign-off. Its report ended:
+commit 9eff826 with an empty build folder, on 4 threads and 8 for the
+router stages. It synthesized ``rtl/`` at 8.0 ns, laid release 2.1 out to
+the GDS, made release 2.0's sources from the checkout, rebuilt release
+2.0's layout and checked it against the digest of the signed-off one, ran
+the sign-off, the store window, the drop at the clock-tree cells, the IR
+maps, the slack by path group, the views and their comparison with
+release 2.0's, the port paths, hold cells, clock-tree power and frame
+power, and passed in 1 h 48 min. The sign-off's report ended:
 
 ::
 
-   PASS  drc          3 of 3 items passed, 3360 s
+   PASS  drc          3 of 3 items passed, 3437 s
    PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
    figures: ... synth_cells=31510 ... power_mw=54.769 period_ns=8 setup_slack_ns=0.25094 hold_slack_ns=0.053723 timed_endpoints=2528
    SIGNOFF PASS zelkova_rae-g125-lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The sign-off run took about 58 minutes, 56 of them in DRC, which now runs the kit's extra rules too. The record check was not
-applicable because the run wrote the record (``runs/signoff.csv``, 20 new
-rows of ``zelkova_rae-g125-lp``). The store window's power run then
-stopped on its window: sign-off read the times given to it as variables as
-text (``power.from_ns must be a time within the run's 1473020 ns``).
-``scripts/store_window.py`` now writes a copy of the configuration with the
-times in it (commit 22a6431), and the store window, the views, whose
-filter of the timing models' constraints missed the indented
-``set_clock_latency`` lines (fixed at commit 5398b5c), and the rest of the
-target were run on the same layout at that commit. The store window drew 33.65 mW (release 2.0: 71.86 mW) with 0.176% of
-drop at that power, 0.219% at 1.25 times, and 0.176% at a clock-tree cell.
-The views passed their check (2,652 arcs at 3 corners within 5 ps
-optimistic and 10 ps pessimistic, abstract as the DEF) and their
-comparison with release 2.0's (the abstract equal but for its antenna
-figures, the pin order but for its budgets), and the port paths, hold
-cells, clock-tree power and frame power passed. ``make margins`` failed at
-the functional mode's slow corner:
+The sign-off run took about 58 minutes, and DRC, with the kit's extra
+rules, ended last at 3,437 s. Lock was not applicable, since the clone had
+no copy of the locked limits beside it, and the record was written, not
+compared: its 20 rows came out equal to the committed ones. The make target went on:
 
 ::
 
-   stream and result outputs  slow_1p08V_125C      1.985     0.254  s_axis_tready, res_data[39]
-   setup: groups 0.2294, design 0.2294, sign-off 0.2509 ns here and 0.2509 overall, held
-   FAIL: setup differs from sign-off
+   PASS VDD: worst drop at a clock cell 0.388% (4.19 mV at clkbuf_leaf_190_clk), limit 1.20%, over 2194 cells
+   store VSS: worst 0.219% at 1.25x, clock cells worst 0.219% (limit 1.5%), largest local rise 0.067 points over 0.143% around (805, 555) um, build/zelkova_rae_g125_lp/ir_maps/ir_store_VSS.png
+   setup: groups 0.2294, design 0.2294, other than port to port 0.2504, sign-off 0.2509 ns here and 0.2509 overall, held
+   PASS views: 2652 arcs at 3 corners within 5 ps optimistic and 10 ps pessimistic, abstract as the DEF
+   PASS: zelkova_rae.lef but for its antenna figures, pin_order.csv but for its budgets equal
+   frames 2 to 3: 83300 cycles, average 34.29 mW with the SRAM ports counted, 30.42 mW with them by duty product, 27.22 mW on the activity of all the cycles at once
 
-The router's timer reads the path from ``s_axis_tlast`` to
-``s_axis_tready`` 22 ps below sign-off's worst setup, a correlator lane at
-+0.251 ns, and the match is held to 15 ps; the other three sessions
-passed. The make target took 1 h 23 min to that failure.
-``signoff run --release`` was not run on this layout: its DRC alone takes
-about an hour on this machine, more than the session had left.
+The store window drew 33.65 mW, and every figure of the first closing run
+below came out the same. ``.ci/run`` with an empty home folder passed on
+fresh clones of commit 9eff826 in 25 min 36 s, beside two sign-off runs,
+and of commit a0a5e7c, which adds the gather gate bench to ``make ci``, in
+14 min 29 s beside the closing run.
+
+The release run, ``signoff run signoff/zelkova_rae_g125_lp.toml
+--release``, was run on the same layout from a second checkout of commit
+9eff826 that took the closing run's build folder and had the locked limits
+beside it, so that the lock check applied. It took 30 min 14 s:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1804 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS zelkova_rae-g125-lp: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release only the locked bench counts toward coverage and mutants, and
+the kit's extra DRC rules are left out above 10,000 cells. Coverage stayed
+at 100% of lines and branches. Four mutants of the new logic survived the
+locked bench, as the review's finding P4 foresaw, and every one of them
+fails a run of ``tests/power`` in the ordinary sign-off, where all 30 and
+all 20 are caught:
+
+::
+
+   survivor 3 (all): rtl/rae_image_store.sv:209: 'rd_addr[p] == read_address[p]' stuck at 0, in the logic of u_store.read_hit
+   survivor 94 (control): rtl/rae_image_store.sv:262: u_store.direct[0] stuck at 1 in 'flush[p / 2] | direct[p / 2]', in the logic of u_store.macro_write
+   survivor 99 (control): rtl/rae_resampler.sv:59: 'pass1_start | pass2_start | run1 | valid1 | valid2 | run2' stuck at 1, in the logic of u_resampler.gate_en
+   survivor 109 (control): rtl/rae_image_store.sv:157: u_store.collect[0] stuck at 1 as the condition of 'if (collect[c]) begin', in the logic of u_store.hold_frame
+
+The release bars allow them (29 of 30 caught and 17 of 20, against 26 and
+14).
+
+An earlier release run, on the first closing run's layout (below) from a
+checkout of commit 9eff826, gave the same result in 41 min 5 s.
+
+First closing run
+-----------------
+
+The first ``make signoff SIGNOFF_FLAGS=--record``, from a fresh clone of
+commit dca977e beside two other sign-off runs (releases 2.0 and 1.3,
+below), gave the same layout (its DEF equal to the closing run's, its GDS
+equal but for the time stamps) and SIGNOFF PASS with 29 passed in 58
+minutes, 56 of them in DRC with the kit's extra rules. The make target
+then failed three times after the sign-off:
+
+* The store window's power run stopped on its window, because sign-off read
+  the times given to it as variables as text (``power.from_ns must be a
+  time within the run's 1473020 ns``). ``scripts/store_window.py`` now
+  writes a copy of the configuration with the times in it (commit
+  22a6431).
+* The filter of the timing models' constraints missed the indented
+  ``set_clock_latency`` lines that ``CTL_WINDOW`` selects (commit 5398b5c).
+* ``make margins`` failed at the functional mode's slow corner:
+
+  ::
+
+     stream and result outputs  slow_1p08V_125C      1.985     0.254  s_axis_tready, res_data[39]
+     setup: groups 0.2294, design 0.2294, sign-off 0.2509 ns here and 0.2509 overall, held
+     FAIL: setup differs from sign-off
+
+  The router's timer read the worst setup of the session at the path from
+  ``s_axis_tlast`` to ``s_axis_tready``, 22 ps below sign-off's worst (a
+  correlator lane at +0.251 ns), where the match is held to 15 ps. The
+  path takes its input delay and its output delay from the same register's
+  clock pin (1.678 ns late at the slow corner). OpenROAD's timer, given
+  sign-off's libraries, parasitics, constraints and conditions of that
+  session, takes that arrival at both ends, so it cancels and the path
+  reads +0.389 ns. The router's timer derates the capture side's copy
+  early, to 1.518 ns, and gives no reconvergence credit for it, so the
+  path reads 0.160 ns lower.
+  ``scripts/path_groups.tcl`` now holds the match on the worst path that
+  does not run from an input port straight to an output port, and prints
+  the port-to-port path apart (commit 9eff826). On that layout the other
+  paths read +0.2504 ns against sign-off's +0.2509 ns, and all four
+  sessions pass, as they do on the closing layouts of releases 2.0 and
+  1.3. With a tolerance of 0.2 ps the func slow session fails.
+
+The store window, views and reports were then run on that layout at commit
+22a6431 and passed, and the figures of the first run were recorded
+(``runs/signoff.csv``, 20 rows of ``zelkova_rae-g125-lp``).
 
 Releases 2.0 and 1.3
 --------------------
@@ -75,7 +147,11 @@ their digests and gave SIGNOFF PASS (30 passed) in 1 h 43 min. Both then
 stopped at the views filter of the closing run, and their IR maps, slack
 by path group and views (with release 2.0's comparison against release
 1.3's) were made at commit 5398b5c on the same layouts and passed, in
-6 min 23 s and 3 min 47 s.
+6 min 23 s and 3 min 47 s. With the margins script of commit 9eff826,
+``make margins`` passed again at all four sessions on both layouts, with
+the port-to-port path printed apart (release 2.0 at func slow: other paths +0.1514 ns against sign-off's
++0.1612 ns, release 1.3: +0.5299 against +0.5307 ns). The closing run's
+commit changed no input of either layout.
 
 Targets
 -------
@@ -680,6 +756,17 @@ buffer 1). The final contents of the eight store macros equal release
 2.0's after 24 random streams with restarts, cut lines and resets, in a
 bench that ran both stores side by side and was not kept.
 
+The gather's enable was drawn by no sign-off run, but a probe that left the
+last stage of its address line out of the enable changed nothing at the top
+level, because each pass sends its points back to back. The gather gate
+bench (``tests/power/gather_gate_tb.sv``, ``make gather-gate``) drives the
+gather alone, with half of its 4,000 points after gaps, and holds the gated
+clock to exactly the edges at which a point is in flight. That mutant
+failed it with 2,560 errors, and so did the output stage left out of the
+enable (11,526), the incoming point left out (22,924), the enable tied high
+(9,187) and the output stage held a cycle longer (1,043). ``make
+gather-gate`` takes about 9 seconds with the compile.
+
 What failed on the way
 ----------------------
 
@@ -696,6 +783,9 @@ In order:
 * The first two layouts' clock skew (section Layouts on the way).
 * A check of the first layout was stopped when the machine ran three
   sign-off runs at once; its checks up to power had passed.
+* The first closing run's make target, after its SIGNOFF PASS: the store
+  window's times, the views filter and the margins match (section First
+  closing run).
 
 
 Frame power: method
@@ -1269,18 +1359,19 @@ runs only the power (3 to 4 min).
 Not run or not checked
 ----------------------
 
-* ``signoff run --release`` of release 2.1, for the time its DRC takes
-  (section Closing run).
-* ``make margins`` fails at the functional mode's slow corner on release
-  2.1: the router's timer reads the path from ``s_axis_tlast`` to
-  ``s_axis_tready`` at +0.229 ns, and the match with sign-off's worst
-  setup (+0.251 ns, a correlator lane) is held to 15 ps. The cause was not
-  found in the session; the row ``margins`` in ``signoff/pending`` keeps it.
+* The release run left out the kit's extra DRC rules, which sign-off runs
+  at a release only below 10,000 cells. The ordinary closing run ran them.
+* ``make margins`` does not hold the path from ``s_axis_tlast`` to
+  ``s_axis_tready`` to sign-off's figure, because the two timers derate
+  its clock arrival differently (section First closing run). Sign-off's
+  report does not list that path, and its +0.389 ns comes from an
+  OpenROAD session set up as sign-off's.
 * The frame power was measured on the workload run alone, and the bank word
   changes of the estimates are the model's.
 * Only the metal patch's lookup of the ``spare_regs`` flops was checked,
   not a change that uses one.
 * The gather's enable term of its last pipeline stage is covered by the
   next term in every top-level run, so a mutant that drops it survives
-  where it is drawn.
+  where sign-off draws it. The gather gate bench (``make gather-gate``, in
+  ``make ci``) catches it outside sign-off.
 * No scan patterns were made and no flat chip timing was run.
