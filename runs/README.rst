@@ -364,6 +364,16 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 2.1`_
+   * - releases 2.0 and 1.3, make signoff end to end from fresh clones
+     - 31f2f79
+     - SIGNOFF PASS (30 passed each), views and reports passed
+     - +0.161, +0.531
+     - 0
+     - +0.0317, +0.0612
+     - none
+     - 0
+     - 
+     - `release 2.1`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst

@@ -149,9 +149,23 @@ by path group and views (with release 2.0's comparison against release
 1.3's) were made at commit 5398b5c on the same layouts and passed, in
 6 min 23 s and 3 min 47 s. With the margins script of commit 9eff826,
 ``make margins`` passed again at all four sessions on both layouts, with
-the port-to-port path printed apart (release 2.0 at func slow: other paths +0.1514 ns against sign-off's
-+0.1612 ns, release 1.3: +0.5299 against +0.5307 ns). The closing run's
-commit changed no input of either layout.
+the port-to-port path printed apart (release 2.0 at func slow: other paths
++0.1514 ns against sign-off's +0.1612 ns, release 1.3: +0.5299 against
++0.5307 ns).
+
+Both were then run again end to end from fresh clones of commit 31f2f79,
+side by side on an otherwise idle machine. ``make signoff RELEASE=2.0``
+rebuilt release 1.3 and release 2.0, whose DEF gave the digest of the
+signed-off layout (checked by ``scripts/layout_digest.py`` after the run),
+and passed in 1 h 38 min with SIGNOFF PASS (30 passed), its pass-2 window,
+IR maps, slack by path group and views. ``make signoff RELEASE=1.3``
+rebuilt releases 1.1 and 1.2 to their digests and release 1.3, and passed
+in 1 h 31 min with SIGNOFF PASS (30 passed) and the same steps:
+
+::
+
+   SIGNOFF PASS zelkova_rae-g125: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS zelkova_rae-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Targets
 -------
