@@ -3,12 +3,16 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # grades
-# releases 2.0 and 2.1 are the 125 MHz grade, each a full layout in a
-# build folder of its own: 2.1 of rtl/, 2.0 of release 1.3's sources.
+# releases 2.0, 2.1 and 3.0 are the 125 MHz grade, each a full layout in a
+# build folder of its own: 3.0 and 2.1 of rtl/, 2.0 of release 1.3's
+# sources. Release 3.0 lays release 2.1's RTL out on a square outline.
 # Releases 1.1 to 1.3 are the 117.5 MHz grade, whose full layout is
 # release 1.1. CLOCK_GRADE picks the clock periods out of the constraints.
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.1)
+RELEASE ?= 3.0
+ifeq ($(RELEASE),3.0)
+BUILD := build/zelkova_rae_sq
+export CLOCK_GRADE := g125
+else ifeq ($(RELEASE),2.1)
 BUILD := build/zelkova_rae_g125_lp
 export CLOCK_GRADE := g125
 else ifeq ($(RELEASE),2.0)
@@ -18,7 +22,13 @@ else
 BUILD := build/zelkova_rae
 export CLOCK_GRADE := g117
 endif
-FULL_125 := $(filter 2.0 2.1,$(RELEASE))
+FULL_125 := $(filter 2.0 2.1 3.0,$(RELEASE))
+LOW_POWER := $(filter 2.1 3.0,$(RELEASE))
+
+# the square outline of release 3.0, and its clock gates' clusters sized by
+# what one gate cell drives
+export OUTLINE := $(if $(filter 3.0,$(RELEASE)),square,wide)
+export GATE_CLUSTERS := $(if $(filter 3.0,$(RELEASE)),drive,fixed)
 
 include flow/config.mk
 include tools/tools.mk
@@ -50,6 +60,8 @@ G125 := build/zelkova_rae_g125
 G125_SRC := $(G125)/src
 LP := build/zelkova_rae_g125_lp
 LP_SRC := $(LP)/src
+SQ := build/zelkova_rae_sq
+SQ_SRC := $(SQ)/src
 FLOW_SRC := $(BUILD)/src
 
 # release 1.2, an ECO on the release 1.1 layout
@@ -64,7 +76,13 @@ METAL_SYNTH := $(METAL)/1_synth
 METAL_LAYOUT := $(METAL)/9_metal
 
 # the layout that sign-off, the reports and the views take
-ifeq ($(RELEASE),2.1)
+ifeq ($(RELEASE),3.0)
+LAYOUT := $(FINAL)
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_SYNTH := $(SYNTH)
+LAYOUT_SOURCES := $(FLOW_SRC)/design.json
+SIGNOFF_NAME := $(DESIGN)_sq
+else ifeq ($(RELEASE),2.1)
 LAYOUT := $(FINAL)
 LAYOUT_BUILD := $(BUILD)
 LAYOUT_SYNTH := $(SYNTH)
@@ -95,7 +113,7 @@ LAYOUT_SYNTH := $(METAL_SYNTH)
 LAYOUT_SOURCES := $(METAL_SRC)/design.json
 SIGNOFF_NAME := $(DESIGN)_metal
 else
-$(error RELEASE is 2.1, 2.0, 1.3, 1.2 or 1.1)
+$(error RELEASE is 3.0, 2.1, 2.0, 1.3, 1.2 or 1.1)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 
@@ -125,7 +143,7 @@ KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)
 # the functional constraints source sign-off's port budget procedures
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 FLOW_SETTINGS = $(foreach name,CLOCK_GRADE PORT_REGISTERS_AT_PINS SPARE_FULL_LAYOUT CTL_WINDOW RESULT_PORT_PATH PORT_CLOCK_SLOW_ONLY DESIGN_NAME PLATFORM PLATFORM_DIR ADDITIONAL_LEFS CORNERS \
-  SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS,$(name)=$($(name)))
+  SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS OUTLINE GATE_CLUSTERS,$(name)=$($(name)))
 
 # $(1) the stage's own files, $(2) its tool's version and command, $(3) its
 # thread count
@@ -176,8 +194,8 @@ $(G125_SRC)/design.json: $(METAL_SRC)/design.json constraints/func.sdc scripts/g
 	mkdir -p $(G125_SRC)
 	python3 scripts/grade_design.py $< --sdc constraints/func.sdc --grade g125 --out $@
 
-$(LP_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
-	mkdir -p $(LP_SRC)
+$(LP_SRC)/design.json $(SQ_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
+	mkdir -p $(@D)
 	python3 scripts/grade_design.py $< --sdc constraints/func.sdc --grade g125 --out $@
 
 sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -235,14 +253,14 @@ PLACE_SCRIPTS := flow/place.tcl $(if $(filter 1,$(SPARE_GROUPS)),flow/spares.tcl
 # mean arrival that the port budgets count from
 export PORT_REGISTERS_AT_PINS := $(if $(FULL_125),1,0)
 
-# release 2.1 charges the ctl_clk window to the crossings alone and gives
-# each result port its own net from its register
-export CTL_WINDOW := $(if $(filter 2.1,$(RELEASE)),crossings,latency)
-export RESULT_PORT_PATH := $(if $(filter 2.1,$(RELEASE)),1,0)
+# releases 2.1 and 3.0 charge the ctl_clk window to the crossings alone
+# and give each result port its own net from its register
+export CTL_WINDOW := $(if $(LOW_POWER),crossings,latency)
+export RESULT_PORT_PATH := $(if $(LOW_POWER),1,0)
 
-# release 2.1 holds the stream registers' clocks to the mean at the slow
-# corner alone, with a faster delay buffer
-export PORT_CLOCK_SLOW_ONLY := $(if $(filter 2.1,$(RELEASE)),1,0)
+# releases 2.1 and 3.0 hold the stream registers' clocks to the mean at the
+# slow corner alone, with a faster delay buffer
+export PORT_CLOCK_SLOW_ONLY := $(if $(LOW_POWER),1,0)
 
 # in a full layout, each spare group beyond the units' shares goes to the
 # farthest cell of the unit that has it, and the spare tie nets are held
@@ -253,10 +271,14 @@ CTS_SCRIPTS := flow/cts.tcl $(if $(FULL_125),flow/port_clocks.tcl)
 place: $(PLACE)/$(DESIGN).odb
 
 $(STAMPS)/place: FORCE | $(STAMPS)/kit
-	$(call stamp,$(PLACE_SCRIPTS) flow/port_registers.tcl flow/stitch.tcl flow/result_ports.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
+	$(call stamp,$(PLACE_SCRIPTS) flow/port_registers.tcl flow/stitch.tcl flow/result_ports.tcl flow/regions.tcl scripts/unit_bands.py scripts/power_by_unit.py scripts/clock_ir.py flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(NUM_CORES))
 
+# the square outline's units are held to their bands in global placement,
+# each cell booked to its unit by name or by its netlist neighbours
 $(PLACE)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb $(STAMPS)/place
-	$(call layout_step,$@,$<,$(PLACE_SCRIPTS))
+	mkdir -p $(PLACE)
+	$(if $(filter square,$(OUTLINE)),python3 scripts/unit_bands.py $(SCAN)/$(DESIGN).def --out $(PLACE)/unit_bands.txt)
+	export UNIT_BANDS=$(abspath $(PLACE))/unit_bands.txt && $(call layout_step,$@,$<,$(PLACE_SCRIPTS))
 
 # clock trees and their repair
 .PHONY: cts route final clock-report
@@ -291,7 +313,7 @@ $(ROUTE)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb $(STAMPS)/route $(if $(FULL_125),$(
 # input and result output paths have slack there.
 .PHONY: placed-timing
 
-placed-timing: $(foreach stage,$(PLACE) $(CTS),$(stage)/port_paths.txt $(stage)/margins_placed.txt)
+placed-timing: $(foreach stage,$(PLACE) $(CTS),$(stage)/port_paths.txt $(stage)/margins_placed.txt $(stage)/stage_groups.txt)
 
 define placed_report
 	LAYOUT_DB=$(abspath $<) TIMING_MODE=func TIMING_CORNER=slow_1p08V_125C CORNER_LIB_FILES='$(slow_libraries)' \
@@ -305,6 +327,28 @@ $(PLACE)/port_paths.txt $(CTS)/port_paths.txt: %/port_paths.txt: %/$(DESIGN).odb
 
 $(PLACE)/margins_placed.txt $(CTS)/margins_placed.txt: %/margins_placed.txt: %/$(DESIGN).odb scripts/path_groups.tcl
 	$(call placed_report,scripts/path_groups.tcl)
+
+# the datapath's stages one by one: store read, pixel and frame select,
+# bank swap, the correlator's reads of the accumulator SRAMs, the lanes and
+# the reference reads, each with the length of its worst path
+$(PLACE)/stage_groups.txt $(CTS)/stage_groups.txt: %/stage_groups.txt: %/$(DESIGN).odb scripts/stage_groups.tcl
+	$(call placed_report,scripts/stage_groups.tcl)
+
+# early drop estimate
+# release 2.1's virus-window power by unit, spread over each unit's cells
+# in the placed layout, and each SRAM's own power, at 1.25 times, on the
+# grid as the router's static analysis solves it. The table comes from
+# release 2.1's closing sign-off run by scripts/unit_power.py.
+EARLY_IR := $(BUILD)/early_ir
+
+.PHONY: early-ir
+
+early-ir: $(PLACE)/$(DESIGN).odb runs/release_2_1_unit_power.tsv scripts/early_ir.py scripts/early_ir.tcl
+	python3 scripts/early_ir.py spread $(PLACE)/$(DESIGN).def --units runs/release_2_1_unit_power.tsv \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(EARLY_IR)
+	LAYOUT_DB=$(abspath $(PLACE)/$(DESIGN).odb) EARLY_IR_DIR=$(abspath $(EARLY_IR)) \
+	  $(call layout_report,scripts/early_ir.tcl,$(EARLY_IR)/router.log)
+	python3 scripts/early_ir.py report --out $(EARLY_IR)
 
 # global-route congestion of the database with its clock tree, routed as the
 # route stage starts, before any detailed routing
@@ -411,24 +455,36 @@ $(BUILD)/equivalence/report.json: $(PLACE)/$(DESIGN).odb $(STAMPS)/eqcheck
 	$(call prove_equal,$(BUILD)/equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages)
 
 # release 1.2 sources
-.PHONY: release-1.1 release-1.2 release-1.3 release-2.0 eco eco-sources eco-synth eco-mutants bench-2.0 bench-1.3
+.PHONY: release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 eco eco-sources eco-synth eco-mutants bench-2.0 bench-1.3 bench-2.1
 
 eco-sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
 	$(call earlier_sources,$(ECO_SRC),$(PATCHES_2_1) $(PATCHES_1_3),eco/release_1_2.sources)
 
-# releases 2.0 and 1.3
+# releases 2.1, 2.0 and 1.3
 # in the 125 MHz grade's builds, releases 1.1 to 1.3 are made by a make of
 # their own, since they share stage names with the grade's full layouts,
-# and so is release 2.0 in release 2.1's. Release 1.3's final DEF is the
-# start that release 2.0's pins, outline and supply landings are compared
-# with, and release 2.0's the one for release 2.1.
-ifeq ($(RELEASE),2.1)
+# and so are release 2.0 in release 2.1's and release 2.1 in release 3.0's.
+# Release 1.3's final DEF is the start that release 2.0's pins, outline and
+# supply landings are compared with, release 2.0's the one for release
+# 2.1, and release 2.1's the one whose ports release 3.0 keeps.
+ifeq ($(RELEASE),3.0)
+release-2.1 release-2.0:
+	$(MAKE) --no-print-directory RELEASE=$(subst release-,,$@) $@
+
+$(LP)/7_final/$(DESIGN).def: release-2.1
+else ifeq ($(RELEASE),2.1)
 release-2.0:
 	$(MAKE) --no-print-directory RELEASE=2.0 $@
 
 $(G125)/7_final/$(DESIGN).def: release-2.0
+
+# the rebuilt layout must give the digest taken of the signed-off one
+release-2.1: $(FINAL)/$(DESIGN).gds eco/release_2_1.digest scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(FINAL)/$(DESIGN).def --check eco/release_2_1.digest > $(FINAL)/digest_check.txt \
+	  || { cat $(FINAL)/digest_check.txt; false; }
+	cat $(FINAL)/digest_check.txt
 else ifeq ($(RELEASE),2.0)
 # the rebuilt layout must give the digest taken of the signed-off one
 release-2.0: $(FINAL)/$(DESIGN).gds eco/release_2_0.digest scripts/layout_digest.py
@@ -563,9 +619,12 @@ model-test:
 
 # coverage is held from RTL freeze on. The bench of the latest release runs
 # on rtl/, with its own benches, and those of earlier releases on their
-# sources made by make.
-bench: $(LP_SRC)/design.json
-	signoff run signoff/$(DESIGN)_g125_lp.toml --only lock,design,bench,mutants,coverage --out $(LP)/signoff/bench
+# sources made by make. Release 2.1 shares release 3.0's RTL and benches.
+bench: $(SQ_SRC)/design.json
+	signoff run signoff/$(DESIGN)_sq.toml --only lock,design,bench,mutants,coverage --out $(SQ)/signoff/bench
+
+bench-2.1: $(LP_SRC)/design.json
+	signoff run signoff/$(DESIGN)_g125_lp.toml --only lock,design,bench --out $(LP)/signoff/bench
 
 bench-2.0: $(G125_SRC)/design.json
 	signoff run signoff/$(DESIGN)_g125.toml --only lock,design,bench --out $(G125)/signoff/bench
@@ -605,7 +664,7 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early floorplan-check scan-shift reset-check
+ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early early-ir floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
@@ -619,10 +678,10 @@ ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow
 # compared with, checks the spare flops' reach, times the port paths, and
 # compares its views with that release's. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-PREVIOUS := $(if $(filter 2.1,$(RELEASE)),2.0,1.3)
-PREVIOUS_VIEWS := $(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))/views
+PREVIOUS := $(if $(filter 3.0,$(RELEASE)),2.1,$(if $(filter 2.1,$(RELEASE)),2.0,1.3))
+PREVIOUS_VIEWS := $(if $(filter 3.0,$(RELEASE)),$(LP),$(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL)))/views
 GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
-GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-power) $(if $(filter 2.1,$(RELEASE)),frame-power)
+GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-power) $(if $(LOW_POWER),frame-power)
 
 # the second window of release 2.1 is the store's heaviest legal load: a
 # frame streaming into one half of the store during pass 1 of the frame
@@ -630,15 +689,15 @@ GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-powe
 # releases take the workload run's pass-2 window.
 STORE_RUN := +test=backpressure +ctl_delay_ns=0.6 +seed=12 +period_ns=8.0
 STORE_CONFIG := $(LAYOUT_BUILD)/store_window/$(SIGNOFF_NAME).toml
-SECOND_WINDOW := $(if $(filter 2.1,$(RELEASE)),store,pass2)
-SECOND_WINDOW_RUN = $(if $(filter 2.1,$(RELEASE)),$(STORE_CONFIG),signoff/$(SIGNOFF_NAME).toml -D window=pass2)
+SECOND_WINDOW := $(if $(LOW_POWER),store,pass2)
+SECOND_WINDOW_RUN = $(if $(LOW_POWER),$(STORE_CONFIG),signoff/$(SIGNOFF_NAME).toml -D window=pass2)
 
 $(STORE_CONFIG): $(LAYOUT_SOURCES) signoff/$(SIGNOFF_NAME).toml scripts/store_window.py tests/power/store_window_probe.sv
 	python3 scripts/store_window.py --sources $(LAYOUT_SOURCES) --run "$(STORE_RUN)" --out $(@D) \
 	  --config signoff/$(SIGNOFF_NAME).toml --config-out $@
 
 signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS) \
-  $(if $(filter 2.1,$(RELEASE)),$(STORE_CONFIG))
+  $(if $(LOW_POWER),$(STORE_CONFIG))
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
@@ -665,16 +724,23 @@ port-paths: $(LAYOUT)/$(DESIGN).odb scripts/port_paths.tcl $(SIGNOFF_OUT)/$(SIGN
 # views against the earlier release's
 # the abstract and the pin order must equal those of the release laid out
 # before (1.3 for 2.0, 2.0 for 2.1), and every other difference is listed.
+# Release 3.0 is on an outline of its own: its pins keep their edges,
+# order, directions and budgets, its taps their places along the edges,
+# and the change of each port group's arcs is listed.
+KEPT_VIEWS = $(if $(filter 3.0,$(RELEASE)),--pins-kept pin_order.csv --abstract-kept $(DESIGN).lef \
+  --arcs $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) --output-load $(DESIGN)_func.sdc \
+  --labels $(RELEASE) $(PREVIOUS),--abstract $(DESIGN).lef --pin-order pin_order.csv)
+
 compare-views: views
 	$(MAKE) --no-print-directory RELEASE=$(PREVIOUS) view-files
-	python3 scripts/compare_views.py $(VIEWS) $(PREVIOUS_VIEWS) --abstract $(DESIGN).lef --pin-order pin_order.csv \
+	python3 scripts/compare_views.py $(VIEWS) $(PREVIOUS_VIEWS) $(KEPT_VIEWS) \
 	  > $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt || { tail -20 $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt; false; }
 	cat $(VIEWS)/compare_$(subst .,_,$(PREVIOUS)).txt
 
 # IR maps and power by unit
 # the maps are drawn from the two sign-off runs of the release's final
 # layout, at 1.25 times their power, into the release's build folder, and
-# name the commit they were made at. Only release 2.1's, the default, are
+# name the commit they were made at. Only release 3.0's, the default, are
 # copied to doc/, so that a sign-off of an earlier release leaves the
 # committed pictures alone and each grade's views take that grade's maps.
 COMMIT := $(shell git describe --always --dirty 2>/dev/null)
@@ -687,7 +753,7 @@ IR_MAPS := $(LAYOUT_BUILD)/ir_maps
 ir-maps:
 	rm -rf $(IR_MAPS)
 	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out $(IR_MAPS) --table $(LAYOUT_BUILD)/ir_regions.rst
-	$(if $(filter 2.1,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
+	$(if $(filter 3.0,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
 	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(LAYOUT_BUILD)/power_by_unit.rst
 
 # layout picture for the README
@@ -697,8 +763,8 @@ ir-maps:
 # are marked.
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
-	  START_DEF=$(if $(filter 1.1 2.0 2.1,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
-	  LAYOUT_IMAGE=$(if $(filter 2.1,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
+	  START_DEF=$(if $(filter 1.1 2.0 2.1 3.0,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
+	  LAYOUT_IMAGE=$(if $(filter 3.0,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
 	  || { tail -5 $(LAYOUT)/image.log; false; }
 
 # slack by path group
@@ -761,4 +827,4 @@ frame-power: $(LAYOUT)/$(DESIGN).odb $(MARGIN_SIGNOFF)/report.json
 include flow/views.mk
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(METAL) $(G125) $(LP)
+	rm -rf $(BUILD) $(ECO) $(METAL) $(G125) $(LP) $(SQ)

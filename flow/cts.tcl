@@ -24,7 +24,50 @@ proc split_sinks {sinks size span} {
     [split_sinks [lrange $sorted $first end] $size $span]
 }
 
+# clusters sized by load
+# with GATE_CLUSTERS=drive a copy takes any cluster of at most eight sinks
+# whose load, the sinks' clock pins and about 1.4 times the half perimeter
+# of clock wire, stays within that of the largest cluster that the fixed
+# rule allows: eight register clock pins within 40 um (30.5 fF). A copy's
+# delay and edge then stay within those that the fixed rule gave, and so do
+# the lead of its clock pin over its registers and the skew, while sparse
+# registers share a copy over a wider span.
+proc pin_load {iterm} {
+  set port [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+  if {$port eq ""} {
+    error "cts: no library pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  get_property [lindex $port 0] capacitance
+}
+
+proc cluster_load {sinks dbu} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 3}]] + 1.4 * $span * 0.000144812}
+}
+
+proc split_by_load {sinks size limit dbu} {
+  set count [llength $sinks]
+  if {$count == 1 || ($count <= $size && [cluster_load $sinks $dbu] <= $limit)} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [split_by_load [lrange $sorted 0 $first-1] $size $limit $dbu] \
+    [split_by_load [lrange $sorted $first end] $size $limit $dbu]
+}
+
+set register_clock [get_property [lindex [get_lib_pins */sg13g2_sdfrbp_1/CLK] 0] capacitance]
+set load_limit [expr {8 * $register_clock + 1.4 * 40.0 * 0.000144812}]
 set group_span [expr {round(40.0 * $dbu)}]
+set copies 0
 foreach cell [get_cells * -filter "is_clock_gate == 1"] {
   set gate [$block findInst [get_full_name $cell]]
   foreach iterm [$gate getITerms] {
@@ -36,11 +79,17 @@ foreach cell [get_cells * -filter "is_clock_gate == 1"] {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] - x y
-      lappend sinks [list $iterm $x $y]
+      lappend sinks [list $iterm $x $y [expr {$::env(GATE_CLUSTERS) eq "drive" ? [pin_load $iterm] : 0.0}]]
     }
   }
+  if {$::env(GATE_CLUSTERS) eq "drive"} {
+    set groups [split_by_load $sinks 8 $load_limit $dbu]
+  } else {
+    set groups [split_sinks $sinks 8 $group_span]
+  }
+  incr copies [llength $groups]
   set index 0
-  foreach group [split_sinks $sinks 8 $group_span] {
+  foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
     if {$index == 0} {
@@ -71,6 +120,7 @@ foreach cell [get_cells * -filter "is_clock_gate == 1"] {
     incr index
   }
 }
+puts [format "cts: %d clock gate cells drive their registers, %s clusters" $copies $::env(GATE_CLUSTERS)]
 global_connect
 detailed_placement
 

@@ -29,10 +29,19 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set rows 426
 set sites 4697
+
+# square core
+# 508 rows of 3,988 sites hold release 2.1's netlist with its spare cells
+# (551,610 um2 of cells with scan flops and 9,812 um2 of spares) at 55.95%
+# and make a square die with the same margins.
+if {$::env(OUTLINE) eq "square"} {
+  set rows 508
+  set sites 3988
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
-# margins in the same 1.4:1 ratio, on the site and track grid
+# margins on the site and track grid
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -54,14 +54,21 @@ proc place_sram {pattern x y orientation halo} {
 # end of the rows, so frame 0 stands 14.4 um off the core edge and the spine
 # is 75 um wide. Both passages overflowed by up to 14 vertical tracks at
 # global route when frame 0 stood on the core edge and the spine was 60 um.
+#
+# On the square outline the store keeps these distances, and the 82 rows
+# that the square adds over release 2.1's core make a north band above
+# row A. Its spine also carries the nets between the north band and the
+# middle band, above all the sequencer's 112 to the resampler, and at 75 um
+# it was up to 4 tracks short at global route, so it is 90 um wide.
 lassign [macro_size u_store.u_f0_p0.u_macro] store_width store_height
-set spine 75.0
+set spine [expr {$::env(OUTLINE) eq "square" ? 90.0 : 75.0}]
 set channel 120.0
+set north_band [expr {$::env(OUTLINE) eq "square" ? 82 * $row_height : 0.0}]
 set frame_x(0) [expr {$core_x0 + 30 * $site_width}]
 set frame_x(1) [grid_up [expr {$frame_x(0) + $store_width + $spine}] $core_x0 $site_width]
 set plane_y(3) $core_y0
 set plane_y(2) [grid_up [expr {$core_y0 + $store_height + $channel}] $core_y0 $row_height]
-set plane_y(0) [grid_down [expr {$core_y1 - $store_height}] $core_y0 $row_height]
+set plane_y(0) [grid_down [expr {$core_y1 - $north_band - $store_height}] $core_y0 $row_height]
 set plane_y(1) [grid_down [expr {$plane_y(0) - $channel - $store_height}] $core_y0 $row_height]
 foreach plane {0 1 2 3} orientation {R0 MX R0 MX} {
   foreach frame {0 1} {
@@ -80,10 +87,27 @@ lassign [macro_size u_accum.u_ang.u_macro] profile_width profile_height
 set angle_x [grid_up [expr {$frame_x(1) + $halo + 100.0}] $core_x0 $site_width]
 set row_x [grid_up [expr {$angle_x + $profile_width + $halo}] $core_x0 $site_width]
 set profile_y [grid_down [expr {$middle_y1 - $halo - $profile_height}] $core_y0 $row_height]
-place_sram u_accum.u_ang.u_macro $angle_x $profile_y R0 $halo
-place_sram u_accum.u_row.u_macro $row_x $profile_y R0 $halo
 set column_y [grid_up [expr {$middle_y0 + $halo}] $core_y0 $row_height]
-place_sram u_accum.u_col.u_macro $angle_x $column_y MX $halo
+if {$::env(OUTLINE) ne "square"} {
+  place_sram u_accum.u_ang.u_macro $angle_x $profile_y R0 $halo
+  place_sram u_accum.u_row.u_macro $row_x $profile_y R0 $halo
+  place_sram u_accum.u_col.u_macro $angle_x $column_y MX $halo
+}
+
+# accumulator SRAMs on the square outline
+# the correlator reaches the middle band down the strip east of the store.
+# u_row ends 27 um short of the core edge, and with u_ang and u_row at the
+# top of the band the strip's nets squeezed past it there, 10 tracks over
+# Metal2's capacity at global route. So u_col, which ends 197 um short of
+# the edge, takes the top and faces south, and u_ang and u_row face north
+# from the bottom, where the strip beside rows C and D is left to the store.
+if {$::env(OUTLINE) eq "square"} {
+  lassign [macro_size u_accum.u_col.u_macro] - column_height
+  set column_top_y [grid_down [expr {$middle_y1 - $halo - $column_height}] $core_y0 $row_height]
+  place_sram u_accum.u_col.u_macro $angle_x $column_top_y R0 $halo
+  place_sram u_accum.u_ang.u_macro $angle_x $column_y MX $halo
+  place_sram u_accum.u_row.u_macro $row_x $column_y MX $halo
+}
 
 # reference SRAMs
 # both stand at the east edge with their pins toward the correlator lanes,
@@ -93,9 +117,23 @@ place_sram u_accum.u_col.u_macro $angle_x $column_y MX $halo
 # the register file.
 set reference_x [grid_down [expr {$core_x1 - $profile_width}] $core_x0 $site_width]
 set register_rows 150.0
-place_sram u_corr.u_ref_xy.u_macro $reference_x \
-  [grid_down [expr {$core_y1 - $register_rows - $halo - $profile_height}] $core_y0 $row_height] R0 $halo
-place_sram u_corr.u_ref_ang.u_macro $reference_x $core_y0 MX $halo
+if {$::env(OUTLINE) ne "square"} {
+  place_sram u_corr.u_ref_xy.u_macro $reference_x \
+    [grid_down [expr {$core_y1 - $register_rows - $halo - $profile_height}] $core_y0 $row_height] R0 $halo
+  place_sram u_corr.u_ref_ang.u_macro $reference_x $core_y0 MX $halo
+}
+
+# reference SRAMs on the square outline
+# both lie in the north band on row A's halo with their pins north, so that
+# the band's rows run unbroken over the spine for the clock trunk and east
+# of u_ref_xy for the correlator, which reaches the accumulator SRAMs down
+# the strip east of the store. u_ref_ang stands over frame 0 and u_ref_xy
+# over frame 1, at the west end of each.
+if {$::env(OUTLINE) eq "square"} {
+  set reference_y [grid_up [expr {$plane_y(0) + $store_height + $halo}] $core_y0 $row_height]
+  place_sram u_corr.u_ref_ang.u_macro $frame_x(0) $reference_y MX $halo
+  place_sram u_corr.u_ref_xy.u_macro $frame_x(1) $reference_y MX $halo
+}
 
 # rows clear of the halos
 # row pieces under 50 um are dropped, since they can miss the TopMetal1

@@ -78,22 +78,26 @@ pdngen -dont_add_pins
 # Metal5 straps over every third pair of rails spread the correlator's
 # current between the TopMetal1 straps. Each lies on a rail of its own net,
 # so the stacked vias of the core grid join it and no other net is crossed.
+# On the square outline the correlator also fills the north band, whose
+# rails get them over their whole length.
 set metal1 [$tech findLayer Metal1]
 set metal5 [$tech findLayer Metal5]
-set east_band_x [expr {[[[$block findInst u_store.u_f1_p0.u_macro] getBBox] xMax] + round(40.0 * $dbu)}]
+set top_tile [[$block findInst u_store.u_f1_p0.u_macro] getBBox]
+set east_band_x [expr {[$top_tile xMax] + round(40.0 * $dbu)}]
+set north_band_y [expr {$::env(OUTLINE) eq "square" ? [$top_tile yMax] + round(40.0 * $dbu) : [[$block getCoreArea] yMax]}]
 set core_y0 [[$block getCoreArea] yMin]
 set rail_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 set half_width [expr {round(1.5 * $dbu)}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach rail [$swire getWires] {
-      if {[$rail isVia] || [$rail getTechLayer] ne $metal1 || [$rail xMax] <= $east_band_x} {
+      if {[$rail isVia] || [$rail getTechLayer] ne $metal1} {
         continue
       }
       set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      if {round(double($y - $core_y0) / $rail_pitch) % 6 < 2} {
-        odb::dbSBox_create $swire $metal5 [expr {max($east_band_x, [$rail xMin])}] [expr {$y - $half_width}] \
-          [$rail xMax] [expr {$y + $half_width}] STRIPE
+      set x0 [expr {$y > $north_band_y ? [$rail xMin] : max($east_band_x, [$rail xMin])}]
+      if {$x0 < [$rail xMax] && round(double($y - $core_y0) / $rail_pitch) % 6 < 2} {
+        odb::dbSBox_create $swire $metal5 $x0 [expr {$y - $half_width}] [$rail xMax] [expr {$y + $half_width}] STRIPE
       }
     }
   }

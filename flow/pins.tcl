@@ -4,6 +4,7 @@ set die [$block getDieArea]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
 set halo 40.0
 
 proc macro_box {pattern} {
@@ -59,11 +60,16 @@ set stream [concat [bus s_axis_tdata] s_axis_tlast s_axis_tuser s_axis_tvalid s_
 place_edge west Metal3 $stream [expr {$band_bottom + $halo}] [expr {$band_top - $halo}]
 
 # result record and interrupt on the east, between the reference SRAMs
-# beside the peak search
-lassign [macro_box u_corr.u_ref_ang.u_macro] - - - result_bottom
-lassign [macro_box u_corr.u_ref_xy.u_macro] - result_top
+# beside the peak search, or on the square outline along the north band
 set result [concat [bus res_data] res_valid res_ready irq]
-place_edge east Metal3 $result [expr {$result_bottom + $halo}] [expr {$result_top - $halo}]
+if {$::env(OUTLINE) eq "square"} {
+  set result_bottom [expr {[lindex [macro_box u_store.u_f1_p0.u_macro] 3] + $halo}]
+  place_edge east Metal3 $result $result_bottom $core_y1
+} else {
+  lassign [macro_box u_corr.u_ref_ang.u_macro] - - - result_bottom
+  lassign [macro_box u_corr.u_ref_xy.u_macro] - result_top
+  place_edge east Metal3 $result [expr {$result_bottom + $halo}] [expr {$result_top - $halo}]
+}
 
 # clocks and resets on the north, above the spine
 lassign [macro_box u_store.u_f0_p0.u_macro] - - spine_west
@@ -76,12 +82,26 @@ foreach port {awaddr awvalid awready wdata wstrb wvalid wready bresp bvalid brea
               araddr arvalid arready rdata rresp rvalid rready} {
   lappend control {*}[bus s_axil_$port]
 }
-place_edge north Metal4 $control [expr {[lindex [macro_box u_store.u_f1_p0.u_macro] 2] + $halo}] $core_x1
+# On the square outline the register file sits at the top of the spine,
+# which carries its fields to the middle band, so the control port starts
+# east of the clocks and takes 4 um a pin.
+lassign [macro_box u_store.u_f1_p0.u_macro] frame_1_west - frame_1_east
+if {$::env(OUTLINE) eq "square"} {
+  set control_west [lindex [macro_box u_store.u_f1_p0.u_macro] 0]
+  place_edge north Metal4 $control $control_west [expr {$control_west + 4.0 * [llength $control]}]
+} else {
+  place_edge north Metal4 $control [expr {$frame_1_east + $halo}] $core_x1
+}
 
-# test ports on the south, under the east band west of u_ref_ang
+# test ports on the south, under the east band west of u_ref_ang, or under
+# the strip east of the store
 set test [concat test_mode scan_en [bus scan_in] [bus scan_out]]
-place_edge south Metal4 $test [expr {[lindex [macro_box u_store.u_f1_p3.u_macro] 2] + $halo}] \
-  [expr {[lindex [macro_box u_corr.u_ref_ang.u_macro] 0] - $halo}]
+set test_west [expr {[lindex [macro_box u_store.u_f1_p3.u_macro] 2] + $halo}]
+if {$::env(OUTLINE) eq "square"} {
+  place_edge south Metal4 $test $test_west $core_x1
+} else {
+  place_edge south Metal4 $test $test_west [expr {[lindex [macro_box u_corr.u_ref_ang.u_macro] 0] - $halo}]
+}
 
 # every port placed
 foreach bterm [$block getBTerms] {

@@ -7,11 +7,34 @@ repair_tie_fanout [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CE
 
 buffer_ports
 
+# unit bands of the square outline
+if {$::env(OUTLINE) eq "square"} {
+  apply {{script} {source $script}} [file join [file dirname [info script]] regions.tcl]
+}
+
 # global placement
 # the macros take 40% of the core and the cells under a quarter, so the
 # cells are spread to 60% where they gather, which keeps the paths along
-# the SRAMs short and leaves room for repair and the clock tree.
-global_placement -timing_driven -density 0.60
+# the SRAMs short and leaves room for repair and the clock tree. The square
+# core has 0.37 mm2 more rows for the same cells, and its bands hold them
+# at about 45%. There they are spread to 50%, since at 60% the nets between
+# the north and middle bands overfilled the spine at global route.
+set density [expr {$::env(OUTLINE) eq "square" ? 0.50 : 0.60}]
+global_placement -timing_driven -density $density
+
+# the bands steer the global placement alone, so that repair buffers and
+# the clock tree may go where their loads are
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+if {[info exists ::band_blockages]} {
+  foreach blockage $::band_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # port registers
 # the 125 MHz grade places its port registers at their pins

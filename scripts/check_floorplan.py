@@ -6,7 +6,7 @@ import re
 import sys
 
 TARGET_UTILIZATION = 56.0
-TARGET_RATIO = 1.4
+TARGET_RATIO = {'wide': 1.4, 'square': 1.0}
 HALO = 40.0
 TOP_SIGNAL_LAYER = 'Metal5'
 LAYER_ORDER = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
@@ -27,6 +27,16 @@ ORIENTATION = [
     (r'u_corr\.u_ref_ang\.u_macro', 'FS'),
 ]
 
+# on the square outline the accumulator SRAMs swap rows, and both reference
+# SRAMs face the north band's rows
+SQUARE_ORIENTATION = ORIENTATION[:4] + [
+    (r'u_accum\.u_ang\.u_macro', 'FS'),
+    (r'u_accum\.u_row\.u_macro', 'FS'),
+    (r'u_accum\.u_col\.u_macro', 'N'),
+    (r'u_corr\.u_ref_xy\.u_macro', 'FS'),
+    (r'u_corr\.u_ref_ang\.u_macro', 'FS'),
+]
+
 # macro pairs whose pin edges face each other across a channel: upper, lower
 CHANNELS = [
     ('u_store.u_f0_p0.u_macro', 'u_store.u_f0_p1.u_macro'),
@@ -36,6 +46,10 @@ CHANNELS = [
     ('u_accum.u_ang.u_macro', 'u_accum.u_col.u_macro'),
     ('u_accum.u_row.u_macro', 'u_accum.u_col.u_macro'),
     ('u_corr.u_ref_xy.u_macro', 'u_corr.u_ref_ang.u_macro'),
+]
+SQUARE_CHANNELS = CHANNELS[:4] + [
+    ('u_accum.u_col.u_macro', 'u_accum.u_ang.u_macro'),
+    ('u_accum.u_col.u_macro', 'u_accum.u_row.u_macro'),
 ]
 
 # taps per edge, as multiples of W/6
@@ -203,8 +217,11 @@ def main():
     parser.add_argument('--settings', nargs='+', help='flow settings to search for the signal layers',
                         default=sorted(glob.glob(os.path.join(here, '..', 'flow', '*.tcl'))
                                        + glob.glob(os.path.join(here, '..', 'flow', '*.mk'))))
+    parser.add_argument('--outline', choices=sorted(TARGET_RATIO), default=os.environ.get('OUTLINE', 'wide'),
+                        help='the outline of the release (default: $OUTLINE, or wide)')
     options = parser.parse_args()
     stage = STAGES.index(options.stage)
+    square = options.outline == 'square'
 
     masters, sites = read_lef(options.lef)
     flops, scan_in = read_liberty(options.liberty)
@@ -261,9 +278,10 @@ def main():
 
     # outline
     ratio = (die[2] - die[0]) / (die[3] - die[1])
-    report('outline', abs(ratio / TARGET_RATIO - 1) <= 0.01,
+    target_ratio = TARGET_RATIO[options.outline]
+    report('outline', abs(ratio / target_ratio - 1) <= 0.01,
            'die %.2f x %.2f um, ratio %.4f, target %.1f within 1%%' % (die[2] - die[0], die[3] - die[1], ratio,
-                                                                   TARGET_RATIO))
+                                                                   target_ratio))
 
     # keep-outs
     faults = []
@@ -299,7 +317,7 @@ def main():
     # orientation and rows
     faults = []
     by_name = {plain(name): name for name in macros}
-    for pattern, orient in ORIENTATION:
+    for pattern, orient in (SQUARE_ORIENTATION if square else ORIENTATION):
         found = [name for name in by_name if re.fullmatch(pattern, name)]
         if not found:
             faults.append('no macro matches %s' % pattern)
@@ -307,7 +325,7 @@ def main():
             actual = design['components'][by_name[name]]['place'][2]
             if actual != orient:
                 faults.append('%s is %s, planned %s' % (name, actual, orient))
-    for upper, lower in CHANNELS:
+    for upper, lower in (SQUARE_CHANNELS if square else CHANNELS):
         if upper in by_name and lower in by_name:
             gap = boxes[by_name[upper]][1] - boxes[by_name[lower]][3]
             if gap < 2 * HALO:
@@ -333,7 +351,7 @@ def main():
     interfaces = [
         (r's_axis_\w+', 'west', None),
         (r'res_\w+|irq', 'east', None),
-        (r's_axil_\w+', 'north', (east_band, die[2])),
+        (r's_axil_\w+', 'north', (spine[1], east_band) if square else (east_band, die[2])),
         (r'clk|rst_n|ctl_clk|ctl_rst_n', 'north', spine),
         (r'scan_en|test_mode|scan_in|scan_out', 'south', None),
     ]
