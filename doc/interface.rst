@@ -490,11 +490,17 @@ because the reset drops the partial frame.
 
 The memory windows are open only while ``STATUS.READY`` is set. An access to
 a window at any other time, a write to ``PROFILE``, or a window write whose
-strobes are not all set is answered with SLVERR and changes nothing. The
-reference means are summed from the reference memories whenever the engine
-is released: after ``CTRL.HOLD`` is cleared, and after every core reset while
-``CTRL.HOLD`` is clear. Frames wait until the sums are complete, which takes
-under 300 ``clk`` cycles.
+strobes are not all set is answered with SLVERR and changes nothing. A window
+access whose address is accepted at ``ctl_clk`` edge j is taken by the core
+at ``clk`` edge 2j. The reference means are summed from the reference
+memories whenever the engine is released: after ``CTRL.HOLD`` is cleared, and
+after every core reset while ``CTRL.HOLD`` is clear. Frames wait until the
+sums are complete. Sums started at ``clk`` edge s occupy the correlator for
+the 261 cycles up to edge s + 261, and a frame whose last beat waits only on
+them is accepted at edge s + 263. A write that clears ``CTRL.HOLD`` at
+``ctl_clk`` edge j starts them at edge 2j, or, while a frame is in progress,
+at the edge after its record is presented. After a core reset they start at
+the third edge after the core synchronizer releases.
 
 Control accesses
 ----------------

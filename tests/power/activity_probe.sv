@@ -162,11 +162,19 @@ module rae_activity_check (
   localparam int WRITE_LAG = 4;
   localparam int POINT_LAG = 16;
 
-  // the correlator may run this long after a frame start, a record, a
-  // reference window access or the release of the hold
-  localparam int LOAD_CYCLES = 16;
-  localparam int WINDOW_CYCLES = 48;
-  localparam int MEANS_CYCLES = 400;
+  // correlator edges outside the correlations, in cycles of this check. An
+  // access at ctl_clk edge j is seen in the cycle after clk edge 2j - 1 and
+  // taken by the core at edge 2j, so its edge comes two cycles after it is
+  // seen, and a read has one more for its data. A mean pass started at an
+  // edge gives the 261 edges that follow it. A record is seen one cycle
+  // after res_valid rises. A core reset stops the gate after its second
+  // edge, and once it ends the bridge takes three cycles to find the
+  // control phase.
+  localparam int ACCESS_EDGE = 2;
+  localparam int MEANS_EDGE = 2;
+  localparam int MEANS_EDGES = 261;
+  localparam int PHASE_CYCLES = 3;
+  localparam int RESET_EDGES = 1;
   localparam int REPORT_LIMIT = 8;
 
   logic [31:0] table_words [CENTRES * CENTRE_WORDS + 1];
@@ -179,7 +187,17 @@ module rae_activity_check (
 
   // control port shadow
   logic [31:0] centre = 32'h4000_4000;
-  int unsigned corr_allowed_until = 0;
+  bit          hold = 1;
+
+  // correlator edges allowed outside the correlations
+  int unsigned access_first = 0;
+  int unsigned access_last = 0;
+  string       access_kind = "";
+  int unsigned means_first = 0;
+  int unsigned means_last = 0;
+  string       means_kind = "";
+  bit          means_due = 1;
+  bit          engine_busy = 0;
 
   // events from the clock edges, taken at the next falling clk edge
   bit beat_event = 0;
@@ -188,8 +206,9 @@ module rae_activity_check (
   bit record_event = 0;
   logic [7:0] record_rot;
   bit record_valid_seen = 0;
-  bit window_event = 0;
-  bit release_event = 0;
+  bit window_write_event = 0;
+  bit window_read_event = 0;
+  bit reset_at_edge = 0;
   bit scan_at_edge = 0;
 
   // pass tracking
@@ -208,7 +227,8 @@ module rae_activity_check (
   int unsigned pass_edges [UNITS];
 
   // stream frame tracking
-  bit          in_reset = 1;
+  bit          in_reset = 0;
+  int unsigned reset_start = 0;
   int unsigned reset_end = 0;
   bit          frame_active = 0;
   bit          frame_clean = 0;
@@ -218,7 +238,6 @@ module rae_activity_check (
   bit          write_check_due = 0;
   int unsigned write_check_cycle = 0;
   bit          quiet_idle = 0;
-  int unsigned idle_from = 0;
 
   function automatic void fail(input string what);
     failures++;
@@ -274,25 +293,27 @@ module rae_activity_check (
       record_rot = res_data[7:0];
     end
     record_valid_seen = res_valid === 1'b1;
+    reset_at_edge = rst_n !== 1'b1;
     scan_at_edge = scan_en !== 1'b0;
   end
 
   always @(posedge ctl_clk) begin
     if (ctl_rst_n !== 1'b1) begin
       centre <= 32'h4000_4000;
+      hold = 1;
     end else begin
       if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
         if (s_axil_awaddr[11:2] == 10'h005)
           for (int b = 0; b < 4; b++)
             if (s_axil_wstrb[b])
               centre[8 * b +: 8] <= s_axil_wdata[8 * b +: 8];
-        if (s_axil_awaddr[11:2] == 10'h001 && s_axil_wstrb[0] && !s_axil_wdata[0])
-          release_event = 1;
+        if (s_axil_awaddr[11:2] == 10'h001 && s_axil_wstrb[0])
+          hold = s_axil_wdata[0];
         if (s_axil_awaddr >= 12'h400 && s_axil_awaddr < 12'hC00)
-          window_event = 1;
+          window_write_event = 1;
       end
       if (s_axil_arvalid && s_axil_arready && s_axil_araddr >= 12'h400 && s_axil_araddr < 12'hC00)
-        window_event = 1;
+        window_read_event = 1;
     end
   end
 
@@ -356,12 +377,43 @@ module rae_activity_check (
     writes_checked++;
   endfunction
 
+  function automatic bit corr_allowed();
+    return (cycle >= access_first && cycle <= access_last) || (cycle >= means_first && cycle <= means_last);
+  endfunction
+
+  function automatic string cycles_text(input int unsigned count);
+    if (count == 1)
+      return "1 cycle";
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string corr_context();
+    string       kind;
+    int unsigned first;
+    int unsigned last;
+    if (access_last == 0 && means_last == 0)
+      return $sformatf("%s after the core reset ended, with no mean pass due", cycles_text(cycle - reset_end));
+    if (means_last >= access_last) begin
+      kind = {"the mean pass after ", means_kind};
+      first = means_first;
+      last = means_last;
+    end else begin
+      kind = access_kind;
+      first = access_first;
+      last = access_last;
+    end
+    if (cycle < first)
+      return $sformatf("%s before the first edge allowed for %s (cycles %0d to %0d)", cycles_text(first - cycle), kind, first, last);
+    return $sformatf("%s after the last edge allowed for %s (cycles %0d to %0d)", cycles_text(cycle - last), kind, first, last);
+  endfunction
+
   always @(negedge clk) begin
     int unsigned step [UNITS];
     int unsigned read_step [2][4];
     int unsigned reads_now;
     bit          scan;
     bit          corr_quiet;
+    bit          recorded;
     cycle++;
     for (int unit = 0; unit < UNITS; unit++) begin
       step[unit] = edges[unit] - seen[unit];
@@ -376,17 +428,32 @@ module rae_activity_check (
       end
     scan = scan_at_edge;
 
-    // control port
-    if (window_event)
-      corr_allowed_until = cycle + WINDOW_CYCLES;
-    if (release_event && cycle + MEANS_CYCLES > corr_allowed_until)
-      corr_allowed_until = cycle + MEANS_CYCLES;
-    window_event = 0;
-    release_event = 0;
+    // reference accesses
+    if (window_write_event || window_read_event) begin
+      access_first = cycle + ACCESS_EDGE;
+      access_last = cycle + ACCESS_EDGE + window_read_event;
+      if (window_read_event)
+        access_kind = "a reference read";
+      else
+        access_kind = "a reference write";
+    end
+    window_write_event = 0;
+    window_read_event = 0;
+    if (hold)
+      means_due = 1;
+    recorded = 0;
 
-    if (rst_n !== 1'b1) begin
-      // a core reset abandons the frame and the pass
+    if (reset_at_edge) begin
+      // a core reset abandons the frame, the pass and the mean pass
+      if (!in_reset)
+        reset_start = cycle;
+      if (!scan && step[UNIT_CORRELATOR] != 0 && cycle > reset_start + RESET_EDGES)
+        fail($sformatf("correlator clock runs %s into a core reset", cycles_text(cycle - reset_start)));
       in_reset = 1;
+      means_due = 1;
+      means_last = 0;
+      access_last = 0;
+      engine_busy = 0;
       running = 0;
       pass = 0;
       pass_now = 0;
@@ -401,10 +468,7 @@ module rae_activity_check (
       if (in_reset) begin
         in_reset = 0;
         reset_end = cycle;
-        if (cycle + MEANS_CYCLES > corr_allowed_until)
-          corr_allowed_until = cycle + MEANS_CYCLES;
         quiet_idle = 1;
-        idle_from = cycle;
       end
 
       // stream frames
@@ -435,7 +499,7 @@ module rae_activity_check (
         end
         if (frame_active && line == 128) begin
           frame_active = 0;
-          quiet_idle = 0;
+          engine_busy = 1;
           if (frame_clean) begin
             write_check_due = 1;
             write_check_cycle = cycle + WRITE_LAG;
@@ -458,6 +522,7 @@ module rae_activity_check (
         pass_open = 1;
         burst_start = cycle;
         quiet_idle = 0;
+        engine_busy = 1;
         pass_scanned[pass] = 0;
         for (int f = 0; f < 2; f++)
           for (int p = 0; p < 4; p++)
@@ -501,22 +566,43 @@ module rae_activity_check (
           fail("a record without two complete passes since the frame start");
         passes_done = 0;
         quiet_idle = 1;
-        idle_from = cycle;
+        engine_busy = 0;
+        recorded = 1;
       end
       record_event = 0;
+
+      // reference means, started as the sequencer starts them: the engine
+      // idle, the hold clear and the means cleared by a reset or the hold
+      if (!hold && means_due && !engine_busy && cycle >= reset_end + PHASE_CYCLES && cycle >= means_last) begin
+        means_due = 0;
+        means_first = cycle + MEANS_EDGE - recorded;
+        means_last = means_first + MEANS_EDGES - 1;
+        if (cycle == reset_end + PHASE_CYCLES)
+          means_kind = "a core reset";
+        else if (recorded)
+          means_kind = "a record";
+        else
+          means_kind = "the release of the hold";
+      end
 
       // gated units
       if (!scan) begin
         if ((step[UNIT_GATHER] != 0 || step[UNIT_INTERP] != 0) && !running && !(pass_open || cycle <= burst_end + POINT_LAG))
           fail($sformatf("gather or interpolator clock runs outside a pass (%0d, %0d edges)", step[UNIT_GATHER], step[UNIT_INTERP]));
-        corr_quiet = (running && cycle >= burst_start + LOAD_CYCLES) || (quiet_idle && cycle >= idle_from + LOAD_CYCLES);
-        if (step[UNIT_CORRELATOR] != 0 && corr_quiet && cycle > corr_allowed_until)
-          fail($sformatf("correlator clock runs %s", running ? "in a pass" : "while the engine is idle"));
+        corr_quiet = running || quiet_idle;
+        if (step[UNIT_CORRELATOR] != 0 && corr_quiet && !corr_allowed()) begin
+          if (running)
+            fail({"correlator clock runs in a pass, ", corr_context()});
+          else
+            fail({"correlator clock runs while the engine is idle, ", corr_context()});
+        end
       end
     end
   end
 
   final begin
+    if (failures > reported)
+      $display("activity: %0d failures, the first %0d reported", failures, reported);
     if (frames_checked == 0)
       $error("activity: no frame's reads were checked");
     if (writes_checked == 0)

@@ -582,6 +582,11 @@ module rae_power_tb;
         check_reference("ref_offset");
         write_reg(ADDR_CTRL, 32'h0);
         send_image();
+
+        // the hold set and cleared while the frame runs, so the means are
+        // summed again once its record is presented
+        write_reg(ADDR_CTRL, 32'h1);
+        write_reg(ADDR_CTRL, 32'h0);
         expect_record("ref_offset", 0);
         check_profiles("ref_offset");
         run_frame("lag_ends");
