@@ -139,3 +139,15 @@ if {$::env(OUTLINE) eq "square"} {
 # row pieces under 50 um are dropped, since they can miss the TopMetal1
 # straps of one net.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 50
+
+# macro places for the record
+set file [open $::env(RESULTS_DIR)/macros.txt w]
+puts $file [format "%-28s %-6s %9s %9s %9s %9s" macro orient x0_um y0_um x1_um y1_um]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $file [format "%-28s %-6s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+close $file

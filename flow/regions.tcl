@@ -113,9 +113,55 @@ foreach inst [$block getInsts] {
     incr members($band)
   }
 }
-foreach name {sample control} {
-  puts [format "regions: %-8s %5d cells in %d boxes" $name $members($name) [llength $boxes($name)]]
+# cell area and density of each band for the record
+proc row_area {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set bounds [$row getBBox]
+    set width [expr {min($x1, [$bounds xMax]) - max($x0, [$bounds xMin])}]
+    set height [expr {min($y1, [$bounds yMax]) - max($y0, [$bounds yMin])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + double($width) * $height}]
+    }
+  }
+  return $area
 }
+
+set file [open $::env(RESULTS_DIR)/bands.txt w]
+puts $file [format "%-8s %6s %12s %12s %8s" band cells cells_um2 rows_um2 density]
+foreach name {sample control} {
+  set cell_area 0.0
+  foreach inst [$group($name) getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set rows 0.0
+  foreach box $boxes($name) {
+    set rows [expr {$rows + [row_area $box]}]
+  }
+  set line [format "%-8s %6d %12.0f %12.0f %7.1f%%" $name $members($name) [expr {$cell_area / $dbu / $dbu}] \
+    [expr {$rows / $dbu / $dbu}] [expr {100.0 * $cell_area / $rows}]]
+  puts $file $line
+  puts "regions: $line"
+  set band_cells($name) $cell_area
+  set band_rows($name) $rows
+}
+set cell_area 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$inst getGroup] eq "NULL"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    incr count
+  }
+}
+set rows [expr {[row_area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] - $band_rows(sample) - $band_rows(control)}]
+set line [format "%-8s %6d %12.0f %12.0f %7.1f%%" rest $count [expr {$cell_area / $dbu / $dbu}] \
+  [expr {$rows / $dbu / $dbu}] [expr {100.0 * $cell_area / $rows}]]
+puts $file $line
+puts "regions: $line"
+close $file
 
 # strip beside rows C and D
 # u_row ends 27 um short of the core edge, so nets from these rows reach
