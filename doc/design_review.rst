@@ -357,3 +357,66 @@ budgets. The plan was changed as stated for P1 to P5.
        power, writes included, to the phase of that cycle.
      - static drop of that window at 1.25 times its power, held to both
        limits, and the frame power by phase (run record Release 2.1)
+
+The square derivative
+---------------------
+
+The plan's section on release 3.0 was reviewed with the requirements, the
+whole plan and the kit's SRAM sizes as input, for faults in the new
+floorplan's area, distances, supply and clocking. The outline (508 rows of
+3,988 sites, 55.95%, die 1,935.36 um square), the tap spacing and the pin
+counts per edge were recomputed without a fault. The plan was changed as
+stated for S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A uniform-sheet scaling of release 2.1's drop (0.73 to 0.80% at 1.25
+       times) does not bound a concentrated load. The correlator draws
+       about 40% of the virus power, and placed 968 um from the nearest
+       tap at 3 to 5 times the average density over 500 um it gives 1.4 to
+       2.0%, so the lane clock buffers would miss 1.5%.
+     - high
+     - The correlator lies in the north band under the taps and in the
+       strip east of the store. Before a placement is accepted, the grid
+       is solved with each unit's virus-window power from release 2.1
+       spread over its cells, at 1.25 times, and straps are added where a
+       figure comes within 0.3 points of a limit.
+     - ``make early-ir`` on every placement (0.660% VDD, 0.430% VSS on the
+       accepted one), and sign-off's drop with the clock-cell drop in the
+       virus and store windows (run record Release 3.0)
+   * - S2
+     - East of the spine the band could not take the column SRAM beside a
+       reference SRAM (1,119.5 um against 1,034.8 um), and it left about
+       494,000 um2 of rows for most of the logic while 725,000 um2 west of
+       the spine held little.
+     - medium
+     - The middle band keeps release 2.1's units, and the reference SRAMs,
+       correlator, sequencer and register file go to the north band and
+       the strip. Each unit is held to its band in global placement.
+     - macro places and band densities of the floorplan record, and the
+       placed timing of the datapath's stages (run record Release 3.0)
+   * - S3
+     - Growing the middle band to about 885 um moves channels X and Y 310
+       um apart, and the bank-swap and pixel-select stage grows from about
+       1,300 to 1,454 um with no stage to add.
+     - medium
+     - The middle band keeps release 2.1's height of 604.98 um.
+     - ``make placed-timing``: the store-read, pixel-select, frame-select
+       and bank-swap stages against release 2.1's at placement and after
+       the clock tree (run record Release 3.0)
+   * - S4
+     - The plan's sentence let the TopMetal1 strap pitch read as the tap
+       spacing of 322.56 um, which would leave the strip's rows without a
+       strap.
+     - low, no fault
+     - The plan gives the pitch: the tap spacing over 11, 29.32 um, across
+       the whole core.
+     - sign-off's grid check

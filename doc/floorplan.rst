@@ -536,6 +536,263 @@ and without them, beside release 1.3's, in the run record Release 2.0. A
 grade that needs more area to close goes back to review rather than onto a
 fuller outline.
 
+The square derivative
+---------------------
+
+Release 3.0 is release 2.1's netlist on the square slot of a second chip,
+with a floorplan, pins, grid and clock tree of its own. The scripts above
+take ``OUTLINE=square`` for it, which ``make`` sets for ``RELEASE=3.0``,
+and find every object by query as for the other releases.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - release 2.1's cells, scan flops in place
+     - 551,610 um2
+   * - spare groups and spare flops
+     - 9,812 um2
+   * - macros
+     - 1,495,040 um2
+   * - core for 56% with the spares
+     - 3,672,254 um2, 1,916.3 um square
+   * - core, 508 rows of 3.78 um and 3,988 sites of 0.48 um
+     - 1,914.24 x 1,920.24 um, 55.95% with the spares, 55.68% without
+   * - margins, as release 2.1's
+     - 10.56 um east and west, 7.56 um north and south
+   * - die
+     - 1,935.36 x 1,935.36 um (3,745,618 um2), ratio 1.0000
+
+One row more or fewer moves utilization by about 0.11 points, one site
+column by 0.014. The core is 310 um taller than release 2.1's and 340 um
+narrower, which is 82 rows of height and 709 sites of width.
+
+Macros
+~~~~~~
+
+The image store keeps release 2.1's rows, channels and orientations, with
+frame 0 14.4 um off the west edge and the middle band 604.98 um high
+between rows B and C. The 82 rows that the square adds lie above row A as
+the north band. The spine is 90 um wide in place of 75 um, because besides
+the store's nets it carries those between the north band and the middle
+band (the sequencer alone sends 112 nets to the resampler), and at 75 um it
+was up to 4 tracks short at global route. The accumulator SRAMs keep their
+places along the middle band, but swap rows: ``u_col`` takes the top and
+faces south, ``u_ang`` and ``u_row`` face north from the bottom. With
+``u_row`` at the top it ended 27 um short of the core edge, and the nets
+down the strip east of the store passed it there 10 tracks over Metal2's
+capacity. Both reference SRAMs stand in the north band on row A's halo,
+facing north, each at the west end of its frame's column, so that the
+band's rows run unbroken over the spine and east of ``u_ref_xy``.
+
+.. list-table:: macro places of release 3.0 (um, die coordinates)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left
+     - upper right
+   * - ``u_store.u_f0_p0``, ``u_f1_p0`` (row A)
+     - R0
+     - (24.96, 1425.06), (899.52, 1425.06)
+     - (809.44, 1616.40), (1684.00, 1616.40)
+   * - ``u_store.u_f0_p1``, ``u_f1_p1`` (row B)
+     - MX
+     - (24.96, 1111.32), (899.52, 1111.32)
+     - (809.44, 1302.66), (1684.00, 1302.66)
+   * - ``u_store.u_f0_p2``, ``u_f1_p2`` (row C)
+     - R0
+     - (24.96, 321.30), (899.52, 321.30)
+     - (809.44, 512.64), (1684.00, 512.64)
+   * - ``u_store.u_f0_p3``, ``u_f1_p3`` (row D)
+     - MX
+     - (24.96, 7.56), (899.52, 7.56)
+     - (809.44, 198.90), (1684.00, 198.90)
+   * - ``u_accum.u_col``
+     - R0
+     - (1039.68, 933.66)
+     - (1742.51, 1070.63)
+   * - ``u_accum.u_ang``
+     - MX
+     - (1039.68, 555.66)
+     - (1456.32, 674.44)
+   * - ``u_accum.u_row``
+     - MX
+     - (1496.64, 555.66)
+     - (1913.28, 674.44)
+   * - ``u_corr.u_ref_ang``
+     - MX
+     - (24.96, 1659.42)
+     - (441.60, 1778.20)
+   * - ``u_corr.u_ref_xy``
+     - MX
+     - (899.52, 1659.42)
+     - (1316.16, 1778.20)
+
+The floorplan step writes these places to ``macros.txt`` beside its
+database.
+
+Bands
+~~~~~
+
+In global placement each cell is held to the band of its unit, booked by
+its name or, for the unnamed logic of the flat netlist, by its netlist
+neighbours (``scripts/unit_bands.py``). Left free, the placer filled the
+middle band with the correlator and put the resampler over row A. The
+bands steer global placement only and are removed before repair, the clock
+tree and legalization. The rows of the strip beside rows C and D are kept
+empty in global placement, because ``u_row`` leaves only 11 um between
+itself and the core edge, and store cells placed there sent 78 nets past
+it.
+
+.. list-table:: bands at the start of global placement, release 3.0
+   :header-rows: 1
+
+   * - band
+     - area
+     - units
+     - cells
+     - cell area
+     - rows
+     - density
+   * - sample
+     - middle band west of ``u_col``'s halo
+     - pixel writer, resampler, gather, interpolator
+     - 7,830
+     - 118,495 um2
+     - 508,378 um2
+     - 23.3%
+   * - control
+     - north band, strip down to the middle band, middle band east of the
+       sample band
+     - correlator, accumulator, sequencer, register file, control bridge
+     - 25,051
+     - 392,110 um2
+     - 658,287 um2
+     - 59.6%
+   * - rest
+     - channels X and Y and the rows along the tiles
+     - image store, reset synchronizers, clock gates
+     - 4,700
+     - 85,066 um2
+     - 231,170 um2
+     - 36.8%
+
+The place stage writes these figures to ``bands.txt``. Cells are spread to
+50% in global placement, where release 2.1 used 60%, because the square
+core has 0.37 mm2 more rows for the same cells.
+
+Pins
+~~~~
+
+Every port stays on release 2.1's edge, and each interface keeps release
+2.1's order along it. The pixel stream lies along the middle band as in
+release 2.1, the clocks and resets over the spine. The result record and
+``irq`` lie on the east edge along the north band and the strip's top,
+where the sequencer's result registers are placed at them. The control port
+starts east of the clocks at 4 um a pin, over the register file at the top
+of the spine. The test ports lie under the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - stretch (um, die)
+   * - pixel stream
+     - west, Metal3
+     - y = 552.6 to 1071.3
+   * - result record and interrupt
+     - east, Metal3
+     - y = 1656.4 to 1927.8
+   * - clocks and resets
+     - north, Metal4
+     - x = 809.4 to 899.5
+   * - control port
+     - north, Metal4
+     - x = 899.5 to 1323.5
+   * - test
+     - south, Metal4
+     - x = 1724.0 to 1924.8
+
+Grid and taps
+~~~~~~~~~~~~~
+
+The grid is release 2.1's, built by the same script. The taps lie at the
+same fractions of the die width, now 322.56 um apart, and the TopMetal1
+pitch is that spacing divided by 11, 29.32 um, with a VDD strap three
+quarters of a pitch west of each tap, so each landing again covers five
+straps of its net and every row of the strip crosses straps of both nets.
+Metal5 straps lie on every third pair of rails over the whole north band
+and over the strip.
+
+.. list-table:: tap landings of release 3.0
+   :header-rows: 1
+
+   * - tap
+     - x (um)
+     - VDD rectangle (um)
+     - VSS rectangle (um)
+   * - north, W/6
+     - 322.56
+     - (167.56, 1905.36) to (317.56, 1935.36)
+     - (327.56, 1905.36) to (477.56, 1935.36)
+   * - north, W/2
+     - 967.68
+     - (812.68, 1905.36) to (962.68, 1935.36)
+     - (972.68, 1905.36) to (1122.68, 1935.36)
+   * - north, 5W/6
+     - 1612.80
+     - (1457.80, 1905.36) to (1607.80, 1935.36)
+     - (1617.80, 1905.36) to (1767.80, 1935.36)
+   * - south, W/3
+     - 645.12
+     - (490.12, 0.00) to (640.12, 30.00)
+     - (650.12, 0.00) to (800.12, 30.00)
+   * - south, 2W/3
+     - 1290.24
+     - (1135.24, 0.00) to (1285.24, 30.00)
+     - (1295.24, 0.00) to (1445.24, 30.00)
+
+Early drop estimate
+~~~~~~~~~~~~~~~~~~~
+
+Before a placement is taken on to the clock tree, ``make early-ir`` spreads
+each unit's virus-window power from release 2.1's closing sign-off run over
+that unit's cells in the placed layout, puts each SRAM's own power on it,
+scales all by 1.25 and solves the grid with the router's static analysis,
+fed at the ten landings alone. Release 2.1's table is written by
+``scripts/unit_power.py``. On release 2.1's own placement the estimate reads
+0.819% VDD and 0.604% VSS against sign-off's 0.507% and 0.480%, because the
+router's solver models the rails and the TopMetal2 vias more coarsely and
+reads about 1.6 times sign-off's drop on the same powers, so the estimate
+errs high. Registers stand in for the clock-tree cells, which do not exist
+yet.
+
+.. list-table:: early estimate at 1.25 times virus power, release 3.0 placement
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at registers
+     - place
+   * - VDD
+     - 0.660%
+     - 0.660%
+     - (1898, 1236), correlator lanes in the strip
+   * - VSS
+     - 0.430%
+     - 0.430%
+     - (1916, 899), correlator lanes in the strip
+
+Both figures lie more than 0.3 points below their limits (2% a rail, 1.5%
+at the clock-tree cells), so no strap or via was added to release 2.1's
+grid.
+
 Open points
 -----------
 

@@ -1241,3 +1241,104 @@ script counts each port's clock edges by the state of its enables and
 charges the counted accesses. The store window is found in the locked
 bench's back-pressure run by ``scripts/store_window.py``, and sign-off's
 power and drop are taken over it.
+
+The square derivative
+---------------------
+
+Release 3.0 takes the 125 MHz grade, with release 2.1's power recovery,
+into the square slot of a second chip. Its RTL is release 2.1's, unchanged:
+the same ports, register map, ``ID`` (0x5A4B0102; the chip tells the two
+apart by part number) and cycles. It is laid out again on a square outline
+with its own floorplan, pins, grid and clock tree, and every bench run of
+its sign-off sets ``+period_ns=8.0``. Releases 2.1, 2.0 and 1.3 stay signed
+off and are built from the same checkout, release 2.1 still to its layout
+digest. Release 3.0's configuration is ``signoff/zelkova_rae_sq.toml``
+(``zelkova_rae-sq``), which includes its own locked limits
+(``signoff/zelkova_rae_sq.limits.toml``: the 125 MHz periods, the same
+budgets, drop limit and layers, and the square outline as goals). Its
+``[frozen]`` check keeps the ports, names and directions, of release 2.1's
+final DEF, which make rebuilds for it. Pins, pin order and outline change
+by design.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is 508 rows of 3,988 sites, 1,914.24 x 1,920.24 um, which holds
+release 2.1's 551,610 um2 of cells, 9,812 um2 of spare cells and 1,495,040
+um2 of macros at 55.95%, and with release 2.1's margins the die is 1,935.36
+um square. Two store columns and the spine take about 1,700 um of the width,
+so no east band of release 2.1's width is left. The store keeps its rows,
+channels and orientations, and the middle band between rows B and C keeps
+release 2.1's height, so that channels X and Y, and the bank-swap and
+pixel-select stages that join them, are no farther apart than in release
+2.1. The middle band holds what it holds in release 2.1: the writer at the
+west edge, the resampler, gather and interpolator at the spine, and the
+three accumulator SRAMs with their logic east of them. The extra 310 um of
+height is a north band above row A, under the three north taps and the
+control port, which takes the two reference SRAMs, the correlator, the
+sequencer and the register file. The correlator reaches down the strip east
+of the store to the accumulator SRAMs. The floorplan document gives the
+places, the bands and the reasons for the three changes that global route
+asked for: a 90 um spine, the accumulator SRAMs in swapped rows, and the
+strip beside rows C and D kept empty in global placement.
+
+Every port stays on the edge that release 2.1 gives it, and each
+interface's pins stay together and in release 2.1's order along that edge,
+placed against the registers that serve them. The taps stay at the same
+fractions of the die width, so they are 322.56 um apart, and the TopMetal1
+straps lie across the whole core at a pitch of 29.32 um, the tap spacing
+over 11. The supply still enters from the north and south edges only.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.1's clock stage copies each clock gate at every cluster of at
+most eight sinks within 40 um, so the average copy drove under three sinks
+and its 1,661 copies, clocked in every cycle, drew 5.6 mW of the trees'
+12.6 mW in the virus window. Release 3.0 (``GATE_CLUSTERS=drive``) sizes each
+copy's cluster by its load instead: a copy takes any cluster of at most
+eight sinks, the fanout limit of the kit's Liberty, whose clock pins and
+estimated wire stay within the load of eight register clock pins within 40
+um (30.5 fF at the slow corner). A copy's delay and edge, and so the lead of
+its clock pin over its registers and the skew, then stay within those of
+release 2.1's worst copy, while sparse registers share a copy over a wider
+span. No buffer is put behind a copy, because a buffer there adds its
+delay, about 0.15 ns at the slow corner, to the lead of the gate's clock pin
+over its registers, and release 2.1 already used 0.554 of the 0.6 ns of
+skew over all sinks, gate clock pins included. The clock trees' power is
+reported from the root to the gates, in the gate copies and behind them,
+against release 2.1's.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.1's. The middle of the die is about 968 um from the
+nearest tap, against about 810 um in release 2.1, and the correlator, about
+40% of the virus power, is a concentrated load, which a uniform scaling of
+release 2.1's drop does not bound. Before a placement is accepted,
+``make early-ir`` spreads each unit's virus-window power from release 2.1
+over its cells in the placed layout, at 1.25 times, and solves the grid.
+Straps and vias are added where a figure comes within 0.3 points of either
+limit and the analysis shows the current crowding.
+
+Targets
+~~~~~~~
+
+At 8.0 ns and the slow corner with OCV, and hold at the fast corner too:
+
+* SIGNOFF PASS of ``zelkova_rae-sq`` under its locked limits, DRC, LVS and
+  antennas clean, and no global-route overflow before detailed routing;
+* worst setup at least +0.15 ns and hold at least +0.03 ns in sign-off,
+  result outputs at least +0.9 ns, insertion delay at most 3.0 ns and skew
+  at most 0.6 ns at three corners on both clocks' reports;
+* static drop at most 2% a rail and 1.5% at the clock-tree cells at 1.25
+  times power, in the virus window and in the store window;
+* whole-frame average power of the workload at most 36.0 mW (release 2.1's
+  34.29 mW plus 5%), virus window at most 56.7 mW, and clock-tree power in
+  the frame average not above release 2.1's 11.10 mW, each by the scripts
+  that measured release 2.1;
+* frame interval and result latency at release 2.1's 41,650 and 41,649
+  cycles;
+* starting utilization 55.95% with the spares, 8 scan chains within one
+  flop, spare groups spread by release 2.1's rule and a spare flop within
+  150 um of every register-file flop.

@@ -96,11 +96,11 @@ if {$::env(OUTLINE) ne "square"} {
 
 # accumulator SRAMs on the square outline
 # the correlator reaches the middle band down the strip east of the store.
-# u_row ends 27 um short of the core edge, and with u_ang and u_row at the
-# top of the band the strip's nets squeezed past it there, 10 tracks over
-# Metal2's capacity at global route. So u_col, which ends 197 um short of
+# u_row ends under 30 um short of the core edge, and with u_ang and u_row at
+# the top of the band the strip's nets squeezed past it there, 10 tracks
+# over Metal2's capacity at global route. So u_col, which ends 182 um short of
 # the edge, takes the top and faces south, and u_ang and u_row face north
-# from the bottom, where the strip beside rows C and D is left to the store.
+# from the bottom, beside the strip along rows C and D, which no band uses.
 if {$::env(OUTLINE) eq "square"} {
   lassign [macro_size u_accum.u_col.u_macro] - column_height
   set column_top_y [grid_down [expr {$middle_y1 - $halo - $column_height}] $core_y0 $row_height]

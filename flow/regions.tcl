@@ -164,7 +164,7 @@ puts "regions: $line"
 close $file
 
 # strip beside rows C and D
-# u_row ends 27 um short of the core edge, so nets from these rows reach
+# u_row ends 11 um short of the core edge, so nets from these rows reach
 # the rest of the design only past it. Store cells spread there sent 78
 # nets through that gap, 3 tracks over Metal2's capacity, so the rows are
 # kept empty in global placement.
