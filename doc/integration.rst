@@ -724,3 +724,58 @@ The store window is the store's heaviest legal load, a frame streaming
 into one half of the store during pass 1 of the frame before it, which a
 camera that sends frames back to back makes. In release 2.0 it draws more
 than the virus window, and in release 2.1 less than half of it.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's RTL in the square slot of a second chip. Its
+function, register map, cycle behaviour and ``ID`` (0x5A4B0102) are release
+2.1's, so the chip tells the two apart by its own part number. Its ports,
+names and directions, equal release 2.1's (sign-off's frozen check against
+release 2.1's final DEF), and ``ctl_clk`` keeps every requirement of section
+Clocks at 125 MHz. The outline, pins and supply landings are its own.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,935.36 um square (3,745,618 um2), the core 1,914.24 x 1,920.24
+um with 10.56 um margins east and west and 7.56 um north and south. Every
+port is on release 2.1's edge, and each edge carries release 2.1's pins in
+release 2.1's order: the pixel stream on the west (y = 552.6 to 1,071.3
+um), the result record and ``irq`` on the east (y = 1,656.4 to 1,927.8 um),
+the clocks and resets (x = 809.4 to 899.5 um) and then the control port
+(x = 899.5 to 1,323.5 um) on the north, and the test ports on the south
+(x = 1,724.0 to 1,924.8 um). The pin order file of release 3.0
+(``build/zelkova_rae_sq/views/pin_order.csv``) gives each pin's place, and
+``compare_2_1.txt`` beside it lists the changes against release 2.1.
+
+Supply landings
+~~~~~~~~~~~~~~~
+
+The second chip's power plan lands five taps per rail at release 2.1's
+fractions of the die width, three over the north edge at W/6, W/2 and 5W/6
+(322.56, 967.68 and 1,612.80 um) and two over the south edge at W/3 and
+2W/3 (645.12 and 1,290.24 um). Each tap is a VDD and a VSS landing of 150 x
+30 um on TopMetal2, 10 um apart with VDD to the west, as the floorplan
+document's table gives. They are the block's only supply pins, and
+sign-off fed the grid there alone.
+
+What the chip takes
+~~~~~~~~~~~~~~~~~~~
+
+The chip takes every view of release 3.0 from ``make views``
+(``build/zelkova_rae_sq/views``): the GDS, the abstract, the timing models
+at three corners, the netlist, the SPEF, the constraints of both modes,
+the pin order and the IR maps of the virus and store windows. No view of
+release 2.1 serves it. The scan chains are new (8 chains of 577 or 578
+flops), so scan patterns are made from release 3.0's netlist. The port
+budgets, the ``ctl_clk`` window and the resets are release 2.1's.
+
+Power
+~~~~~
+
+Release 3.0 draws 52.99 mW in sign-off's virus window against release
+2.1's 54.77 mW, with 0.602% of drop on VDD and 0.410% on VSS at 1.25 times
+that power, and 0.602% at the clock-tree cells (run record Release 3.0).
+The chip's power plan takes these figures. The drop of the block adds to
+the chip grid's own, within the chip's share of the 2% limit.

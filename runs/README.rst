@@ -375,6 +375,48 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 
      - `release 2.1`_
 
+   * - release 3.0 trial 1: square outline, no bands
+     - before 17a7918
+     - placement
+     - -0.439
+     - -2.094
+     - not run
+     - not run
+     - not run
+     - 
+     - `release 3.0`_
+   * - release 3.0 trial 2: units held to bands
+     - before 17a7918
+     - global route after the tree
+     - +0.368 (placed)
+     - 0
+     - +0.06 (routed, the router)
+     - 260 (Metal2, beside ``u_row`` and in the spine)
+     - 0
+     - 
+     - `release 3.0`_
+   * - release 3.0 trials 3 to 6: accumulator rows swapped, 50% density,
+       strip beside rows C and D empty, control port at the spine
+     - before 17a7918
+     - global route after the tree
+     - -0.053 to +0.363 (placed)
+     - 0 to -0.118
+     - not run
+     - 19, 6, then 4 (spine)
+     - not run
+     - 
+     - `release 3.0`_
+   * - release 3.0 trial 7: 90 um spine, first full layout
+     - 17a7918
+     - final database
+     - +0.369 (placed), +0.22 (routed, the router)
+     - 0
+     - +0.05 (routed, the router)
+     - none
+     - 0
+     - 
+     - `release 3.0`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
@@ -389,3 +431,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _release 1.3: release_1_3.rst
 .. _release 2.0: release_2_0.rst
 .. _release 2.1: release_2_1.rst
+.. _release 3.0: release_3_0.rst

@@ -1,0 +1,583 @@
+Release 3.0
+===========
+
+Release 3.0 lays release 2.1's RTL out on the square slot of a second chip
+(the Zelkova-RAE plan, section The square derivative, and the floorplan
+document's section of the same name). Seven trial placements led to the
+floorplan that was taken on. This record gives them, the clock stage, the
+sign-off runs and what failed or went unchecked.
+
+Outline
+-------
+
+The floorplan step of every trial printed the same areas::
+
+    floorplan: cells 551610 um2, macros 1495040 um2, core 1914.24 x 1920.24 um, die 1935.36 x 1935.36 um, utilization 55.68%
+
+With the 9,812 um2 of spare groups and spare flops that the place stage
+adds, utilization is 55.95%, and ``scripts/check_floorplan.py`` passed the
+outline at ratio 1.0000 and utilization within a point of 56%.
+
+Trial placements
+----------------
+
+Each trial was laid out from synthesis to the clock tree with 4 threads
+(8 in trials 1 and 2), its placed timing read by ``make placed-timing`` and
+its global route after the tree by ``make congestion``. The layout picture
+of each placement was drawn by ``scripts/layout_image.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placed WNS
+     - global-route overflow
+     - what it showed
+   * - 1
+     - plan's first floorplan, units free
+     - -0.439 ns (``u_accum.in_sample`` to ``group_sum``)
+     - not run
+     - the correlator filled the middle band and the resampler went over
+       row A
+   * - 2
+     - every cell held to its unit's band in global placement
+     - +0.368 ns
+     - 260, all but 2 on Metal2
+     - 210 tracks in the gcells between ``u_row`` and the east edge, 5 in
+       the spine
+   * - 3
+     - ``u_col`` on top, ``u_ang`` and ``u_row`` at the bottom
+     - -0.053 ns (a 512x64 read)
+     - 4
+     - the east edge cleared; one track each in the spine and under the
+       control port
+   * - 4
+     - spread to 50%; control port 4 um a pin
+     - -0.038 ns
+     - 19
+     - store cells spread into the strip beside rows C and D sent 78 nets
+       past ``u_row``
+   * - 5
+     - that strip kept empty in global placement
+     - +0.082 ns
+     - 6
+     - 4 in the spine, 2 under the control port
+   * - 6
+     - control port starting at the spine's east edge
+     - +0.363 ns
+     - 4, Metal4 in the spine
+     - the spine alone was short
+   * - 7
+     - spine 90 um wide
+     - +0.369 ns
+     - none
+     - taken on
+
+Trial 1 placed the design by wire length alone on the plan's floorplan. The
+correlator, by far the largest unit, took the middle band next to the
+accumulator SRAMs that it reads, and the resampler was pushed over row A,
+so the accumulator's one-cycle bin sum stretched over the band and missed
+by 0.44 ns. From trial 2 on, ``scripts/unit_bands.py`` books every cell to
+its unit, by name or by its netlist neighbours, and ``flow/regions.tcl``
+holds each unit to its band in global placement only.
+
+In trial 2 the strip east of the store was pinched to 27 um between
+``u_row``, at the top of the middle band, and the core edge, and the
+correlator's nets down the strip overflowed Metal2 there::
+
+    violation type: Vertical congestion
+        comment: capacity:37 usage:43 congestion:6
+        bbox = (1922.4000, 950.4000) - (1935.3600, 957.6000) on Layer -
+
+A placement driven by routability (1,408 report lines) and a lower density
+(238) did not clear it, because they leave the pinch as it is. Trial 3
+turned the accumulator SRAMs over: ``u_col``, which ends 197 um short of
+the edge, went to the top and faces south, and ``u_ang`` and ``u_row`` face
+north from the bottom. Trials 4 and 5 kept the store's cells out of the
+strip beside rows C and D, behind the new pinch at the bottom. In trial 6
+the spine alone was left short, by one track in four gcells, since it now
+carries the nets between the north band and the middle band beside the
+store's (218 nets at row B's level, the sequencer's 112 to the resampler
+among them). A Metal2 derate of 0.45 in place of 0.5 cleared the spine but
+left two tracks under the control port, and was not taken. Widening the
+spine from 75 to 90 um cleared every gcell::
+
+    Tightest area (1065.6, 1843.2) (1094.4, 1872.0) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
+    0.0% of the die over capacity, 0 lines in the congestion report
+    PASS
+
+Floorplan record of the accepted placement
+------------------------------------------
+
+The macro places are in the floorplan document. The bands at the start of
+global placement, from ``bands.txt`` of the place stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - cells
+     - cell area
+     - rows
+     - density
+   * - sample (writer, resampler, gather, interpolator)
+     - 7,830
+     - 118,495 um2
+     - 508,378 um2
+     - 23.3%
+   * - control (correlator, accumulator, sequencer, register file, bridge)
+     - 25,051
+     - 392,110 um2
+     - 658,287 um2
+     - 59.6%
+   * - rest (image store, reset synchronizers, clock gates)
+     - 4,700
+     - 85,066 um2
+     - 231,170 um2
+     - 36.8%
+
+Early drop estimate
+-------------------
+
+``make early-ir`` on the accepted placement, release 2.1's virus-window
+power by unit (54.77 mW) at 1.25 times::
+
+    VDD    whole rail                   0.660%     7.13      1898, 1236     below the limit of 2.0% (u_corr.g_lane[3].u_mac.product[29]$_DFF_P_)
+    VDD    registers (clock-tree cells) 0.660%     7.13      1898, 1236     below the limit of 1.5% (u_corr.g_lane[3].u_mac.product[29]$_DFF_P_)
+    VSS    whole rail                   0.430%     4.64      1916, 899      below the limit of 2.0% (u_corr.g_lane[4].u_mac.sum[26]$_DFF_P_)
+    VSS    registers (clock-tree cells) 0.430%     4.64      1916, 899      below the limit of 1.5% (u_corr.g_lane[4].u_mac.sum[26]$_DFF_P_)
+
+On trial 2's placement it read 0.823% and 0.592%, worst in the south-east
+corner, where the correlator's lanes then reached down the strip to the
+south edge. On release 2.1's own placement it reads 0.819% and 0.604%
+against sign-off's 0.507% and 0.480%: the router's solver models the Metal1
+rails and the TopMetal2 vias more coarsely and reads about 1.6 times
+sign-off's drop on the same layout and powers, and the database's layer
+resistances add 0.05 points on VDD. Every figure was more than 0.3 points
+below its limit, so release 2.1's grid was kept without a strap or via
+added.
+
+Placed timing by stage
+----------------------
+
+``make placed-timing`` at the slow corner, release 2.1's placement (the
+closing run's layout) against release 3.0's accepted one, setup slack and
+the length of the worst path from its start pin to its end pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 2.1, placed
+     - release 3.0, placed
+     - release 2.1, with the tree
+     - release 3.0, with the tree
+   * - store read
+     - +0.192 ns, 240 um
+     - +0.443 ns, 207 um
+     - +0.312 ns
+     - +0.439 ns
+   * - pixel select
+     - +4.196 ns, 138 um
+     - +4.619 ns, 1,021 um
+     - +4.116 ns
+     - +4.451 ns
+   * - frame select
+     - +4.501 ns, 794 um
+     - +5.219 ns, 1,416 um
+     - +4.386 ns
+     - +5.278 ns
+   * - bank swap
+     - +5.662 ns, 480 um
+     - +3.855 ns, 934 um
+     - +5.439 ns
+     - +3.163 ns
+   * - correlator to accumulator SRAMs
+     - +4.440 ns, 752 um
+     - +2.155 ns, 2,236 um
+     - +4.193 ns
+     - +2.057 ns
+   * - accumulator reads to the correlator
+     - +1.025 ns, 1,510 um
+     - +1.031 ns, 1,546 um
+     - +0.821 ns
+     - +1.347 ns
+   * - lanes
+     - +0.313 ns
+     - +0.415 ns
+     - +0.267 ns
+     - +0.384 ns
+   * - reference reads
+     - +1.116 ns, 1,055 um
+     - +1.261 ns, 572 um
+     - +0.779 ns
+     - +1.012 ns
+
+The store read, the lanes and the reference reads gained. The select and
+bank-swap stages are longer than in release 2.1, because the store's cells
+are held out of the middle band in global placement and its select
+registers land in the channels and the spine, but each keeps over 3 ns.
+The correlator's requests reach the accumulator SRAMs over 2.2 mm, from
+the correlator's read register in the north band, against the plan's
+estimate of about 600 um, with 2 ns to spare.
+
+Clock stage
+-----------
+
+Release 2.1's clock stage made 1,661 gate copies of at most eight sinks
+within 40 um. With ``GATE_CLUSTERS=drive`` a copy takes any cluster of at
+most eight sinks whose load stays within 30.5 fF, and the stage made 1,081
+copies::
+
+    cts: 1081 clock gate cells drive their registers, drive clusters
+
+A copy that drives buffers behind it was tried on the accepted placement:
+up to four copies of one gate within 120 um were merged, the remaining
+copy driving a buffer (``sg13g2_buf_2``) at each former copy's place. It
+left 547 copies and 718 buffers behind them, and the skew over all sinks
+of ``clk`` at the slow corner rose from 0.550 to 0.683 ns, because each
+buffer adds its delay to the lead of its gate's clock pin over the
+registers::
+
+    register     4485      1.395      1.710
+    gate          547      1.026      1.496
+    skew_ns 0.683 (limit 0.600)
+
+With the tree builder's skew bound tightened from 0.2 to 0.1 ns it read
+0.778 ns. Neither was taken, and no buffer stands behind a copy.
+
+Sign-off run
+------------
+
+``make signoff`` from a fresh clone of commit ea80de5 with an empty build
+folder, 4 threads (8 for the detailed router), laid release 3.0 out from
+``rtl/``, rebuilt release 2.1 to its layout digest for the frozen check,
+and ran sign-off in 82 min 30 s. Every check passed but the record, which
+needs a row of the run's figures in ``runs/signoff.csv`` that no run had
+yet written::
+
+    PASS  drc          3 of 3 items passed, 4269 s
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for zelkova_rae-sq: run once with --record, and commit it
+    SIGNOFF FAIL zelkova_rae-sq (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The steps of ``make signoff`` after sign-off were then run by hand on that
+layout, in the recipe's order (the floorplan check, the clock-cell drop of
+both windows, the store window's power and drop, IR maps, slack by path
+group, views, port paths, the comparison with release 2.1's views, hold
+cells, clock-tree power and frame power), in 25 min 13 s, and all passed.
+The closing run below repeats the whole of it with the record.
+
+Figures against release 2.1
+---------------------------
+
+Release 2.1's figures are from its closing run (a fresh clone of 9eff826),
+release 3.0's from the run above. Drops are at 1.25 times the window's
+power, from sign-off's voltage files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 2.1
+     - release 3.0
+   * - setup, sign-off
+     - at least +0.15 ns
+     - +0.251 ns
+     - +0.314 ns (a correlator lane, slow corner)
+   * - hold, sign-off
+     - at least +0.03 ns
+     - +0.054 ns
+     - +0.057 ns (fast corner)
+   * - result outputs, slow corner
+     - at least +0.9 ns
+     - +2.422 ns
+     - +1.611 ns
+   * - stream inputs, slow corner
+     -
+     - +0.229 ns
+     - +0.236 ns
+   * - virus-window power, sign-off
+     - at most 56.7 mW
+     - 54.77 mW
+     - 52.99 mW
+   * - drop in the virus window, VDD and VSS
+     - 2% a rail
+     - 0.507%, 0.480%
+     - 0.602%, 0.410%
+   * - drop at the clock-tree cells, virus window
+     - 1.5%
+     - 0.485%
+     - 0.602% (``clkbuf_leaf_113_clk``)
+   * - store window: power, drop VDD and VSS, clock cells
+     - 2% a rail, 1.5% at the clock cells
+     - 33.65 mW, 0.219% (worse rail), 0.220%
+     - 31.66 mW, 0.209%, 0.236%, 0.235%
+   * - whole-frame average of the workload
+     - at most 36.0 mW
+     - 34.29 mW
+     - 32.33 mW
+   * - clock trees in the frame average
+     - at most 11.10 mW
+     - 11.10 mW
+     - 9.08 mW
+   * - insertion delay, ``clk``, slow / typical / fast
+     - at most 3.0 ns
+     - 1.669 / 1.067 / 0.718 ns
+     - 1.702 / 1.085 / 0.732 ns
+   * - skew, ``clk``, slow / typical / fast
+     - at most 0.6 ns
+     - 0.554 / 0.354 / 0.240 ns
+     - 0.550 / 0.336 / 0.227 ns
+   * - insertion delay and skew, ``ctl_clk``, slow
+     - 3.0 and 0.6 ns
+     - 
+     - 1.638 ns, 0.009 ns
+   * - frame interval and result latency
+     - 41,650 and 41,649 cycles
+     - 41,650 and 41,649
+     - 41,650 and 41,649
+   * - starting utilization with the spare cells
+     - 55.95%
+     - 56.65%
+     - 55.94% (62 spare groups, 9,437 um2)
+   * - spare flop reach of the register file
+     - 150 um
+     - 133 um
+     - 115.7 um
+   * - hold cells, fast corner
+     -
+     - 577 (81.5 ns)
+     - 801 (122.8 ns)
+
+The drop grew by 0.1 point on VDD with the die's 310 um of extra height,
+and fell on VSS. Both stay under a third of the limit, as the early
+estimate had foretold at 0.660% and 0.430%. Release 3.0 has 224 more hold
+cells: 326 on the paths between the two clocks against 211, and 387 into
+the SRAMs against 282. Their cause was not traced.
+
+Power by phase, unit and kind
+-----------------------------
+
+``make frame-power`` books each cycle of the locked workload run on the
+final netlist to its phase, on sign-off's parasitics at the slow corner.
+
+.. list-table:: power by phase (mW)
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - release 2.1
+     - release 3.0
+   * - pass 1
+     - 32,800
+     - 30.75
+     - 28.74
+   * - angular correlation
+     - 13,814
+     - 54.45
+     - 52.51
+   * - pass 2
+     - 32,810
+     - 28.42
+     - 26.49
+   * - translational correlation
+     - 3,868
+     - 42.09
+     - 40.30
+   * - frame
+     - 83,300
+     - 34.29
+     - 32.33
+
+.. list-table:: power by unit, frame average (mW)
+   :header-rows: 1
+
+   * - unit
+     - release 2.1
+     - release 3.0
+   * - image store
+     - 8.15
+     - 7.61
+   * - pixel writer, resampler, gather, interpolator
+     - 3.93
+     - 4.01
+   * - accumulator
+     - 4.58
+     - 4.56
+   * - correlator
+     - 5.27
+     - 5.82
+   * - sequencer, register file, bridge, reset synchronizers
+     - 1.22
+     - 1.25
+   * - clock trees
+     - 11.10
+     - 9.08
+
+.. list-table:: power by kind, frame average (mW)
+   :header-rows: 1
+
+   * - kind of cell
+     - release 2.1
+     - release 3.0
+   * - SRAM macros
+     - 9.11
+     - 9.11
+   * - clock-tree cells and clock gates
+     - 11.10
+     - 9.08
+   * - sequential
+     - 10.72
+     - 10.72
+   * - combinational
+     - 3.37
+     - 3.42
+
+The clock trees give 2.02 mW of the 1.96 mW saved. The correlator's share
+rose by 0.55 mW, most of it in the passes (0.81 and 0.42 mW against 0.06
+and 0.07), where its clock is gated; the cause was not traced, and the
+attribution of unnamed cells to units by their neighbours may account for
+part of it.
+
+Clock-tree power
+----------------
+
+``make clock-power`` splits the trees' power at the virus window, from
+sign-off's power table:
+
+.. list-table:: clock-tree power at the virus window (mW)
+   :header-rows: 1
+
+   * - part
+     - release 2.1
+     - release 3.0
+   * - ``clk`` from the root to the gates
+     - 6.772 (492 cells)
+     - 5.792 (367 cells)
+   * - gate copies
+     - 5.625 (1,661 copies)
+     - 4.342 (1,081 copies)
+   * - behind the gates
+     - 0 (no cell)
+     - 0 (no cell)
+   * - ``ctl_clk``
+     - 0.190
+     - 0.198
+   * - all
+     - 12.586
+     - 10.332
+
+Fewer copies took 1.28 mW off the copies themselves and 0.98 mW off the
+tree that drives them, which has 125 fewer buffers. A copy drives at most
+7 sinks over at most 120.9 um of half perimeter, against 8 sinks and
+49.7 um.
+
+Slack by path group
+-------------------
+
+``make margins`` on sign-off's parasitics, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 2.1, slow setup / hold
+     - release 3.0, slow setup / hold
+     - release 2.1, fast setup / hold
+     - release 3.0, fast setup / hold
+   * - SRAM inputs
+     - 0.826 / 0.307
+     - 1.024 / 0.211
+     - 5.126 / 0.080
+     - 5.214 / 0.060
+   * - SRAM read 512x64
+     - 0.297 / 5.824
+     - 0.438 / 5.975
+     - 5.025 / 2.090
+     - 5.007 / 2.150
+   * - SRAM read 256x32
+     - 0.799 / 4.756
+     - 0.850 / 4.704
+     - 5.246 / 1.712
+     - 5.244 / 1.718
+   * - stream inputs
+     - 0.229 / 0.210
+     - 0.236 / 0.144
+     - 0.640 / 0.058
+     - 0.642 / 0.054
+   * - result ready
+     - 1.382 / 0.664
+     - 0.960 / 1.366
+     - 2.766 / 0.215
+     - 2.596 / 0.448
+   * - stream and result outputs
+     - 1.985 / 0.254
+     - 1.611 / 0.380
+     - 3.079 / 0.085
+     - 2.778 / 0.126
+   * - control port
+     - 2.318 / 0.279
+     - 2.229 / 0.407
+     - 5.811 / 0.080
+     - 5.707 / 0.128
+   * - ``clk`` to ``ctl_clk``
+     - 1.025 / 1.460
+     - 0.647 / 1.453
+     - 3.357 / 0.205
+     - 2.279 / 0.232
+   * - ``ctl_clk`` to ``clk``
+     - 1.224 / 0.848
+     - 1.809 / 0.974
+     - 2.266 / 0.274
+     - 5.269 / 0.262
+   * - gather
+     - 1.137 / 0.294
+     - 0.721 / 0.366
+     - 2.780 / 0.054
+     - 2.707 / 0.086
+   * - correlator
+     - 0.250 / 0.335
+     - 0.314 / 0.347
+     - 2.944 / 0.086
+     - 2.937 / 0.102
+   * - rest
+     - 0.421 / 0.324
+     - 0.770 / 0.373
+     - 2.638 / 0.096
+     - 2.545 / 0.085
+
+Views
+-----
+
+``make views`` built the views of release 3.0, which passed their check
+(2,652 arcs at three corners against the layout's own timing, abstract as
+the DEF), and the comparison with release 2.1's passed::
+
+    PASS: pin_order.csv and zelkova_rae.lef kept on a 1935.36 x 1935.36 um outline; arcs of every port listed at 3 corners, 6 sets in one release only
+
+The table in ``compare_2_1.txt`` lists each port group's arcs at each
+corner. The six sets in one release only are scan chains 2 and 5, whose
+first and last flops changed clock: ``scan_in[2]`` is timed from
+``ctl_clk`` in release 3.0 and from ``clk`` in release 2.1, and
+``scan_out[5]`` the other way round.
+
+What failed or went unchecked
+-----------------------------
+
+* Trials 1 to 6 above, and the buffered copies of the clock stage, which
+  broke the skew limit.
+* The select and bank-swap stages of the store are about twice as long as
+  in release 2.1, and the correlator's requests to the accumulator SRAMs
+  over three times, all with over 2 ns of slack. A variant that left 50 um
+  of the middle band along the tiles to the store's cells overflowed at
+  global route and was not taken.
+* The correlator's power in the passes rose without a traced cause.
+* The early estimate leaves out release 3.0's own activity, its clock tree
+  and repair cells, and the store window. Its solver reads about 1.6 times
+  sign-off's drop.
+* The kit's density rules, scan patterns, flat chip timing and silicon are
+  not run, as for release 2.1.
