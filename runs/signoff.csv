@@ -99,3 +99,23 @@ zelkova_rae-metal,setup_slack_ns,0.530733
 zelkova_rae-metal,synth_cells,30711
 zelkova_rae-metal,timed_endpoints,23588
 zelkova_rae-metal,wire_length_um,2.78653e+06
+zelkova_rae-sq,bench_frame_cycles,41650
+zelkova_rae-sq,bench_pass2_from_ns,615345
+zelkova_rae-sq,bench_pass2_to_ns,719344
+zelkova_rae-sq,bench_result_latency_cycles,41649
+zelkova_rae-sq,bench_virus_from_ns,206809
+zelkova_rae-sq,bench_virus_to_ns,239560
+zelkova_rae-sq,cell_area_um2,662733
+zelkova_rae-sq,core_area_um2,3.6758e+06
+zelkova_rae-sq,die_area_um2,3.74562e+06
+zelkova_rae-sq,die_aspect_ratio,1
+zelkova_rae-sq,excepted_endpoints,8
+zelkova_rae-sq,exceptions,9
+zelkova_rae-sq,hold_slack_ns,0.057482
+zelkova_rae-sq,max_delays_ns,24
+zelkova_rae-sq,period_ns,8
+zelkova_rae-sq,power_mw,52.9896
+zelkova_rae-sq,setup_slack_ns,0.313641
+zelkova_rae-sq,synth_cells,31510
+zelkova_rae-sq,timed_endpoints,24122
+zelkova_rae-sq,wire_length_um,2.98541e+06
