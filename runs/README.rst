@@ -416,6 +416,69 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 3.0`_
+   * - release 3.0, make signoff from a fresh clone
+     - ea80de5
+     - sign-off: every check passed but the record; project checks and
+       reports passed by hand
+     - +0.314
+     - 0
+     - +0.0575
+     - none
+     - 0
+     - 662,733
+     - `release 3.0`_
+   * - release 3.0, signoff run --record on that layout
+     - ea80de5
+     - SIGNOFF PASS (29 passed), record committed at 52543c2
+     - +0.314
+     - 0
+     - +0.0575
+     - none
+     - 0
+     - 662,733
+     - `release 3.0`_
+   * - release 3.0 closing run, make signoff SIGNOFF_FLAGS=--record
+     - 80f628c
+     - SIGNOFF PASS (29 passed), project checks and reports passed, layout
+       equal to ea80de5's
+     - +0.314
+     - 0
+     - +0.0575
+     - none
+     - 0
+     - 662,733
+     - `release 3.0`_
+   * - release 3.0, signoff run --release
+     - 52543c2
+     - SIGNOFF PASS (31 passed, lock and record included)
+     - +0.314
+     - 0
+     - +0.0575
+     - none
+     - 0
+     - 662,733
+     - `release 3.0`_
+   * - release 2.1 again, make signoff RELEASE=2.1 from a fresh clone
+     - 01cf5c5
+     - SIGNOFF PASS (30 passed), layouts of 2.1 and 2.0 equal to their
+       digests
+     - +0.251
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 681,220
+     - `release 3.0`_
+   * - releases 2.0 and 1.3, make signoff at low priority beside three runs
+     - 80f628c
+     - every check passed but gate-level simulation (time-outs)
+     - +0.161, +0.531
+     - 0
+     - +0.0317, +0.0612
+     - none
+     - 0
+     - 
+     - `release 3.0`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst

@@ -270,6 +270,60 @@ group, views, port paths, the comparison with release 2.1's views, hold
 cells, clock-tree power and frame power), in 25 min 13 s, and all passed.
 The closing run below repeats the whole of it with the record.
 
+Closing run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+80f628c with an empty build folder, 4 threads (8 for the detailed router),
+ran beside three other sign-off runs and passed end to end in 93 min 48 s.
+Its final DEF gives the same digest, section by section, as the run at
+ea80de5, and the 20 figures that it recorded equal those committed from
+that layout::
+
+    PASS  drc          3 of 3 items passed, 3697 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS zelkova_rae-sq: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    PASS VDD: worst drop at a clock cell 0.481% (5.20 mV at clkbuf_leaf_113_clk), limit 1.20%, over 1483 cells
+    PASS VSS: worst drop at a clock cell 0.328% (3.54 mV at clkbuf_leaf_112_clk), limit 1.20%, over 1483 cells
+    PASS: pin_order.csv and zelkova_rae.lef kept on a 1935.36 x 1935.36 um outline; arcs of every port listed at 3 corners, 6 sets in one release only
+
+The record was first written by ``signoff run --record`` on the layout of
+the run at ea80de5 (SIGNOFF PASS, 29 passed) and committed at 52543c2.
+``signoff run signoff/zelkova_rae_sq.toml --release`` on that layout, from
+a checkout of 52543c2 beside the locked limits, passed in 27 min 28 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1540 s
+    PASS  drc          3 of 3 items passed, 1639 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS zelkova_rae-sq: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release only the locked bench counts toward mutants, and the four
+mutants that survive it for release 2.1 survive it here (a skipped read,
+a half-word write, the resampler's gate enable and the write collection),
+each caught by ``tests/power`` in the ordinary run, where every mutant was
+caught. The kit's extra DRC rules are not run at a release of over 10,000
+cells, and ran in the ordinary runs.
+
+Releases 2.1, 2.0 and 1.3
+-------------------------
+
+``make signoff RELEASE=2.1`` from a fresh clone of commit 01cf5c5, which
+holds the tightened correlator gate check and release 3.0's flow scripts,
+passed end to end in 1 h 44 min: release 2.0 rebuilt to its digest for the
+frozen check, release 2.1 to its new digest, SIGNOFF PASS (30 passed), and
+the frame average again 34.29 mW.
+
+``make signoff RELEASE=2.0`` and ``RELEASE=1.3`` from fresh clones of
+80f628c were run at low priority beside the closing run, the record run
+and the release run, with a load of about 40 on 15 cores. Both rebuilt
+their layouts (release 1.3 with releases 1.1 and 1.2 at their digests) and
+passed every check but gate-level simulation, where seven runs each gave
+no verdict within sign-off's 20 minutes::
+
+    FAIL  gatesim      17 of 24 items passed, 3961 s
+            fail final/test=poses,ctl_delay_ns=0.6: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
 Figures against release 2.1
 ---------------------------
 
