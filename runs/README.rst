@@ -471,7 +471,8 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - `release 3.0`_
    * - releases 2.0 and 1.3, make signoff at low priority beside three runs
      - 80f628c
-     - every check passed but gate-level simulation (time-outs)
+     - every check passed but gate-level simulation (time-outs); that
+       check alone passed when run again
      - +0.161, +0.531
      - 0
      - +0.0317, +0.0612

@@ -324,6 +324,21 @@ no verdict within sign-off's 20 minutes::
     FAIL  gatesim      17 of 24 items passed, 3961 s
             fail final/test=poses,ctl_delay_ns=0.6: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
 
+Sign-off's gate-level simulation alone (``signoff run ... --only
+gatesim``), rerun on each of those layouts once the machine was quieter,
+passed 24 of 24 in 21 min 33 s (release 1.3) and 21 min 42 s (release 2.0),
+side by side::
+
+    PASS  gatesim      24 of 24 items passed, 1291 s
+    SIGNOFF PARTIAL zelkova_rae-metal (not signed off): 1 passed; not run: lock, design, bench, ...
+    PASS  gatesim      24 of 24 items passed, 1300 s
+    SIGNOFF PARTIAL zelkova_rae-g125 (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No single run at 80f628c gave releases 2.0 and 1.3 SIGNOFF PASS. Their
+last whole passes are those of commit 31f2f79 (run record Release 2.1),
+and release 2.0's layout rebuilt to its digest in the release 2.1 run at
+01cf5c5.
+
 Figures against release 2.1
 ---------------------------
 
@@ -633,5 +648,8 @@ What failed or went unchecked
 * The early estimate leaves out release 3.0's own activity, its clock tree
   and repair cells, and the store window. Its solver reads about 1.6 times
   sign-off's drop.
+* Releases 2.0 and 1.3 have no whole SIGNOFF PASS at 80f628c: their runs
+  timed out in gate-level simulation at low priority, and only that check
+  was run again.
 * The kit's density rules, scan patterns, flat chip timing and silicon are
   not run, as for release 2.1.
