@@ -6,7 +6,7 @@ wafer-edge image against a stored reference. Images arrive on an AXI4-Stream
 port, software loads the reference profiles and reads status over an
 AXI4-Lite port, and each frame produces one 64-bit result record. This
 document specifies everything that can be seen at the ports and in the
-registers of release 1.3, and states where earlier releases differ. The
+registers of release 3.1, and states where earlier releases differ. The
 algorithm and its number formats are given in the Zelkova-RAE plan, section
 Algorithm.
 
@@ -22,14 +22,14 @@ Clocks and resets
    * - ``clk``
      - in
      - core clock, 117.5 MHz (8.51 ns) in releases 1.x, 125 MHz (8.0 ns)
-       in release 2.0
+       in releases 2.0 and later
    * - ``rst_n``
      - in
      - core reset, active low
    * - ``ctl_clk``
      - in
      - control clock, divided from ``clk`` by two: 58.75 MHz (17.02 ns) in
-       releases 1.x, 62.5 MHz (16.0 ns) in release 2.0
+       releases 1.x, 62.5 MHz (16.0 ns) in releases 2.0 and later
    * - ``ctl_rst_n``
      - in
      - control reset, active low
@@ -63,9 +63,10 @@ low, and ends two cycles after the pin is sampled high.
    * - ``ctl_rst_n``
      - 8 ``ctl_clk`` cycles
      - clears the AXI4-Lite slave and every control register to its reset
-       value, which sets ``CTRL.HOLD``. A frame in progress in the core
-       completes with the configuration copied at its start, and no later
-       frame is started until software clears ``CTRL.HOLD``. A pending
+       value, which sets ``CTRL.HOLD`` and clears ``LOCK.SETUP``. A frame in
+       progress in the core completes with the configuration copied at its
+       start, and no later frame is started until software clears
+       ``CTRL.HOLD``. A pending
        interrupt clear is lost.
 
 While ``rst_n`` is in effect, ``s_axis_tready``, ``res_valid`` and ``irq``
@@ -348,10 +349,11 @@ reset rules above.
    * - 0x000
      - ``ID``
      - read
-     - 0x5A4B0102
-     - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x02 in
-       releases 1.3 and 2.0 (the whole register reads 0x5A4B0101 in
-       release 1.2, and 0x5A4B0100 in releases 1.0 and 1.1)
+     - 0x5A4B0103
+     - 31:8 block identifier, 0x5A4B01; 7:0 layout revision, 0x03 in
+       release 3.1 (the whole register reads 0x5A4B0102 in releases 1.3,
+       2.0, 2.1 and 3.0, 0x5A4B0101 in release 1.2, and 0x5A4B0100 in
+       releases 1.0 and 1.1)
    * - 0x004
      - ``CTRL``
      - read, write
@@ -415,6 +417,13 @@ reset rules above.
      - read, core
      - 0
      - stream errors since ``rst_n``, saturating at 0xFFFFFFFF
+   * - 0x034
+     - ``LOCK``
+     - read, write 1 to set
+     - 0
+     - 0 ``SETUP``: ``CENTRE``, ``SHIFT`` and the reference windows are
+       locked against writes (release 3.1, reads 0 and ignores writes in
+       earlier releases)
    * - 0x400 to 0x7FC
      - ``REF_ANG``
      - read, write, core, window
@@ -434,8 +443,8 @@ reset rules above.
        profile. With ``PROFSEL`` set, words 0 to 127 hold the row
        projection and words 128 to 255 the column projection
 
-Addresses 0x02C to 0x3FC read 0 and ignore writes, with an OKAY response, as
-do writes to the read-only registers. Single-bit fields take byte 0 of the
+Addresses 0x02C, 0x030 and 0x038 to 0x3FC read 0 and ignore writes, with an
+OKAY response, as do writes to the read-only registers. Single-bit fields take byte 0 of the
 write, and ``SHIFT`` takes bytes 0 and 1. ``STATUS`` is a control register
 and stays readable during the core reset. The core registers change only in
 the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
@@ -443,11 +452,35 @@ the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
 Reference and profile values are 32-bit two's complement.
 
 Each bit of the layout revision in ``ID`` is driven by a tie cell of its own
-(``u_regs.u_revision.u_bit0`` to ``u_bit7``), so that a metal-only change
-can set a new revision without touching the base layers. Release 2.0 is
-the 125 MHz grade of release 1.3 and reads the same value, so a chip tells
-the two grades apart by its own part number. A later change to either
-layout takes the next revision value that neither grade has used.
+(``u_regs.u_revision.u_bit0`` to ``u_bit7`` in the synthesized netlist,
+renamed after the gate that each drives where the layout gives every tie
+load its own cell), so that a metal-only change can set a new revision
+without touching the base layers. Releases 2.0, 2.1 and 3.0 read the same
+value as release 1.3, so a chip tells them apart by its own part number.
+Release 3.1, the set-up lock on release 3.0's layout, reads 0x03. A later
+change to any layout takes the next revision value that no release has
+used.
+
+``LOCK.SETUP`` (release 3.1) lets the firmware fix the set-up that it loads
+at boot, so that no later write from another master on the chip's control
+bus changes what the engine aligns against. A write accepted at ``ctl_clk``
+edge j with ``s_axil_wstrb[0]`` and ``s_axil_wdata[0]`` both set sets the
+bit at that edge. A write of 0, a write without byte 0 and the core reset
+leave it as it is, and only the control reset clears it, at the edge at which
+the reset takes effect. Every write to ``LOCK`` is answered with OKAY. While
+the bit is set:
+
+- a write to ``CENTRE`` or ``SHIFT`` is answered with OKAY and changes
+  nothing, as a write to a read-only register is;
+- a write to ``REF_ANG`` or ``REF_XY`` is answered with SLVERR and writes
+  nothing, as a window write outside ``STATUS.READY`` is.
+
+Reads of every register and window, writes to ``CTRL``, ``IRQ_STATUS`` and
+``IRQ_ENABLE``, and frame processing are unchanged, so a frame uses the
+``CENTRE`` and ``SHIFT`` values that were held when the bit was set. Because
+the slave serves one access at a time and a write's response must be taken
+before the next access is accepted, every write accepted after a write that
+sets the bit sees it set.
 
 ``STATUS.WAITING`` shows that the stream is stalled on a frame's last beat.
 The pixel writer flags every ``clk`` cycle in which ``s_axis_tvalid`` and
@@ -591,6 +624,30 @@ Where requests meet
        ``IRQ_ENABLE`` is cleared, so ``irq`` falls as given under
        Interrupt and stays low until software sets ``IRQ_ENABLE`` bit 2
        again
+   * - a write that sets ``LOCK.SETUP`` while a window write is outstanding
+       (release 3.1)
+     - cannot meet: the slave takes the ``LOCK`` write only after the window
+       write's response has been taken, so the window write completes as
+       it would without the lock, and the lock is set at the edge at which
+       its own write is accepted
+   * - a window write accepted after a write that sets ``LOCK.SETUP``
+       (release 3.1)
+     - the window write is answered with SLVERR and writes nothing, however
+       soon it follows the ``LOCK`` write's response
+   * - a write to ``CENTRE`` or ``SHIFT`` accepted in the first cycle in
+       which the slave can take an access after a write that sets
+       ``LOCK.SETUP`` (release 3.1)
+     - the write is answered with OKAY and the register keeps its value
+   * - a control reset while ``LOCK.SETUP`` is set (release 3.1)
+     - the reset clears the bit with every other control register, so
+       ``CENTRE`` and ``SHIFT`` return to their reset values and a write
+       accepted in the first cycle after the reset ends takes effect. An
+       access outstanding when the reset takes effect loses its response,
+       as for any control reset
+   * - a core reset while ``LOCK.SETUP`` is set (release 3.1)
+     - the bit stays set and ``CENTRE`` and ``SHIFT`` keep their values.
+       Window writes are answered with SLVERR during the reset, as every
+       access to a core resource is, and after it because of the lock
 
 Interrupt
 ---------

@@ -84,6 +84,64 @@ MUTANTS = [
 ]
 
 
+# release 3.1: the set-up lock in rae_regfile.sv and revision 0x03 in rae_revision.sv, planted in
+# a copy of release 3.1's sources (release 3.0's rtl/ with eco/release_3_1_rtl.patch applied)
+LOCK_SET = 'end else if (write_slot && write_word == AddressLock && s_axil_wstrb[0] && s_axil_wdata[0]) begin'
+LOCK_RESET = "if (!ctl_rst_n) begin\n      setup_lock <= 1'b0;"
+LOCK_READ = "AddressLock: read_value = {31'd0, setup_lock};"
+LOCK_CENTRE = 'if (write_word == AddressCentre && !setup_lock) begin'
+LOCK_SHIFT = 'if (write_word == AddressShift && !setup_lock) begin'
+LOCK_REFUSAL = "assign write_refused = ~status_ready | setup_lock | (s_axil_awaddr[11:10] == 2'd3) | (s_axil_wstrb != 4'hF);"
+READ_REFUSAL = 'assign read_refused = ~status_ready;'
+CTRL_WRITE = 'if (write_word == AddressCtrl && s_axil_wstrb[0]) begin'
+ENABLE_WRITE = 'if (write_word == AddressIrqEnable && s_axil_wstrb[0]) begin'
+CLEAR_WRITE = 'if (write_slot && write_word == AddressIrqStatus) begin'
+WRITE_RESPONSE = 'bresp_error <= write_window | (write_core & ~core_ready);'
+WRITE_CORE = 'assign write_core = (write_word == AddressIrqStatus) |'
+
+# LOCK is neither a window nor a core register, so write_fire and write_slot agree on it
+SLOT_EQUIVALENT = 'write_slot differs from write_fire only for window and core addresses, and LOCK is neither'
+
+MUTANTS_3_1 = [
+    ('LOCK set by a write of 0', [(REGISTERS, re.escape(LOCK_SET), LOCK_SET.replace(' && s_axil_wdata[0]', ''))], None),
+    ('LOCK set without byte 0 strobed', [(REGISTERS, re.escape(LOCK_SET), LOCK_SET.replace(' && s_axil_wstrb[0]', ''))], None),
+    ('LOCK set at 0x038', [(REGISTERS, re.escape(LOCK_SET), LOCK_SET.replace('write_word == AddressLock', "write_word == 10'h00E"))], None),
+    ('LOCK set at its aliases (address bits 11:6 ignored)',
+     [(REGISTERS, re.escape(LOCK_SET), LOCK_SET.replace('write_word == AddressLock', 'write_word[3:0] == AddressLock[3:0]'))], None),
+    ('LOCK never set', [(REGISTERS, re.escape("      setup_lock <= 1'b1;\n"), "      setup_lock <= 1'b0;\n")], None),
+    ('LOCK set on write_fire', [(REGISTERS, re.escape(LOCK_SET), LOCK_SET.replace('write_slot', 'write_fire'))], SLOT_EQUIVALENT),
+    ('LOCK cleared by a write of 0', [(REGISTERS, re.escape(LOCK_SET + "\n      setup_lock <= 1'b1;"),
+                                      LOCK_SET.replace(' && s_axil_wdata[0]', '') + "\n      setup_lock <= s_axil_wdata[0];")], None),
+    ('LOCK cleared by a write without byte 0', [(REGISTERS, re.escape(LOCK_SET + "\n      setup_lock <= 1'b1;"),
+                                                LOCK_SET.replace(' && s_axil_wstrb[0] && s_axil_wdata[0]', '')
+                                                + "\n      setup_lock <= s_axil_wstrb[0] & s_axil_wdata[0];")], None),
+    ('LOCK cleared while the core reset is in effect',
+     [(REGISTERS, re.escape(LOCK_SET), "end else if (!core_ready) begin\n      setup_lock <= 1'b0;\n    " + LOCK_SET)], None),
+    ('LOCK not cleared by the control reset', [(REGISTERS, re.escape(LOCK_RESET), LOCK_RESET.replace("<= 1'b0", '<= setup_lock'))], None),
+    ('LOCK set by the control reset', [(REGISTERS, re.escape(LOCK_RESET), LOCK_RESET.replace("<= 1'b0", "<= 1'b1"))], None),
+    ('LOCK answered as a core register', [(REGISTERS, re.escape(WRITE_CORE),
+                                           'assign write_core = (write_word == AddressLock) | (write_word == AddressIrqStatus) |')], None),
+    ('CENTRE not gated by LOCK', [(REGISTERS, re.escape(LOCK_CENTRE), LOCK_CENTRE.replace(' && !setup_lock', ''))], None),
+    ('SHIFT not gated by LOCK', [(REGISTERS, re.escape(LOCK_SHIFT), LOCK_SHIFT.replace(' && !setup_lock', ''))], None),
+    ('reference writes not refused by LOCK', [(REGISTERS, re.escape(LOCK_REFUSAL), LOCK_REFUSAL.replace('setup_lock | ', ''))], None),
+    ('locked CENTRE writes answered SLVERR', [(REGISTERS, re.escape(WRITE_RESPONSE), WRITE_RESPONSE.replace(
+        ');', ') | (setup_lock & (write_word == AddressCentre));'))], None),
+    ('window reads refused by LOCK', [(REGISTERS, re.escape(READ_REFUSAL), 'assign read_refused = ~status_ready | setup_lock;')], None),
+    ('CTRL gated by LOCK', [(REGISTERS, re.escape(CTRL_WRITE), CTRL_WRITE.replace(') begin', ' && !setup_lock) begin'))], None),
+    ('IRQ_ENABLE gated by LOCK', [(REGISTERS, re.escape(ENABLE_WRITE), ENABLE_WRITE.replace(') begin', ' && !setup_lock) begin'))], None),
+    ('IRQ_STATUS clear gated by LOCK', [(REGISTERS, re.escape(CLEAR_WRITE), CLEAR_WRITE.replace(') begin', ' && !setup_lock) begin'))], None),
+    ('LOCK read as 0', [(REGISTERS, re.escape(LOCK_READ), "AddressLock: read_value = 32'd0;")], None),
+    ('LOCK read at 0x030', [(REGISTERS, re.escape(LOCK_READ), LOCK_READ.replace('AddressLock:', "10'h00C:"))], None),
+    ('revision bit 0 back to tielo (0x02)', [(REVISION,) + swap_tie(0)], None),
+]
+
+# each release's mutants and the runs that must catch them, by default
+RELEASES = {
+    '1.3': (MUTANTS, ['+test=status +ctl_delay_ns=0.6 +seed=19', '+test=irq_waiting +seed=20']),
+    '3.1': (MUTANTS_3_1, ['+test=lock +seed=21 +period_ns=8.0', '+test=lock +ctl_delay_ns=0.6 +seed=22 +period_ns=8.0']),
+}
+
+
 def resolve(path, copy):
     if os.path.isabs(path):
         return os.path.realpath(path)
@@ -155,7 +213,8 @@ def trial(copy, top, files, edits, runs, log, threads, limit):
 def main():
     parser = argparse.ArgumentParser(
         description='Plants mutants of the release 1.2 and 1.3 register changes (STATUS.WAITING, '
-                    'IRQ_STATUS.WAITING, IRQ_ENABLE bit 2 and the layout revision) and runs short bench runs on '
+                    'IRQ_STATUS.WAITING, IRQ_ENABLE bit 2 and the layout revision), or with --release 3.1 of '
+                    'the set-up lock (LOCK.SETUP and revision 0x03), and runs short bench runs on '
                     'each, one of which must fail. The sources are only read: rtl/, tb/ and design.json are '
                     'copied for each mutant, and the copy is changed and removed.')
     parser.add_argument('sources', nargs='?', default=ROOT,
@@ -163,15 +222,19 @@ def main():
                              '(default: this checkout)')
     parser.add_argument('--out', default=os.path.join(ROOT, 'build/zelkova_rae_eco/mutants'),
                         help='folder for the logs, emptied first')
+    parser.add_argument('--release', choices=sorted(RELEASES), default='1.3',
+                        help="the release whose mutants are planted (default: 1.3, on release 1.3's sources; "
+                             "3.1 takes release 3.1's sources)")
     parser.add_argument('--plusargs', action='append',
-                        help='one bench run, repeated for more runs (default: the status and irq_waiting runs)')
+                        help='one bench run, repeated for more runs (default: the status and irq_waiting runs '
+                             'for release 1.3, the two lock runs at 8.0 ns for release 3.1)')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=300, help='seconds for one run')
     options = parser.parse_args()
     copy = os.path.realpath(options.sources)
     out = os.path.abspath(options.out)
-    runs = [plusargs.split() for plusargs in options.plusargs or
-            ['+test=status +ctl_delay_ns=0.6 +seed=19', '+test=irq_waiting +seed=20']]
+    planted, default_runs = RELEASES[options.release]
+    runs = [plusargs.split() for plusargs in options.plusargs or default_runs]
     start = time.time()
 
     try:
@@ -191,7 +254,7 @@ def main():
     os.makedirs(out)
 
     # the unmutated copy must pass, or every mutant would count as caught
-    mutants = [('no mutant', [], None)] + MUTANTS
+    mutants = [('no mutant', [], None)] + planted
     threads = 1 if options.jobs > 1 else 4
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(trial, copy, top, files, edits, runs, os.path.join(out, '%02d.log' % number),
@@ -218,7 +281,7 @@ def main():
             errors += 1
             print('not run     %02d %s: %s' % (number, name, detail))
     print('eco mutants: %d caught, %d survived, %d equivalent survived, %d not run, of %d in %.0f s (%s)'
-          % (caught, survived, equivalent, errors - (baseline != 'pass'), len(MUTANTS), time.time() - start, '; '.join(' '.join(plusargs) for plusargs in runs)))
+          % (caught, survived, equivalent, errors - (baseline != 'pass'), len(planted), time.time() - start, '; '.join(' '.join(plusargs) for plusargs in runs)))
     return 1 if survived or errors else 0
 
 
