@@ -5,11 +5,12 @@ SHELL := bash
 # grades
 # releases 2.0, 2.1 and 3.0 are the 125 MHz grade, each a full layout in a
 # build folder of its own: 3.0 and 2.1 of rtl/, 2.0 of release 1.3's
-# sources. Release 3.0 lays release 2.1's RTL out on a square outline.
-# Releases 1.1 to 1.3 are the 117.5 MHz grade, whose full layout is
+# sources. Release 3.0 lays release 2.1's RTL out on a square outline, and
+# release 3.1 is a metal-only ECO of release 3.0's layout, whose stages it
+# shares. Releases 1.1 to 1.3 are the 117.5 MHz grade, whose full layout is
 # release 1.1. CLOCK_GRADE picks the clock periods out of the constraints.
-RELEASE ?= 3.0
-ifeq ($(RELEASE),3.0)
+RELEASE ?= 3.1
+ifneq ($(filter 3.0 3.1,$(RELEASE)),)
 BUILD := build/zelkova_rae_sq
 export CLOCK_GRADE := g125
 else ifeq ($(RELEASE),2.1)
@@ -22,13 +23,14 @@ else
 BUILD := build/zelkova_rae
 export CLOCK_GRADE := g117
 endif
-FULL_125 := $(filter 2.0 2.1 3.0,$(RELEASE))
-LOW_POWER := $(filter 2.1 3.0,$(RELEASE))
+FULL_125 := $(filter 2.0 2.1 3.0 3.1,$(RELEASE))
+LOW_POWER := $(filter 2.1 3.0 3.1,$(RELEASE))
+SQUARE := $(filter 3.0 3.1,$(RELEASE))
 
 # the square outline of release 3.0, and its clock gates' clusters sized by
 # what one gate cell drives
-export OUTLINE := $(if $(filter 3.0,$(RELEASE)),square,wide)
-export GATE_CLUSTERS := $(if $(filter 3.0,$(RELEASE)),drive,fixed)
+export OUTLINE := $(if $(SQUARE),square,wide)
+export GATE_CLUSTERS := $(if $(SQUARE),drive,fixed)
 
 include flow/config.mk
 include tools/tools.mk
@@ -75,8 +77,22 @@ METAL := build/zelkova_rae_metal
 METAL_SYNTH := $(METAL)/1_synth
 METAL_LAYOUT := $(METAL)/9_metal
 
+# release 3.1, a metal-only ECO on the release 3.0 layout, of release 3.0's
+# sources with the set-up lock patched in
+SQ_METAL := build/zelkova_rae_sq_metal
+SQ_METAL_SRC := $(SQ_METAL)/src
+SQ_METAL_SYNTH := $(SQ_METAL)/1_synth
+SQ_METAL_LAYOUT := $(SQ_METAL)/8_metal
+PATCHES_3_1 := eco/release_3_1_rtl.patch eco/release_3_1_tb.patch
+
 # the layout that sign-off, the reports and the views take
-ifeq ($(RELEASE),3.0)
+ifeq ($(RELEASE),3.1)
+LAYOUT := $(SQ_METAL_LAYOUT)
+LAYOUT_BUILD := $(SQ_METAL)
+LAYOUT_SYNTH := $(SQ_METAL_SYNTH)
+LAYOUT_SOURCES := $(SQ_METAL_SRC)/design.json
+SIGNOFF_NAME := $(DESIGN)_sq_metal
+else ifeq ($(RELEASE),3.0)
 LAYOUT := $(FINAL)
 LAYOUT_BUILD := $(BUILD)
 LAYOUT_SYNTH := $(SYNTH)
@@ -113,7 +129,7 @@ LAYOUT_SYNTH := $(METAL_SYNTH)
 LAYOUT_SOURCES := $(METAL_SRC)/design.json
 SIGNOFF_NAME := $(DESIGN)_metal
 else
-$(error RELEASE is 3.0, 2.1, 2.0, 1.3, 1.2 or 1.1)
+$(error RELEASE is 3.1, 3.0, 2.1, 2.0, 1.3, 1.2 or 1.1)
 endif
 SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 
@@ -124,7 +140,7 @@ SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
 # is missing, and says which.
 SIGNOFF_NEEDS := --commands $(TOOL_COMMANDS) signoff klayout patch python3 \
   --modules numpy matplotlib klayout.db --variables PDK_ROOT FLOW_HOME
-ifneq ($(filter signoff signoff-% release-1.1 release-1.2 eco metal,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-% release-1.1 release-1.2 eco metal lock-metal,$(MAKECMDGOALS)),)
 MISSING := $(shell python3 scripts/check_tools.py $(SIGNOFF_NEEDS) 2>&1 > /dev/null)
 $(if $(MISSING),$(error $(MISSING)))
 endif
@@ -197,6 +213,7 @@ $(G125_SRC)/design.json: $(METAL_SRC)/design.json constraints/func.sdc scripts/g
 $(LP_SRC)/design.json $(SQ_SRC)/design.json: design.json constraints/func.sdc scripts/grade_design.py
 	mkdir -p $(@D)
 	python3 scripts/grade_design.py $< --sdc constraints/func.sdc --grade g125 --out $@
+
 
 sources_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 base_files = $(call sources_of,$(FLOW_SRC)/design.json)
@@ -418,10 +435,12 @@ $(STAMPS)/clock-report: FORCE | $(STAMPS)/kit
 
 # the report is kept only where it passed, so a miss is reported again.
 # ctl_clk is held to the core domain's limits too, and the leaves that the
-# release 1.3 ECO gave a sink, where that layout exists, are listed.
+# release 1.3 ECO gave a sink, where that layout exists, are listed, or for
+# release 3.1's layout those of its own ECO.
+CLOCK_LEAVES_FILE = $(abspath $(METAL_LAYOUT))/clock_leaves.txt
 define clock_report
 	LAYOUT_DB=$(abspath $<) CLOCK_CORNER=$* CORNER_LIB_FILES='$($*_libraries)' CLOCK_NAME=$(1) \
-	  SPEF_FILE=$(abspath $(@D))/$(DESIGN)_$*.spef CLOCK_LEAVES=$(abspath $(METAL_LAYOUT))/clock_leaves.txt \
+	  SPEF_FILE=$(abspath $(@D))/$(DESIGN)_$*.spef CLOCK_LEAVES=$(CLOCK_LEAVES_FILE) \
 	  INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
 	  $(call layout_report,scripts/clock_report.tcl,$@)
 endef
@@ -468,7 +487,8 @@ $(ECO_SRC)/design.json: $(SOURCE_INPUTS) eco/release_1_2.sources
 # and so are release 2.0 in release 2.1's and release 2.1 in release 3.0's.
 # Release 1.3's final DEF is the start that release 2.0's pins, outline and
 # supply landings are compared with, release 2.0's the one for release
-# 2.1, and release 2.1's the one whose ports release 3.0 keeps.
+# 2.1, and release 2.1's the one whose ports release 3.0 keeps. Release
+# 3.1's rules are in flow/lock.mk.
 ifeq ($(RELEASE),3.0)
 release-2.1 release-2.0:
 	$(MAKE) --no-print-directory RELEASE=$(subst release-,,$@) $@
@@ -492,6 +512,19 @@ release-2.0: $(FINAL)/$(DESIGN).gds eco/release_2_0.digest scripts/layout_digest
 	  || { cat $(FINAL)/digest_check.txt; false; }
 	cat $(FINAL)/digest_check.txt
 endif
+
+# metal-only stages
+# the nets that the router moved besides the touched ones are found from
+# the two DEFs, and the touched endpoints and moved nets are timed at both
+# corners, each in a session of its own after the stage. $(1) is the
+# corner and $(2) the stage's folder.
+define metal_report
+	LAYOUT_DB=$(abspath $@) TIMING_CORNER=$(1) CORNER_LIB_FILES='$($(1)_libraries)' \
+	  SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(abspath $(2))/metal_$(1).spef \
+	  TOUCHED_PINS=$(abspath $(2))/touched_pins.txt CHANGES_TABLE=$(abspath $(2))/route_changes.tsv \
+	  $(call layout_report,scripts/metal_report.tcl,$(2)/metal_report_$(1).txt)
+	tail -1 $(2)/metal_report_$(1).txt
+endef
 
 ifneq ($(FULL_125),)
 release-1.1 release-1.2 release-1.3:
@@ -576,25 +609,14 @@ $(METAL)/start_check.txt: $(ECO_LAYOUT)/$(DESIGN).odb eco/release_1_2.digest scr
 $(STAMPS)/metal: FORCE | $(STAMPS)/kit
 	$(call stamp,flow/metal_eco.tcl eco/metal_patch.tcl eco/lookup.tcl scripts/route_changes.py scripts/metal_report.tcl flow/final.tcl flow/common.tcl,$(LAYOUT_VERSION) $(value layout_step),$(ROUTE_CORES))
 
-# the nets that the router moved besides the touched ones are found from
-# the two DEFs, and the touched endpoints and moved nets are timed at both
-# corners, each in a session of its own after the stage
-define metal_report
-	LAYOUT_DB=$(abspath $@) TIMING_CORNER=$(1) CORNER_LIB_FILES='$($(1)_libraries)' \
-	  SDC_FILE=$(abspath constraints/func.sdc) SPEF_FILE=$(abspath $(METAL_LAYOUT))/metal_$(1).spef \
-	  TOUCHED_PINS=$(abspath $(METAL_LAYOUT))/touched_pins.txt CHANGES_TABLE=$(abspath $(METAL_LAYOUT))/route_changes.tsv \
-	  $(call layout_report,scripts/metal_report.tcl,$(METAL_LAYOUT)/metal_report_$(1).txt)
-	tail -1 $(METAL_LAYOUT)/metal_report_$(1).txt
-endef
-
 $(METAL_LAYOUT)/$(DESIGN).odb: private NUM_CORES = $(ROUTE_CORES)
 $(METAL_LAYOUT)/$(DESIGN).odb: $(ECO_LAYOUT)/$(DESIGN).odb $(METAL)/start_check.txt $(STAMPS)/metal
 	export ECO_PATCH=$(abspath eco/metal_patch.tcl) && $(call layout_step,$@,$<,flow/metal_eco.tcl flow/final.tcl)
 	grep '^eco:' $(METAL_LAYOUT)/$(DESIGN).log
 	python3 scripts/route_changes.py $(ECO_LAYOUT)/$(DESIGN).def $(METAL_LAYOUT)/$(DESIGN).def \
 	  --table $(METAL_LAYOUT)/route_changes.tsv
-	$(call metal_report,slow)
-	$(call metal_report,fast)
+	$(call metal_report,slow,$(METAL_LAYOUT))
+	$(call metal_report,fast,$(METAL_LAYOUT))
 	cat $(METAL_LAYOUT)/summary.txt
 
 $(METAL_LAYOUT)/$(DESIGN).gds: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/gds
@@ -607,6 +629,11 @@ $(METAL_LAYOUT)/clock_ctl_%.txt: $(METAL_LAYOUT)/$(DESIGN).odb $(STAMPS)/clock-r
 	$(call clock_report,ctl_clk)
 
 release-1.3: $(METAL_LAYOUT)/$(DESIGN).gds $(addprefix $(METAL_LAYOUT)/clock_,$(addsuffix .txt,$(CLOCK_CORNERS)))
+endif
+
+# release 3.1, the set-up lock on release 3.0's layout
+ifeq ($(RELEASE),3.1)
+include flow/lock.mk
 endif
 
 # mutants of the changes after freeze, on release 1.3's sources
@@ -664,7 +691,7 @@ scan-shift: place
 reset-check: $(LAYOUT_SYNTH)/$(DESIGN).v
 	python3 scripts/reset_check.py rtl $(LAYOUT_SYNTH)/$(DESIGN).v --sources $(LAYOUT_SOURCES) --out $(LAYOUT_BUILD)/reset_check
 
-ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early early-ir floorplan-check scan-shift reset-check
+ci: model-test sources bench $(if $(filter 3.1,$(RELEASE)),bench-3.1 lock-mutants) gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow eqcheck early early-ir floorplan-check scan-shift reset-check
 	@echo "$(words $^) passed, 0 failed"
 
 # sign-off
@@ -678,8 +705,8 @@ ci: model-test sources bench gather-gate bench-2.0 bench-1.3 eco-mutants ci-flow
 # compared with, checks the spare flops' reach, times the port paths, and
 # compares its views with that release's. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-PREVIOUS := $(if $(filter 3.0,$(RELEASE)),2.1,$(if $(filter 2.1,$(RELEASE)),2.0,1.3))
-PREVIOUS_VIEWS := $(if $(filter 3.0,$(RELEASE)),$(LP),$(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL)))/views
+PREVIOUS := $(if $(filter 3.1,$(RELEASE)),3.0,$(if $(filter 3.0,$(RELEASE)),2.1,$(if $(filter 2.1,$(RELEASE)),2.0,1.3)))
+PREVIOUS_VIEWS := $(if $(filter 3.1,$(RELEASE)),$(SQ),$(if $(filter 3.0,$(RELEASE)),$(LP),$(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))))/views
 GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
 GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-power) $(if $(LOW_POWER),frame-power)
 
@@ -696,8 +723,8 @@ $(STORE_CONFIG): $(LAYOUT_SOURCES) signoff/$(SIGNOFF_NAME).toml scripts/store_wi
 	python3 scripts/store_window.py --sources $(LAYOUT_SOURCES) --run "$(STORE_RUN)" --out $(@D) \
 	  --config signoff/$(SIGNOFF_NAME).toml --config-out $@
 
-signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) $(GRADE_CHECKS) \
-  $(if $(LOW_POWER),$(STORE_CONFIG))
+signoff: $(LAYOUT)/$(DESIGN).gds clock-report reset-check $(if $(filter 1.3,$(RELEASE)),eco-mutants) \
+  $(RELEASE_CHECKS) $(GRADE_CHECKS) $(if $(LOW_POWER),$(STORE_CONFIG))
 	python3 scripts/check_floorplan.py $(LAYOUT)/$(DESIGN).def --stage routed
 	python3 scripts/scan_shift.py $(LAYOUT)/$(DESIGN).v --out $(LAYOUT_BUILD)/scan_shift_final
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
@@ -740,7 +767,7 @@ compare-views: views
 # IR maps and power by unit
 # the maps are drawn from the two sign-off runs of the release's final
 # layout, at 1.25 times their power, into the release's build folder, and
-# name the commit they were made at. Only release 3.0's, the default, are
+# name the commit they were made at. Only release 3.1's, the default, are
 # copied to doc/, so that a sign-off of an earlier release leaves the
 # committed pictures alone and each grade's views take that grade's maps.
 COMMIT := $(shell git describe --always --dirty 2>/dev/null)
@@ -753,7 +780,7 @@ IR_MAPS := $(LAYOUT_BUILD)/ir_maps
 ir-maps:
 	rm -rf $(IR_MAPS)
 	python3 scripts/ir_maps.py $(IR_RUNS) --commit $(COMMIT) --out $(IR_MAPS) --table $(LAYOUT_BUILD)/ir_regions.rst
-	$(if $(filter 3.0,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
+	$(if $(filter 3.1,$(RELEASE)),cp $(IR_MAPS)/ir_*.png doc/)
 	python3 scripts/power_by_unit.py $(IR_RUNS) --table $(LAYOUT_BUILD)/power_by_unit.rst
 
 # layout picture for the README
@@ -764,7 +791,7 @@ ir-maps:
 image: $(LAYOUT)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def \
 	  START_DEF=$(if $(filter 1.1 2.0 2.1 3.0,$(RELEASE)),,$(FINAL)/$(DESIGN).def) \
-	  LAYOUT_IMAGE=$(if $(filter 3.0,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
+	  LAYOUT_IMAGE=$(if $(filter 3.1,$(RELEASE)),doc,$(LAYOUT_BUILD))/layout.png QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py > $(LAYOUT)/image.log 2>&1 \
 	  || { tail -5 $(LAYOUT)/image.log; false; }
 
 # slack by path group
@@ -827,4 +854,4 @@ frame-power: $(LAYOUT)/$(DESIGN).odb $(MARGIN_SIGNOFF)/report.json
 include flow/views.mk
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(METAL) $(G125) $(LP) $(SQ)
+	rm -rf $(BUILD) $(ECO) $(METAL) $(G125) $(LP) $(SQ) $(SQ_METAL)

@@ -31,8 +31,11 @@ $(STAMPS)/views: FORCE | $(STAMPS)/kit
 # the IR maps are drawn by the release's own sign-off (make signoff, with
 # the release's RELEASE), so they are copied on every call, and a hand-off
 # without them fails.
-views: $(VIEW_FILES) $(VIEWS)/check.txt
+# release 3.1's RTL, which rtl/ does not hold, is a view of its own for the
+# chip team's simulation.
+views: $(VIEW_FILES) $(VIEWS)/check.txt $(if $(filter 3.1,$(RELEASE)),$(SQ_METAL_SRC)/design.json)
 	cat $(VIEW_WORK)/arrival_*.txt > $(VIEWS)/clock_arrival.txt
+	$(if $(filter 3.1,$(RELEASE)),rm -rf $(VIEWS)/rtl && cp -r $(SQ_METAL_SRC)/rtl $(VIEWS)/rtl)
 	rm -rf $(VIEWS)/ir && mkdir -p $(VIEWS)/ir
 	ls $(IR_MAPS)/ir_*.png > /dev/null 2>&1 || { echo "views: no IR maps in $(IR_MAPS): run this release's make signoff"; false; }
 	cp $(IR_MAPS)/ir_*.png $(VIEWS)/ir/
