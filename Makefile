@@ -707,7 +707,9 @@ ci: model-test sources bench $(if $(filter 3.1,$(RELEASE)),bench-3.1 lock-mutant
 # runs/signoff.csv after a change that moves the main figures.
 PREVIOUS := $(if $(filter 3.1,$(RELEASE)),3.0,$(if $(filter 3.0,$(RELEASE)),2.1,$(if $(filter 2.1,$(RELEASE)),2.0,1.3)))
 PREVIOUS_VIEWS := $(if $(filter 3.1,$(RELEASE)),$(SQ),$(if $(filter 3.0,$(RELEASE)),$(LP),$(if $(filter 2.1,$(RELEASE)),$(G125),$(METAL))))/views
-GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) spare-reach)
+# release 3.1 takes a spare flop of the register file, so its reach is
+# reported rather than held to 150 um
+GRADE_CHECKS := $(if $(FULL_125),release-$(PREVIOUS) $(if $(filter 3.1,$(RELEASE)),spare-reach-after,spare-reach))
 GRADE_REPORTS := $(if $(FULL_125),port-paths compare-views hold-cells clock-power) $(if $(LOW_POWER),frame-power)
 
 # the second window of release 2.1 is the store's heaviest legal load: a

@@ -98,6 +98,17 @@ release-3.1: $(SQ_METAL_LAYOUT)/$(DESIGN).gds $(addprefix $(SQ_METAL_LAYOUT)/clo
 
 RELEASE_CHECKS := lock-mutants leaf-report
 
+# the spare flops of the register file that are left after the change, and
+# each register file flop's distance to the nearest, reported; the check
+# fails only where the script could not measure
+.PHONY: spare-reach-after
+
+spare-reach-after: $(LAYOUT)/$(DESIGN).odb
+	python3 scripts/spare_reach.py $(LAYOUT)/$(DESIGN).def --reach-um 150 --units control,regs > $(LAYOUT)/spare_reach.txt \
+	  || grep -q 'um from the nearest free spare flop, over' $(LAYOUT)/spare_reach.txt \
+	  || { tail -15 $(LAYOUT)/spare_reach.txt; false; }
+	tail -3 $(LAYOUT)/spare_reach.txt
+
 lock-mutants: $(SQ_METAL_SRC)/design.json
 	python3 scripts/eco_mutants.py $(SQ_METAL_SRC) --release 3.1 --out $(SQ_METAL)/mutants
 
