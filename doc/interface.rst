@@ -452,10 +452,12 @@ the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
 Reference and profile values are 32-bit two's complement.
 
 Each bit of the layout revision in ``ID`` is driven by a tie cell of its own
-(``u_regs.u_revision.u_bit0`` to ``u_bit7`` in the synthesized netlist,
-renamed after the gate that each drives where the layout gives every tie
-load its own cell), so that a metal-only change can set a new revision
-without touching the base layers. Releases 2.0, 2.1 and 3.0 read the same
+in the synthesized netlist (``u_regs.u_revision.u_bit0`` to ``u_bit7``), so
+that a metal-only change can set a new revision without touching the base
+layers. The layout of release 3.0 keeps one tie-low for the seven bits that
+read 0 and one tie-high for bit 1, each renamed after a gate that it drives,
+and release 3.1 moves the gate input of bit 0 from the tie-low to the
+tie-high. Releases 2.0, 2.1 and 3.0 read the same
 value as release 1.3, so a chip tells them apart by its own part number.
 Release 3.1, the set-up lock on release 3.0's layout, reads 0x03. A later
 change to any layout takes the next revision value that no release has

@@ -485,12 +485,13 @@ lappend ::eco_endpoints $read0
 puts "eco: LOCK read into [$value_gate getName]/[[$value_pin getMTerm] getName] on the way to [$read0 getName]"
 
 # revision bit 0 to 1
-# the pin of bit 0 leaves the shared tie-low for a spare tie-high of its own
-set revision_high [spare tiehi [location_of $revision_gate] "layout revision"]
-set revision_bit0 [new_net u_regs.revision_bit0]
-connect_output $revision_high $revision_bit0
-reconnect $revision_gate [[$revision_pin getMTerm] getName] $revision_bit0
-puts "eco: [$revision_high getName] now drives [$revision_gate getName]/[[$revision_pin getMTerm] getName], [$revision_low getName] the other bits"
+# the pin of bit 0 leaves the shared tie-low for the tie-high of bit 1. A
+# spare tie-high would serve as well, but it drives nothing in release
+# 3.0's layout, and connecting it counts as a cell added.
+set revision_high [lindex $ties1 0]
+set high_net [[output_iterm $revision_high] getNet]
+reconnect $revision_gate [[$revision_pin getMTerm] getName] $high_net
+puts "eco: ID bit 0's pin [$revision_gate getName]/[[$revision_pin getMTerm] getName] moved from [$revision_net getName] of [$revision_low getName] to [$high_net getName] of [$revision_high getName], bit 1's tie-high"
 
 # clock, reset and scan enable of the lock
 # the leaf chosen above, the nearest reset net of the control domain and
