@@ -653,3 +653,448 @@ What failed or went unchecked
   was run again.
 * The kit's density rules, scan patterns, flat chip timing and silicon are
   not run, as for release 2.1.
+
+Correlator power in the passes and hold cells, traced
+-----------------------------------------------------
+
+The two figures of release 3.0 that were left untraced above were taken
+apart on the closing run's layout and frame power run (its build folder
+``build/zelkova_rae_sq``, from the clone of 80f628c) against release 2.1's
+(``build/zelkova_rae_g125_lp`` of a build of the same layout), with two
+scripts added for it: ``scripts/unit_trace.py`` splits one unit's power of
+a frame power run by phase, kind, class of cell and register clock, and
+``scripts/hold_trace.tcl`` lists every hold cell and every hold endpoint
+with its clock arrivals, which ``scripts/hold_compare.py`` groups. Their
+outputs are not committed, and the commands below make them again.
+
+Correlator power in the passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 0.81 and 0.42 mW are not the correlator's. ``frame_power.py`` (and
+``power_by_unit.py``) book an unnamed cell to the unit of most of its
+neighbours on the final DEF's nets, and ``clock_ir.read_def`` takes every
+pair in parentheses of a net's statement as a pin, so on a routed DEF each
+routing point, such as ``( 973660 1380540 )`` or ``( * 1380540 )``, reads
+as a pin of a cell named ``973660`` or ``*``. Those names join unrelated
+nets that share a coordinate, and push 8,300 nets over the 40 members at
+which a net is left out of the vote::
+
+    2.1: the nets read 1151190 pins from the routed DEF (19272 names of no cell, 8310 nets over 40 members), their connections 146387 (0, 0)
+    3.0: the nets read 1156965 pins from the routed DEF (18117 names of no cell, 8355 nets over 40 members), their connections 143482 (0, 0)
+
+Which unit a cell falls to then follows the wiring's coordinates, not the
+netlist, and differs between the two layouts of the same netlist. In
+release 3.0 it books to the correlator 1,573 cells of the resampler
+(0.424 mW in pass 1), 320 of the interpolator (0.161 mW), 622 of the image
+store (0.102 mW) and 223 of the gather (0.101 mW), whose unit follows from
+the nets' connections alone; these are the sample path's cells, which run
+in the passes, and the same cells by name drew the same power in release
+2.1 (the two layouts share the synthesized netlist). In release 2.1 it
+booked 36 cells of the control bridge (0.026 mW) to the correlator. With
+the connections alone, the correlator draws 0.027 and 0.029 mW in the
+passes in release 2.1 and 0.025 and 0.027 mW in release 3.0:
+
+.. list-table:: correlator power by phase (mW), frame power runs of both closing layouts
+   :header-rows: 1
+
+   * - phase
+     - release 2.1, as booked
+     - release 2.1, by connections
+     - release 3.0, as booked
+     - release 3.0, by connections
+   * - pass 1
+     - 0.064
+     - 0.027
+     - 0.814
+     - 0.025
+   * - angular correlation
+     - 25.34
+     - 26.78
+     - 25.89
+     - 26.97
+   * - pass 2
+     - 0.069
+     - 0.029
+     - 0.416
+     - 0.027
+   * - translational correlation
+     - 21.88
+     - 23.18
+     - 22.34
+     - 23.58
+   * - frame average
+     - 5.27
+     - 5.54
+     - 5.82
+     - 5.59
+   * - cells
+     - 20,257
+     - 22,010
+     - 21,984
+     - 22,420
+
+.. list-table:: the correlator in the passes, by connections, pass 1 / pass 2 (mW)
+   :header-rows: 1
+
+   * - part
+     - release 2.1
+     - release 3.0
+     - release 3.0, as booked
+   * - internal, switching, leakage
+     - 0.009 / 0.010, 0.000 / 0.000, 0.018 / 0.018
+     - 0.005 / 0.008, 0.002 / 0.000, 0.019 / 0.019
+     - 0.261 / 0.115, 0.535 / 0.282, 0.019 / 0.019
+   * - registers on copies of ``u_corr.u_gate`` (1,098)
+     - 0.012 / 0.011
+     - 0.007 / 0.010
+     - 0.007 / 0.010
+   * - registers on copies of the lanes' gates (1,210)
+     - 0.004 / 0.006
+     - 0.004 / 0.005
+     - 0.004 / 0.005
+   * - registers on another clock
+     - none
+     - none
+     - 0.002 / 0.002 (``scan_lockup_0``, a ``ctl_clk`` latch of the sequencer)
+   * - logic
+     - 0.009 / 0.009
+     - 0.011 / 0.009
+     - 0.647 / 0.282
+   * - repair buffers
+     - 0.001 / 0.001 (2,235 cells)
+     - 0.002 / 0.002 (2,634)
+     - 0.151 / 0.113 (2,851)
+   * - hold cells
+     - 0.000 / 0.000 (93)
+     - 0.000 / 0.000 (82)
+     - 0.001 / 0.002 (221)
+   * - gate copies at its registers, booked to the clock trees
+     - 1.310 / 1.310 (962 cells)
+     - 0.873 / 0.873 (632 cells)
+     - 0.874 / 0.875 (633 cells)
+
+Every correlator register sits behind a copy of the correlator's own
+gates in both releases, the correlator's hold cells and repair buffers
+together draw under 2 uW in a pass, and all its nets, those of its
+requests down the strip to the accumulator SRAMs among them, switch
+0.002 mW in pass 1. The gate copies run every cycle, but they draw
+0.44 mW less than release 2.1's.
+No single net carries the booked power: the largest cell booked to the
+correlator in pass 1 is ``rebuffer12398`` on ``net12398`` at 0.0047 mW, an
+image store buffer by its connections, and the 0.81 mW spread over about
+2,700 cells. Counted by connections, the units' frame averages of the two
+releases agree within 0.05 mW but for the clock trees:
+
+.. list-table:: frame average by unit (mW), by connections
+   :header-rows: 1
+
+   * - unit
+     - release 2.1
+     - release 3.0
+     - release 2.1, as booked
+     - release 3.0, as booked
+   * - image store
+     - 7.41
+     - 7.41
+     - 8.15
+     - 7.61
+   * - resampler, gather, interpolator
+     - 1.68, 1.63, 0.79
+     - 1.68, 1.68, 0.78
+     - 1.60, 1.54, 0.48
+     - 1.47, 1.72, 0.49
+   * - accumulator
+     - 4.56
+     - 4.53
+     - 4.58
+     - 4.56
+   * - correlator
+     - 5.54
+     - 5.59
+     - 5.27
+     - 5.82
+   * - sequencer and register file, control bridge
+     - 1.12, 0.12
+     - 1.13, 0.10
+     - 1.12, 0.09
+     - 1.15, 0.09
+   * - clock trees
+     - 11.10
+     - 9.08
+     - 11.10
+     - 9.08
+
+This is shown, not only likely: the script gives the booked figures of
+``frame_power.rst`` to its last digit, and reading the nets' connections
+alone takes the rise away. The other figures of this record and of
+release 2.1's that are booked by unit (the power by unit of
+``frame_power.py``, the correlator logic of ``power_by_unit.py`` and the
+unit table ``runs/release_2_1_unit_power.tsv`` of ``unit_power.py``,
+which the early drop estimate spreads) were read from routed DEFs the same
+way. ``unit_bands.py`` and ``early_ir.py`` read DEFs without routes and are
+not affected.
+
+For the scripts, not the layout: ``clock_ir.read_def`` takes a routed
+DEF's routing points as pins, so the power by unit of ``frame_power.py``,
+``power_by_unit.py`` and ``unit_power.py`` moved about 2,700 sample-path
+cells (0.79 mW in pass 1) to the correlator in release 3.0; it should read
+each net's connections only, before the first ``+``.
+
+Hold cells
+~~~~~~~~~~
+
+``scripts/hold_trace.tcl`` takes each hold cell's path as
+``hold_cells.tcl`` does and gives the same counts (577 and 801), and its
+endpoint list gives each endpoint's worst hold path. The slack before
+repair is estimated as the slack less the delay of the hold cells on that
+path, with the wires as they are now. The repair aims at 0.10 ns of slack
+by sign-off's constraints into the SRAMs and from ``ctl_clk`` to ``clk``
+(0.12 ns of hold uncertainty and a 0.03 ns margin, ``flow/cts.tcl`` and
+``flow/route.tcl``), 0.03 ns elsewhere.
+
+.. list-table:: hold cells by endpoints, fast corner
+   :header-rows: 1
+
+   * - endpoints
+     - release 2.1
+     - release 3.0
+     - change
+   * - image store SRAMs of frame 0 (``u_f0_p*``)
+     - 106
+     - 204
+     - +98
+   * - image store SRAMs of frame 1
+     - 47
+     - 62
+     - +15
+   * - accumulator and reference SRAMs from ``clk``
+     - 129
+     - 121
+     - -8
+   * - ``u_ref_ang`` writes from ``ctl_clk``
+     - 2
+     - 54
+     - +52
+   * - ``u_ref_xy`` writes from ``ctl_clk``
+     - 63
+     - 53
+     - -10
+   * - ``u_seq.pass_cx`` and ``pass_cy`` from ``ctl_clk``
+     - 2
+     - 63
+     - +61
+   * - other ``ctl_clk`` to ``clk``
+     - 29
+     - 30
+     - +1
+   * - ``clk`` to ``ctl_clk`` (106 and 112 at ``s_axil_rdata``)
+     - 115
+     - 126
+     - +11
+   * - control port, stream and result outputs
+     - 6
+     - 34
+     - +28
+   * - inside ``clk``, stream inputs, scan ports
+     - 78
+     - 54
+     - -24
+   * - all
+     - 577
+     - 801
+     - +224
+
+.. list-table:: the three endpoint sets that gained, fast corner, sign-off's parasitics
+   :header-rows: 1
+
+   * - endpoints, release
+     - cells
+     - launch / capture clock (ns)
+     - tree levels above launch / capture
+     - data path (ns)
+     - slack before repair, mean / worst (ns)
+     - endpoints under 0.10 ns
+   * - frame-0 SRAM ``A_DIN`` (256), 2.1
+     - 105
+     - 0.654 / 0.631
+     - 8.3 / 7.0
+     - 0.549
+     - +0.189 / -0.152
+     - 98
+   * - frame-0 SRAM ``A_DIN`` (256), 3.0
+     - 186
+     - 0.671 / 0.700
+     - 9.3 / 9.0
+     - 0.413
+     - +0.009 / -0.235
+     - 196
+   * - ``u_ref_ang`` ``A_DIN`` (32), 2.1
+     - 2
+     - 0.635 / 0.679
+     - 11 / 8
+     - 0.842
+     - +0.439 / +0.266
+     - 0
+   * - ``u_ref_ang`` ``A_DIN`` (32), 3.0
+     - 50
+     - 0.669 / 0.724
+     - 13 / 9
+     - 0.353
+     - -0.069 / -0.202
+     - 30
+   * - ``pass_cx``, ``pass_cy`` from ``ctl_clk`` (32), 2.1
+     - 2
+     - 0.634 / 0.754
+     - 11 / 8
+     - 0.578
+     - +0.501 / +0.203
+     - 0
+   * - ``pass_cx``, ``pass_cy`` from ``ctl_clk`` (32), 3.0
+     - 63
+     - 0.666 / 0.742
+     - 13 / 9.1
+     - 0.308
+     - +0.276 / +0.182
+     - 0
+
+The SRAMs: 98 of the 105 more cells into the SRAMs are at the inputs of
+the image store's frame-0 planes, 81 of them at ``A_DIN``. In release 2.1
+the tree reached those four SRAMs' clock pins through 7 cells and their
+write registers (``u_store.write_data``, ``hold_data``) through 8 or 9, so
+the SRAMs clocked 0.023 ns ahead of their registers at the fast corner.
+In release 3.0, whose root buffer stands at the north edge beside the
+``clk`` pin (y 1916 of 1935 um; release 2.1's stood 260 um inside its
+die, at y 1368 of 1625 um), the SRAMs are reached through 9 cells and their
+registers through 8 to 10 (9.3 on average), and the SRAMs clock 0.029 ns
+after them. The write paths are also 0.14 ns shorter on average. The slack before repair fell by 0.18 ns and
+twice as many endpoints fell under the repair's aim, at every corner:
+
+.. list-table:: frame-0 SRAM ``A_DIN``, capture less launch clock and endpoints under 0.10 ns
+   :header-rows: 1
+
+   * - corner
+     - release 2.1
+     - release 3.0
+   * - fast
+     - -0.023 ns, 98
+     - +0.029 ns, 196
+   * - typical
+     - -0.032 ns, 65
+     - +0.044 ns, 178
+   * - slow
+     - -0.049 ns, 54
+     - +0.074 ns, 166
+
+167 of the 204 were put in at the clock tree step (61 of 106 in release
+2.1), whose hold repair found twice as many endpoints as release 2.1's
+(``5_cts/zelkova_rae.log``, release 2.1 then 3.0)::
+
+    [INFO RSZ-0046] Found 198 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 269 hold buffers.
+    [INFO RSZ-0046] Found 402 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 421 hold buffers.
+
+The tree's levels and arrivals are shown; that the square outline's
+north root is what moved the SRAMs' taps is likely, not shown. The
+accumulator's SRAMs, at the bottom in both releases, got 14 fewer cells.
+
+The reference SRAM ``u_ref_ang``: release 2.1 had it in the south-east at
+(1848, 8) um, about 1.4 mm below the register file's window registers
+(``u_regs.window_wdata``, at y 1470 to 1500 um), so its writes from
+``ctl_clk`` had 0.84 ns of wire and logic and 0.44 ns of hold slack
+without repair. Release 3.0 puts both reference SRAMs in the north band
+beside the register file (``u_ref_ang`` at (25, 1659) um, the window
+registers at y 1750 to 1807 um), and the same path takes 0.35 ns, 30 of
+its 32 endpoints under the aim. ``u_ref_xy`` was already near the window
+registers in release 2.1 and got 10 fewer. This is shown, and follows from
+the floorplan.
+
+The sequencer's centre copies ``u_seq.pass_cx`` and ``pass_cy``, which
+take the register file's ``centre_x`` and ``centre_y`` from ``ctl_clk``,
+now lie in the north band with them too, and the path is 0.31 ns against
+0.58 ns. Yet at sign-off's parasitics none of the 32 endpoints is under
+the aim at any corner (worst +0.182 ns fast, +0.310 typical, +0.551 slow),
+and all 63 cells were put in at the route step. On the global-route
+estimate that the route step's repair times (``estimate_parasitics
+-global_routing`` on the final layout), ``clk`` reaches these registers
+0.165 ns later than extracted (0.907 against 0.742 ns; release 2.1 0.891
+against 0.754), while ``ctl_clk`` moves by 0.011 ns, which leaves 8 of the
+32 endpoints of release 3.0 under the aim against 1 of release 2.1's. So
+the likely cause is the shorter crossing together with that estimate of
+the ``clk`` trunk, which ``flow/route.tcl`` already notes; it is not shown,
+since the estimate was taken on the repaired layout. The same estimate,
+0.149 ns late at ``u_ref_ang``'s clock pin, is likely also why its repaired
+writes end with +0.37 to +0.56 ns at sign-off, far above the aim. The
+``ctl_clk`` tree was matched to ``clk`` at the exchanging registers in both (``cts: ctl_clk at 1.693 ns
+behind 7 buffers, clk at 1.705 ns`` and ``at 1.712 ns behind 10 buffers,
+clk at 1.707 ns``), and capture less launch moved by at most 0.044 ns on
+these crossings, the wrong way for hold only at ``u_ref_ang`` (by
+0.012 ns), so the ``ctl_clk`` tree is not what changed.
+
+The crossings from ``clk`` to ``ctl_clk`` gained 11 (``s_axil_rdata``
+needs about 0.31 ns of repair in both), and the control port and the
+result outputs 28, all at the route step with at least 0.077 ns of slack
+before repair at sign-off (the route step repairs the control inputs to
+0.06 ns more), likely for the same estimates; they were not traced
+further.
+
+For a later layout: release 3.0's tree clocks the image store's frame-0
+SRAMs 0.03 ns after their write registers, where release 2.1's clocked
+them 0.02 ns before, which with shorter write paths doubled their hold
+cells (105 to 186); tapping those SRAMs' clock pins a level above their
+registers, as release 2.1's tree did, should take most of them off.
+
+Commands
+~~~~~~~~
+
+From the checkout's root, with ``B21`` and ``B30`` the two build folders
+above and ``H`` a folder for the outputs:
+
+::
+
+   python3 scripts/unit_trace.py --run 2.1 $B21/7_final/zelkova_rae.def $B21/frame_power \
+     --run 3.0 $B30/7_final/zelkova_rae.def $B30/frame_power --out $H/power
+
+wrote ``summary.txt`` (the lines and frame averages above), ``split_2.1.tsv``
+and ``split_3.0.tsv`` (pass 1 and 2 by kind, class, register clock, name,
+unit by connections, the gate copies at the registers and the largest
+cells) and ``moved.tsv`` (cells that changed unit between the layouts),
+in 70 s. For each release, corner (fast, typical, slow on sign-off's
+parasitics; fast on ``placement`` and ``global_routing`` estimates):
+
+::
+
+   CLOCK_GRADE=g125 CTL_WINDOW=crossings LAYOUT_DB=$B30/7_final/zelkova_rae.odb \
+     CORNER_LIB_FILES="$FAST_LIB_FILES" SDC_FILE=$PWD/constraints/func.sdc \
+     SPEF_FILE=$B30/signoff/zelkova_rae_sq/parasitics/fast_1p32V_m40C.spef HOLD_PARASITICS=spef \
+     PLATFORM_DIR=/opt/orfs/flow/platforms/ihp-sg13g2 HOLD_TRACE=$H/hold/trace_3.0_fast.tsv \
+     HOLD_ENDPOINTS=$H/hold/ends_3.0_fast.tsv HOLD_FROM_CLOCK=ctl_clk \
+     HOLD_PINS='u_seq.pass_cx*/D u_seq.pass_cy*/D' HOLD_PINS_FILE=$H/hold/pass_c_3.0_fast.tsv \
+     laypnr -no_splash -no_init -threads 4 -exit scripts/hold_trace.tcl
+   python3 scripts/hold_compare.py --run 2.1 $H/hold/trace_2.1_fast.tsv $H/hold/ends_2.1_fast.tsv \
+     --run 3.0 $H/hold/trace_3.0_fast.tsv $H/hold/ends_3.0_fast.tsv --least 1 --out $H/hold/compare_fast_all.tsv
+
+each session in 2 to 4 s, with ``FAST_LIB_FILES`` the list of
+``flow/config.mk`` (``$H/hold/run_trace.sh`` holds the variables of each
+corner and estimate). ``hold_compare.py`` with the ``pass_c_*`` files gave
+the centre copies' rows, and ``hold_cells.tcl`` was run the same way on
+release 2.1's layout (``$H/hold/hold_cells_2.1.txt``, 577 cells,
+81.46 ns), since its build folder had no ``hold_cells.txt``. The places
+are those of the final DEFs, the stage of each cell from the names of the
+hold cells in ``5_cts/zelkova_rae.def``.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+* The frame power and the tables of earlier records were not run again
+  with a corrected reader; the figures by connections come from
+  ``unit_trace.py`` on the existing instance tables.
+* The correlator's 0.05 mW more in the frame average by connections sits
+  in the correlations (+0.19 and +0.40 mW), and was not traced.
+* The slack before repair leaves the wires as they are after repair, and
+  the global-route estimate was taken on the final layout, not on the one
+  that the route step repaired. Why the tree builder tapped the frame-0
+  SRAMs at the registers' level was not traced into the builder.
+* The 28 cells at the control port and the result outputs, the 11 more
+  from ``clk`` to ``ctl_clk`` and the 24 fewer inside ``clk``, at the
+  stream inputs and at the scan ports were not traced.
