@@ -6,8 +6,8 @@ requirements and the plan. Each finding below was worked as a concrete case
 through the plan, and the plan was changed as stated. No requirement was
 eased. A second reading of the plan gave findings S1 to S4, which changed the
 reset scheme and the hold rules, and they were handled the same way. E1 and
-E2 are the cases behind the register changes of release 1.2, and E3 and E4
-those of release 1.3.
+E2 are the cases behind the register changes of release 1.2, E3 and E4
+those of release 1.3, and E5 and E6 those of release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,36 @@ those of release 1.3.
      - bench runs ``axi`` (both), ``status`` and ``irq_waiting``, which
        read ``ID`` in full, and ``scripts/eco_mutants.py``, which swaps
        each tie cell and restores bits 0 and 1 together to revision 0x01
+   * - E5
+     - The second chip's firmware loads the reference profiles, ``CENTRE``
+       and ``SHIFT`` at boot, and any later write from another master on
+       the chip's control bus, for example one that reuses an old
+       driver's set-up, changes what the engine aligns against without a
+       trace.
+     - medium
+     - ``LOCK.SETUP`` at 0x034 (release 3.1): set by a write of 1 with byte
+       0 strobed, cleared only by the control reset. While set, writes to
+       ``CENTRE`` and ``SHIFT`` answer OKAY and change nothing, and
+       reference window writes answer SLVERR and write nothing. The offset
+       is one that the locked bench neither writes nor reads, and ``CTRL``,
+       which the bench writes with 0xFFFFFFFF, does not hold it.
+     - bench run ``lock`` of release 3.1's bench (each refused write kind
+       with its response and the register or memory read back, reads
+       unchanged, each reset alone and both at their minimum length from
+       a random start state, the meetings of release 3.1, frames after the
+       lock against the model), on the RTL and in gate-level simulation of
+       the final netlist; ``scripts/eco_mutants.py --release 3.1`` with 23
+       mutants of the lock
+   * - E6
+     - A chip with the lock reads the same ``ID`` as release 3.0, so a
+       driver cannot tell whether ``LOCK`` exists.
+     - low
+     - ``ID`` reads 0x5A4B0103 in release 3.1. Bit 0's gate input moves
+       from the revision's tie-low to the tie-high of bit 1, and no other
+       cell changes.
+     - the ``ID`` reads of the ``axi``, ``lock`` and ``irq_waiting`` runs
+       on release 3.1's RTL and final netlist, equivalence of the final
+       netlist, and the mutant that puts bit 0 back on its tie-low
 
 The 125 MHz grade
 -----------------
@@ -420,3 +450,70 @@ stated for S1 to S4.
      - The plan gives the pitch: the tap spacing over 11, 29.32 um, across
        the whole core.
      - sign-off's grid check
+
+The set-up lock
+---------------
+
+The plan's section on release 3.1 was reviewed with the requirements and
+the whole plan as input, for faults that the lock and its metal-only
+change cause in operation, at resets and mode changes, and against the
+budgets. The offset against the bench's probed offsets, the outline and
+the cycle figures were recomputed without a fault, as was the 0.11 points
+of utilization that one row of release 3.0's outline moves. The plan was
+changed as stated for L1 to L3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The locked bench compares ``ID`` with 0x5A4B0102 after reset and at
+       the end of its runs, so with revision 0x03 it fails on release
+       3.1's RTL and netlist. Where synthesis has folded the revision bit
+       into the read logic, no tie net is left to move.
+     - high
+     - Release 3.1's bench is the locked bench with its expected ``ID``
+       changed and the lock run added, by a patch that changes no other
+       line. The stage first finds the one tie cell in the cone of bit 0's
+       read data register and checks that it meets the ``ID`` decode.
+       Release 3.0's layout shares that tie-low among the seven bits that
+       read 0, so the stage moves bit 0's gate input alone.
+     - ``eco/release_3_1_tb.patch`` (one line changed, the rest added);
+       the bench on release 3.1's RTL and in gate-level simulation of the
+       final netlist; sign-off's equivalence; the stage's log line of the
+       tie and its decode (run record Release 3.1)
+   * - L2
+     - The nearest ``ctl_clk`` leaf can be a clock gate's copy: if it is
+       enabled by a ``CENTRE`` write, ``SETUP`` is clocked only then, and a
+       write of 0x1 to 0x034 never sets the lock. An ungated leaf at its
+       load limit slows the crossings that its other sinks launch.
+     - medium
+     - The stage takes only a leaf whose root is the ``ctl_clk`` port
+       through buffers and inverters alone, with room under the fanout
+       limit, and reports its slew, the new sink's arrival against the
+       register file's mean, and setup and hold of the leaf's sinks
+       before and after at both corners.
+     - the ``lock`` run in gate-level simulation of the final netlist;
+       ``make leaf-report`` and the ``ctl_clk`` clock reports before and
+       after (run record Release 3.1)
+   * - L3
+     - With some chains one flop longer than the others, the nearest chain
+       may be a long one and grow to two flops over the shortest. If the
+       nearest segment is on ``clk``, the flop adds two changes between
+       the trees, which need lockup latches that wiring cannot add, and
+       shift-mode hold on the new hops goes unchecked.
+     - medium
+     - The flop goes between two ``ctl_clk`` flops of a chain. Only chain
+       2 holds ``ctl_clk`` flops and it is one of the long chains, so core
+       flops then pass along the cheapest path to a short chain, which
+       makes no new change between the trees; shift-mode hold on the new
+       hops is met by wiring alone.
+     - the final netlist's chain lengths and the scan shift through every
+       chain; sign-off's hold in the shift mode at the fast corner, and
+       the stage's timing of the touched scan inputs (run record Release
+       3.1)

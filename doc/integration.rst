@@ -779,3 +779,79 @@ Release 3.0 draws 52.99 mW in sign-off's virus window against release
 that power, and 0.602% at the clock-tree cells (run record Release 3.0).
 The chip's power plan takes these figures. The drop of the block adds to
 the chip grid's own, within the chip's share of the 2% limit.
+
+Release 3.1
+-----------
+
+Release 3.1 is the routed layout of release 3.0 with its signal wiring
+changed alone, by a scripted metal-only ECO (``flow/metal_eco.tcl`` with
+``eco/lock_patch.tcl``). It adds ``LOCK.SETUP`` at 0x034, which the
+firmware sets after it has loaded the reference profiles, ``CENTRE`` and
+``SHIFT``, and layout revision 0x03. A spare flop of the register file and
+21 gates of three control groups are wired in. No cell was added, removed,
+moved or resized, fill included, and the die, core, pins, pin order,
+supply landings and power grid are release 3.0's (sign-off's frozen check
+against release 3.0's final DEF, run record Release 3.1).
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 3.0
+   * - register map
+     - ``ID`` reads 0x5A4B0103. ``LOCK`` at 0x034, bit 0 ``SETUP``, is set
+       by a write of 1 and cleared only by ``ctl_rst_n``; while it is set,
+       writes to ``CENTRE`` and ``SHIFT`` change nothing and reference
+       window writes are answered with SLVERR. The interface document
+       specifies it, with its resets and where requests meet
+   * - masks
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5,
+       nine masks. The cells' own layers up to the contacts, TopVia1,
+       TopMetal1, TopVia2 and TopMetal2 are unchanged
+   * - abstract, pin order
+     - none: both equal release 3.0's (``compare_3_0.txt`` in the views)
+   * - GDS, netlist, SPEF
+     - new: the same cells with 54 nets rewired and 3 other nets moved by
+       the router
+   * - timing models, constraints
+     - new, with the differences that ``compare_3_0.txt`` lists; the port
+       budgets are unchanged and met
+   * - scan
+     - the new flop joined chain 2 and two core flops changed chains, all
+       by wiring. The chains keep 577 or 578 flops, but the chip's scan
+       patterns must be made again from the new netlist
+   * - IR maps
+     - redrawn from release 3.1's sign-off
+   * - RTL
+     - release 3.1's RTL, a view of its own (below)
+
+The chip takes again the GDS, the netlist, the SPEF, the timing models,
+the constraints, the IR maps and its own scan patterns, all from
+``make views`` (``build/zelkova_rae_sq_metal/views``). The abstract and the
+pin order stay as they are.
+
+RTL of release 3.1
+~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and ``design.json`` hold release 3.0's sources, which
+are release 2.1's. ``make rtl-3.1`` writes release 3.1's sources to
+``build/zelkova_rae_sq_metal/src`` by applying ``eco/release_3_1_rtl.patch``
+and ``eco/release_3_1_tb.patch`` to a copy, and ``make views`` puts its
+RTL into the views as ``rtl/``. The chip's simulation takes the files of
+that copy's ``design.json`` ``files`` list, in that order, with the kit's
+models of the standard cells and SRAMs, as for earlier releases.
+
+Spare cells after release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Zelkova-RAE plan, section The set-up lock, lists each function of the
+change with its cells, group and distance. After it, the control groups
+``spare_control_00``, ``03`` and ``05`` are whole, ``01`` keeps an
+inverter, the buffer, the flop and its tie cells, and ``02`` and ``04``
+keep the buffer, the flop and the tie cells. The register file keeps two
+spare flops (``spare_regs_00`` and ``01``), and 133 of its 135 flops lie
+within 150 um of a free spare flop, the farthest (``u_regs.write_ready``)
+195.7 um away. Every group of the other units is whole.

@@ -1342,3 +1342,156 @@ At 8.0 ns and the slow corner with OCV, and hold at the fast corner too:
 * starting utilization 55.95% with the spares, 8 scan chains within one
   flop, spare groups spread by release 2.1's rule and a spare flop within
   150 um of every register-file flop.
+
+The set-up lock (release 3.1)
+-----------------------------
+
+The second chip's firmware loads the reference profiles, ``CENTRE`` and
+``SHIFT`` once at boot and then locks them, so that no later write from
+another master on the chip's control bus changes what the engine aligns
+against. Release 3.1 adds ``LOCK.SETUP`` at 0x034 and layout revision 0x03
+to release 3.0's routed layout by a change of its signal wiring alone. The
+function, its reset rules and where requests meet are given in the
+Zelkova-RAE interface, sections Registers and Where requests meet.
+Releases 3.0, 2.1, 2.0 and 1.3 stay signed off and buildable from the same
+checkout.
+
+Sources
+~~~~~~~
+
+``rtl/`` keeps release 3.0's RTL, which is release 2.1's, so that make
+rebuilds release 3.0's database from it. Release 3.1's change is
+``eco/release_3_1_rtl.patch``, a register and its gating in
+``rae_regfile.sv`` and bit 0's tie-high in ``rae_revision.sv``, and its
+bench is ``eco/release_3_1_tb.patch`` on the locked bench, which changes
+only the expected ``ID`` and adds the ``lock`` run. make applies both to a
+copy (``make rtl-3.1`` writes it, with the grade's design file), which is
+what the release's synthesis, equivalence, bench, coverage and mutants
+read. A bench holds at most 12 runs in sign-off, so the ``lock`` run takes
+the place of the ``status`` run, whose meetings of a ``STATUS`` read with
+a waiting last beat the two ``races`` runs repeat; the ``status`` run is
+kept as an extra bench of release 3.1's configuration.
+
+Layout
+~~~~~~
+
+The stage starts from release 3.0's final database only once its DEF gives
+the layout digest of the signed-off one (``eco/release_3_0.digest``). The
+patch ``eco/lock_patch.tcl`` finds its objects by what their gates take,
+not by the names that synthesis gave them:
+
+* ``ID`` bit 0: the tie cell in the cone of the read data register of bit
+  0. Release 3.0's layout drives the seven bits that read 0 from one
+  tie-low, so only the gate input of bit 0 moves, to the tie-high of bit 1.
+  A spare tie-high would serve too, but it drives nothing in release 3.0
+  and the frozen check counts it as a cell added once it is connected.
+* the set term: the write fire, address bits 11:10 and 9:6 low, and bit 3
+  low with bit 2 high, each from the decode gates that the other registers
+  share, ANDed with bits 5 and 4, ``s_axil_wstrb[0]`` and
+  ``s_axil_wdata[0]``, and ORed with the lock itself;
+* ``CENTRE`` and ``SHIFT``: the decode nets that serve those registers and
+  no other, taken as far back as they go (the ``CENTRE`` select and the two
+  byte enables of ``SHIFT``), each ANDed with the inverted lock;
+* the window refusal: the one gate behind ``STATUS.READY``'s repair cells
+  that also takes the write address and reaches the window request, whose
+  ready input is ANDed with the inverted lock;
+* the read data of bit 0: the term of 0x034 with the lock, ORed into the
+  read value at the first o21ai between the read data register and ``ID``'s
+  tie, ahead of its read-accept input.
+
+Each gate comes from the nearest control group with a free cell of its
+kind, in the order of the table. The distance is from the cell to the
+nearest cell that it is wired to (``8_metal/spare_use.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - group
+     - cells
+     - distance (um)
+   * - ``LOCK.SETUP``
+     - ``spare_regs_02``
+     - flop
+     - 153.7
+   * - the lock inverted
+     - ``spare_control_04``
+     - ``inv_b``
+     - 14.2
+   * - set term
+     - ``spare_control_04``, ``02``
+     - both nand2, nor2, a22oi and ``inv_a`` of 04, both nand2 and nor2 of 02
+     - 1.9 to 12.8
+   * - ``CENTRE`` and ``SHIFT`` enables
+     - ``spare_control_04``, ``02``, ``01``
+     - the mux of each
+     - 14.2, 302.4, 3.8
+   * - window refusal
+     - ``spare_control_01``, ``02``
+     - ``nand2_a`` of 01, ``inv_b`` of 02
+     - 3.8, 442.0
+   * - read data bit 0
+     - ``spare_control_01``, ``02``
+     - ``nand2_b``, nor2, a22oi and ``inv_a`` of 01, a22oi and ``inv_a`` of 02
+     - 1.9 to 10.6
+
+The register file lies at the top of the spine and ``spare_control_04``
+among its cells, but a group holds eight gates, so the lock takes the two
+next groups too, 300 and 500 um away. Every path through them has more
+than 5 ns of setup margin on the 16 ns control clock.
+
+The flop takes the ungated ``ctl_clk`` leaf with room nearest to it,
+counted together with its distance from the logic that it joins:
+``clknet_leaf_14_ctl_clk``, which clocks only the lockup latch of chain 2
+and so runs in every ``ctl_clk`` cycle. Its reset is the nearest reset net
+of the control domain with room, and its scan enable the nearest
+``scan_en`` net. Only chain 2 holds ``ctl_clk`` flops, and it is one of
+the long chains (578 flops, against 577 for chains 5 and 7), so the flop
+goes between two ``ctl_clk`` flops of chain 2 and two core flops then pass
+along the cheapest path to chain 5, which leaves chains of 578 and one of
+577 with no new change between the clock trees.
+
+What the control groups and the register file's spare flops still offer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - free cells
+   * - ``spare_control_00``, ``03``, ``05``
+     - all 11
+   * - ``spare_control_01``
+     - ``inv_b``, buffer, flop, tiehi, tielo
+   * - ``spare_control_02``, ``04``
+     - buffer, flop, tiehi, tielo
+   * - ``spare_regs_00``, ``01``
+     - flop
+
+With ``spare_regs_02`` in use, 133 of the register file's 135 flops keep a
+free spare flop within 150 um, and the farthest, ``u_regs.write_ready``,
+lies 195.7 um from one (``spare_control_04_flop``). Any of the three spare
+flops of the register file would leave 173.9 to 223.2 um, so the 150 um
+reach of release 3.0 holds only until the first of them is used, and
+release 3.1 reports it rather than holding it.
+
+Targets
+~~~~~~~
+
+At 8.0 ns and the slow corner with OCV, and hold at the fast corner too:
+
+* SIGNOFF PASS of ``zelkova_rae-sq-metal`` under release 3.0's locked
+  limits, with the frozen check against release 3.0's final DEF keeping
+  ports, placement, base layers, pins, pin order, outline and the top
+  metals, and cells added, removed, moved and resized at 0; DRC, LVS and
+  antennas clean;
+* worst setup at least +0.15 ns, hold at least +0.03 ns, result outputs at
+  least +0.9 ns, and setup and hold by path group at both corners beside
+  release 3.0's, with the control-port paths through the new logic apart;
+* insertion delay at most 3.0 ns and skew at most 0.6 ns on both clocks at
+  three corners;
+* static drop at most 2% a rail and 1.5% at the clock-tree cells at 1.25
+  times power, in the virus and store windows;
+* frame average at most 36.0 mW and virus window at most 56.7 mW; cycles at
+  41,650 and 41,649;
+* 8 scan chains within one flop, the new flop included, shifted through in
+  the final netlist.

@@ -1,0 +1,184 @@
+Release 3.1
+===========
+
+Release 3.1 adds the set-up lock, ``LOCK.SETUP`` at 0x034, and layout
+revision 0x03 to release 3.0's routed layout by a change of its signal
+wiring alone (the Zelkova-RAE plan, section The set-up lock). It is the
+first change to use a spare flop of the register file. This record gives
+the sources, the metal-only stage with its spare cells, clock leaf and
+scan chain, the sign-off runs, release 3.0's figures beside release
+3.1's, and what failed or went unchecked.
+
+Sources and bench
+-----------------
+
+``rtl/`` stays release 3.0's, and make applies ``eco/release_3_1_rtl.patch``
+and ``eco/release_3_1_tb.patch`` to a copy in
+``build/zelkova_rae_sq_metal/src``. The bench patch changes one line of the
+locked bench, the expected ``ID``, and adds the rest::
+
+   -  localparam logic [31:0] ID_VALUE     = 32'h5A4B_0102;
+   +  localparam logic [31:0] ID_VALUE     = 32'h5A4B_0103;
+
+Sign-off takes at most 12 bench runs and the design file holds 12, so the
+``lock`` run takes the place of the ``status`` run, whose meetings the two
+``races`` runs repeat; the ``status`` run stays in release 3.1's
+configuration as an extra bench, which runs in every ordinary sign-off
+but not at a release. With the patched bench, sign-off's design, bench and
+coverage checks passed on the patched sources (100% of lines and
+branches), the locked bench on the patched RTL failed on the ``ID`` reads
+alone (33 failing checks in the ``axi``, ``status`` and ``irq_waiting``
+runs), and the patched bench on release 3.0's RTL failed on ``ID`` and in
+the ``lock`` run, as both must.
+
+``scripts/eco_mutants.py --release 3.1`` plants 23 mutants of the lock and
+the revision bit in copies of the patched sources and runs the two ``lock``
+runs at 8.0 ns on each. In the closing run (``make lock-mutants``)::
+
+   caught      05 LOCK never set: +test=lock +seed=21 +period_ns=8.0: BENCH FAIL 781 of 10124 checks
+   caught      13 CENTRE not gated by LOCK: +test=lock +seed=21 +period_ns=8.0: BENCH FAIL 555 of 10122 checks
+   caught      15 reference writes not refused by LOCK: +test=lock +seed=21 +period_ns=8.0: BENCH FAIL 419 of 10124 checks
+   caught      23 revision bit 0 back to tielo (0x02): +test=lock +seed=21 +period_ns=8.0: BENCH FAIL 6 of 10122 checks
+   eco mutants: 22 caught, 0 survived, 1 equivalent survived, 0 not run, of 23 in 63 s
+
+The equivalent one sets the lock on the write fire instead of the write
+slot, which differ only for window and core addresses, and 0x034 is
+neither.
+
+Start
+-----
+
+The run rebuilt release 3.0 from ``rtl/`` and its scripts and held its DEF
+to the digest of the signed-off layout, taken from the release 3.0 closing
+run at 80f628c::
+
+   PASS build/zelkova_rae_sq/7_final/zelkova_rae.def equals the layout of eco/release_3_0.digest
+
+The check failed, as it must, on release 2.1's final DEF (``FAIL ... DIEAREA,
+ROW, TRACKS, VIAS, COMPONENTS, PINS, SPECIALNETS, NETS differ``).
+
+Metal-only stage
+----------------
+
+``flow/metal_eco.tcl``, the stage of release 1.3, applies
+``eco/lock_patch.tcl`` to release 3.0's final database, routes the touched
+nets incrementally and checks that every cell, fill included, keeps its
+master, place and orientation. Its lines in the closing run's log::
+
+   eco: 110347 start cells
+   eco: ID bit 0 reads the tie-low _29514__1720 on net1720 at _29339_/B1 with the ID decode, a net shared with 6 other pins
+   eco: LOCK.SETUP is spare_regs_02_flop, clocked from clknet_leaf_14_ctl_clk, 18.1 um away
+   eco: _02625_ enables 32 CENTRE and SHIFT registers, now gated by the lock
+   eco: _03948_ enables 5 CENTRE and SHIFT registers, now gated by the lock
+   eco: _03960_ enables 5 CENTRE and SHIFT registers, now gated by the lock
+   eco: window writes refused at _27871_/C while the lock is set
+   eco: LOCK read into _29350_/A2 on the way to u_regs.s_axil_rdata\[0\]$_DFFE_PP0P_
+   eco: ID bit 0's pin _29339_/B1 moved from net1720 of _29514__1720 to net5876 of _29381__5876, bit 1's tie-high
+   eco: spare_regs_02_flop reset from net16810 (_29352_), scan enable net6352
+   eco: scan chain lengths 578 578 578 578 578 577 578 577 before, 578 578 578 578 578 578 578 577 after
+   eco: spare_regs_02_flop into chain 2 after u_regs.rresp_error$_DFFE_PP0P_, before u_regs.s_axil_rdata\[18\]$_DFFE_PP0P_, 24.5 um away
+   eco: u_store.read_address\[17\]$_DFFE_PP_ moved from chain 2 to chain 0 after u_store.read_request\[0\]$_DFF_PP0_, 166.1 um more wire
+   eco: u_store.select_enable\[1\]$_DFF_PP0_ moved from chain 0 to chain 5 after u_store.rd_pix\[1\]$_DFF_P_, 247.8 um more wire
+   eco: 21 spare cells used, 54 nets touched
+   eco: routed 54 touched nets, 33 of them with old wires
+   eco: every cell as it was, 21 spare cells put to use
+
+Revision bit 0 (L1). Release 3.0's synthesized netlist holds the eight
+revision tie cells, but its layout drives the seven bits that read 0 from
+one tie-low with seven loads. The stage found the one tie cell in the cone
+of the read data register of bit 0, checked that it is a tie-low and that
+the gate it feeds there (``_29339_``, an a22oi) takes the ``ID`` read
+decode as its partner input, and moved that pin alone. A first version
+took a spare tie-high for it; the frozen check then read
+``cells_added 1``, because the spare tie-high drives nothing in release
+3.0's layout, so the pin now goes to the tie-high of bit 1, and the figure
+reads 0.
+
+The functions and their cells are listed in the plan's section The set-up
+lock (``8_metal/spare_use.txt``). The register file holds only 8 gates of
+``spare_control_04``, so the lock also takes cells of ``spare_control_02``
+and ``01``, about 300 and 500 um away; the longest new wires are the mux
+of a ``CENTRE`` enable (302 um to its nearest neighbour) and the inverter
+of the window refusal (442 um).
+
+Changes seen by the frozen check and ``scripts/route_changes.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure or item
+     - value
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0, 0, 0, 0
+   * - ``nets_rerouted``
+     - 55: 54 whose pins changed and one moved to make way
+   * - ports, placement, ``base_layers``, pins, pin order, outline
+     - 0 changes each
+   * - layers TopVia1, TopMetal1, TopVia2, TopMetal2
+     - 0 changes each
+   * - supply nets
+     - unchanged
+
+The router moved ``net6043`` (x 835.2 to 962.4 um, y 1,919.8 to 1,926.0
+um, beside the new flop), which keeps setup +7.252 ns and hold +0.540 ns
+at the slow corner and +7.534 and +0.188 ns at the fast one on the router's
+extraction, so it lies on no path within 0.1 ns of its limit. The 56
+touched endpoints, D and scan inputs, all met setup and hold at both
+corners. The least margins were setup +0.975 ns at the slow corner
+(``u_regs.s_axil_rdata[0]``, through the read term of ``spare_control_01``
+and ``02``) and hold +0.147 ns at the fast corner
+(``u_regs.s_axil_bvalid``, behind the window refusal). No repair cell was
+needed, so no spare buffer or inverter pair was used for timing.
+
+Clock leaf (L2)
+---------------
+
+The flop took ``clknet_leaf_14_ctl_clk``, whose root is the ``ctl_clk``
+port through buffers alone and whose only sink was the lockup latch of
+chain 2, so it runs in every ``ctl_clk`` cycle. ``make leaf-report``
+extracts both layouts in sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0, slow / fast
+     - release 3.1, slow / fast
+   * - sinks
+     - 1 (``scan_lockup_0``)
+     - 2 (with ``spare_regs_02_flop``)
+   * - slowest edge at a sink
+     - 0.040 / 0.018 ns
+     - 0.051 / 0.023 ns
+   * - arrival at the sinks against the register file's mean
+     - -0.003 / -0.000 ns
+     - +0.006 / +0.004 ns
+   * - register file's mean ``ctl_clk`` arrival
+     - 1.716 / 0.734 ns
+     - 1.718 / 0.734 ns
+   * - setup from the latch, into ``clk`` registers
+     - +5.406 / +6.426 ns
+     - +5.391 / +6.420 ns
+   * - hold at the latch
+     - +0.561 / +0.196 ns
+     - +0.540 / +0.188 ns
+   * - setup from the lock, hold at its data input
+     - 
+     - +9.862 ns and +0.898 ns / +13.377 ns and +0.320 ns
+
+Scan chain (L3)
+---------------
+
+Only chain 2 holds ``ctl_clk`` flops, and it was one of the six chains of
+578. The flop went between ``u_regs.rresp_error`` and
+``u_regs.s_axil_rdata[18]``, both on ``ctl_clk`` leaves, and two core
+flops then moved along the cheapest path to chain 5, one of the two chains
+of 577, each between two core flops that it now drives directly. No
+lockup latch was needed and none was added. The scan shift through the
+final netlist passed every chain::
+
+   PASS chains: 4623 of 4623 scan flops on a chain, lengths 578, 578, 578, 578, 578, 578, 578, 577
+
+Shift-mode hold at the fast corner on the new hops is in sign-off's slack
+check and in the stage's timing of the touched scan inputs, which met hold
+at both corners.
