@@ -310,34 +310,13 @@ reconnect $lock_flop D $next
 # come from an AND of its terms (an and or nor gate), so that its high
 # level is a write.
 proc serves_only {net pattern depth} {
-  set seen [dict create $net 1]
-  set level [list $net]
-  set count 0
-  for {set step 0} {$step < $depth && [llength $level]} {incr step} {
-    set next {}
-    foreach current $level {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[is_sequential $load] || [[$load getMaster] getType] ne "CORE"} {
-          if {![regexp $pattern [$load getName]]} {
-            return 0
-          }
-          incr count
-          continue
-        }
-        set output [[output_iterm $load] getNet]
-        if {$output ne "NULL" && ![dict exists $seen $output]} {
-          dict set seen $output 1
-          lappend next $output
-        }
-      }
+  set registers [fanout_registers $net $depth]
+  foreach inst $registers {
+    if {![regexp $pattern [$inst getName]]} {
+      return 0
     }
-    set level $next
   }
-  return [expr {$count > 0}]
+  return [expr {[llength $registers] > 0}]
 }
 
 set setup_pattern {^u_regs\.(centre|shift)_}
