@@ -119,3 +119,23 @@ zelkova_rae-sq,setup_slack_ns,0.313641
 zelkova_rae-sq,synth_cells,31510
 zelkova_rae-sq,timed_endpoints,24122
 zelkova_rae-sq,wire_length_um,2.98541e+06
+zelkova_rae-sq-metal,bench_frame_cycles,41650
+zelkova_rae-sq-metal,bench_pass2_from_ns,615345
+zelkova_rae-sq-metal,bench_pass2_to_ns,719344
+zelkova_rae-sq-metal,bench_result_latency_cycles,41649
+zelkova_rae-sq-metal,bench_virus_from_ns,206809
+zelkova_rae-sq-metal,bench_virus_to_ns,239560
+zelkova_rae-sq-metal,cell_area_um2,662733
+zelkova_rae-sq-metal,core_area_um2,3.6758e+06
+zelkova_rae-sq-metal,die_area_um2,3.74562e+06
+zelkova_rae-sq-metal,die_aspect_ratio,1
+zelkova_rae-sq-metal,excepted_endpoints,8
+zelkova_rae-sq-metal,exceptions,9
+zelkova_rae-sq-metal,hold_slack_ns,0.054702
+zelkova_rae-sq-metal,max_delays_ns,24
+zelkova_rae-sq-metal,period_ns,8
+zelkova_rae-sq-metal,power_mw,53.0059
+zelkova_rae-sq-metal,setup_slack_ns,0.313641
+zelkova_rae-sq-metal,synth_cells,32391
+zelkova_rae-sq-metal,timed_endpoints,24127
+zelkova_rae-sq-metal,wire_length_um,2.99642e+06
