@@ -480,6 +480,59 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 3.0`_
+   * - release 3.1, first metal-only stage with a spare tie-high for ``ID`` bit 0
+     - 4ea8e29
+     - stage passed; sign-off's frozen check counted ``cells_added 1``
+     - +0.314
+     - 0
+     - +0.0547
+     - none
+     - 0
+     - 662,733
+     - `release 3.1`_
+   * - release 3.1 closing run, make signoff SIGNOFF_FLAGS='-j 4 --record'
+     - 607cd0d
+     - SIGNOFF PASS (29 passed), project checks and reports passed,
+       release 3.0 rebuilt to its digest
+     - +0.314
+     - 0
+     - +0.0547
+     - none
+     - 0
+     - 662,733
+     - `release 3.1`_
+   * - release 3.1, signoff run --release
+     - aa47105
+     - SIGNOFF PASS (31 passed, lock and record included)
+     - +0.314
+     - 0
+     - +0.0547
+     - none
+     - 0
+     - 662,733
+     - `release 3.1`_
+   * - releases 3.0 and 2.1, make signoff RELEASE=3.0 and 2.1, -j 3
+     - 607cd0d
+     - SIGNOFF PASS (30 passed) each, layouts of 2.1 and 2.0 equal to
+       their digests, load at most 13.6
+     - +0.314, +0.251
+     - 0
+     - +0.0575, +0.054
+     - none
+     - 0
+     - 662,733, 681,220
+     - `release 3.1`_
+   * - releases 2.0 and 1.3, make signoff RELEASE=2.0 and 1.3, -j 5
+     - 835b780
+     - SIGNOFF PASS (30 passed) each, layouts of 1.1 and 1.2 equal to
+       their digests; load up to 21.4 for 18 minutes
+     - +0.161, +0.531
+     - 0
+     - +0.0317, +0.0612
+     - none
+     - 0
+     - 
+     - `release 3.1`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
@@ -496,3 +549,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _release 2.0: release_2_0.rst
 .. _release 2.1: release_2_1.rst
 .. _release 3.0: release_3_0.rst
+.. _release 3.1: release_3_1.rst

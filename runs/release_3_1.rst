@@ -182,3 +182,188 @@ final netlist passed every chain::
 Shift-mode hold at the fast corner on the new hops is in sign-off's slack
 check and in the stage's timing of the touched scan inputs, which met hold
 at both corners.
+
+Closing run
+-----------
+
+``make signoff SIGNOFF_FLAGS='-j 4 --record'`` was run from a fresh clone
+of commit 607cd0d with an empty build folder, on 4 threads (8 for the
+detailed router and the metal-only stage, 4 for sign-off). It synthesized
+``rtl/`` at 8.0 ns, laid release 3.0 out to the GDS and held it to its
+digest, ran the metal-only stage with its timing report at both corners,
+synthesized release 3.1's sources, ran the lock mutants, the leaf report,
+the clock report of both clocks at three corners, the four-state reset
+check, the spare reach, the floorplan check of the routed DEF, the scan
+shift through every chain of the final netlist, the whole sign-off run,
+the drop at the clock-tree cells, power and drop at the store window, the
+IR maps, the slack by path group, the port paths, hold cells, clock-tree
+power, the frame power by phase and the hand-off views with their check
+and their comparison with release 3.0's. Every step passed, in 124 min 42
+s. The sign-off report's last lines::
+
+   PASS  gatesim      24 of 24 items passed, 5105 s
+   PASS  mutants      2 of 2 items passed, 5494 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS zelkova_rae-sq-metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The record check is not applicable in a run with ``--record``, which wrote
+the ``zelkova_rae-sq-metal`` rows of ``runs/signoff.csv``, and lock was not
+applicable because the clone stands outside the project's working folder.
+The view check and the comparison with release 3.0's views::
+
+   PASS views: 2652 arcs at 3 corners within 5 ps optimistic and 10 ps pessimistic, abstract as the DEF
+   PASS: zelkova_rae.lef but for its antenna figures, pin_order.csv but for its budgets equal
+
+``views/compare_3_0.txt`` lists every other difference: the GDS, netlist
+and SPEF of the change, the timing models (table indices in the sixth
+digit and the arcs of ``s_axil_*``, within 0.01 ps on the hold arcs of the
+check), the constraints, whose port delays count from another register at
+the mean arrival (``u_gather.nb_tag[1]`` in place of a correlator lane
+register), and the new IR maps and RTL.
+
+Release run
+-----------
+
+``signoff run signoff/zelkova_rae_sq_metal.toml --release -j 3`` then ran
+on that layout from a checkout of commit aa47105, which adds the run's
+``runs/signoff.csv`` rows and IR maps, beside the locked limits, with 3
+cores beside two other sign-off runs, in 84 min 40 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 5071 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS zelkova_rae-sq-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release the kit's extra DRC rules are not run and the extra benches
+do not count, so the ``status`` run and ``tests/power`` count in the
+ordinary run above alone.
+
+Figures against release 3.0
+---------------------------
+
+Release 3.0's figures are from its closing run at 80f628c, release 3.1's
+from the closing run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - setup slack, worst (a correlator lane, slow corner)
+     - +0.314 ns
+     - +0.314 ns
+   * - hold slack, worst (an SRAM input, fast corner)
+     - +0.0575 ns
+     - +0.0547 ns
+   * - result outputs, setup at the slow corner
+     - +1.611 ns
+     - +1.545 ns
+   * - ``clk`` insertion, skew at slow / typical / fast
+     - 1.702 / 0.550, 1.085 / 0.336, 0.732 / 0.227 ns
+     - 1.713 / 0.561, 1.092 / 0.343, 0.736 / 0.230 ns
+   * - ``ctl_clk`` insertion, skew at slow / typical / fast
+     - 1.638 / 0.009, 1.035 / 0.008, 0.701 / 0.008 ns
+     - 1.643 / 0.012, 1.038 / 0.010, 0.703 / 0.009 ns
+   * - virus-window power, drop at 1.25 x (VDD, VSS), at clock cells
+     - 52.99 mW, 0.602%, 0.410%, 0.602%
+     - 53.01 mW, 0.602%, 0.410%, 0.602%
+   * - store window power, drop at 1.25 x, at clock cells
+     - 31.66 mW, 0.236%, 0.235%
+     - 31.67 mW, 0.236%, 0.235%
+   * - whole-frame average of the workload
+     - 32.33 mW
+     - 32.34 mW
+   * - hold cells
+     - 801
+     - 801
+   * - result latency, frame interval
+     - 41,649, 41,650 cycles
+     - 41,649, 41,650 cycles
+   * - scan chains
+     - 6 of 578 and 2 of 577 flops
+     - 7 of 578 and 1 of 577 flops, the lock included
+   * - spare flop within reach of every register-file flop
+     - 115.7 um
+     - 195.7 um (133 of 135 within 150 um)
+
+Slack by path group (``make margins``, sign-off's parasitics), in ns,
+release 3.0 then release 3.1, setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - func, slow corner
+     - func, fast corner
+   * - SRAM inputs
+     - 1.024 / 0.211, 1.010 / 0.206
+     - 5.214 / 0.060, 5.208 / 0.055
+   * - SRAM reads, 512x64 and 256x32
+     - 0.438, 0.850; 0.438, 0.849
+     - 5.007, 5.244; 5.008, 5.245
+   * - stream inputs
+     - 0.236 / 0.144, 0.236 / 0.142
+     - 0.642 / 0.054, 0.642 / 0.054
+   * - stream and result outputs
+     - 1.611 / 0.380, 1.545 / 0.306
+     - 2.778 / 0.126, 2.779 / 0.124
+   * - control port
+     - 2.229 / 0.407, 0.635 / 0.407
+     - 5.707 / 0.128, 5.296 / 0.128
+   * - ``clk`` to ``ctl_clk``, ``ctl_clk`` to ``clk``
+     - 0.647, 1.809; 0.645, 1.801
+     - 2.279, 5.269; 2.278, 5.267
+   * - gather, correlator, rest
+     - 0.721, 0.314, 0.770; 0.720, 0.314, 0.770
+     - 2.707, 2.937, 2.545; 2.707, 2.935, 2.547
+   * - scan (shift mode)
+     - 17.464 / 0.144, 17.449 / 0.142
+     - 18.454 / 0.054, 18.448 / 0.054
+
+Three groups lost more than 10 ps:
+
+* The control port, through the new logic: its worst setup, 0.635 ns at
+  the slow corner, is ``u_regs.s_axil_rdata[0]`` from the read address
+  through the read term in ``spare_control_01`` and ``02``, 300 and 500 um
+  west of the register file and back, and the window refusal and set term
+  take the same groups. Its hold is unchanged (+0.407 and +0.128 ns). The
+  stage's own timing of the touched endpoints gives these paths apart
+  (``8_metal/metal_report_slow.txt`` and ``_fast.txt``).
+* The result outputs, by the constraints' reference register: the output
+  paths are the same (``res_data[28]`` arrives at 3.552 ns in both), but
+  the register nearest the mean ``clk`` arrival, from which the output
+  budget counts, is now ``u_gather.nb_tag[1]`` in place of a correlator
+  lane register, since the mean moved by 4 ps; it shares less of the
+  tree with the result registers, so the common-path credit falls from
+  0.108 to 0.038 ns. The target of +0.9 ns is met.
+* The SRAM inputs at the slow corner, by 14 ps of setup: the launch of
+  ``u_store.write_slot[0]`` is 14.7 ps later because two ``clk`` trunk
+  nets, driven by ``clkbuf_2_1_0_clk`` and ``clkbuf_5_16_0_clk``, carry
+  12 fF more in sign-off's extraction (0.1169 to 0.1292 and 0.2550 to
+  0.2674 pF), while the leaf itself is unchanged. The ECO routed no clock
+  net, so the added capacitance is likely the coupling of the change's new
+  wires in the north band, which run from the register file to the spare
+  groups 300 and 500 um west; that they lie beside those trunk nets was
+  not shown. The same shift moves the worst hold, an SRAM input at the
+  fast corner, by 2.8 ps, and the ``clk`` skew by 11 ps.
+
+What failed or went unchecked
+-----------------------------
+
+* The first stage took a spare tie-high for revision bit 0, and the frozen
+  check counted ``cells_added 1``; bit 0 now uses bit 1's tie-high.
+* The spare reach of 150 um no longer holds after the change: the
+  farthest register-file flop, ``u_regs.write_ready``, is 195.7 um from a
+  free spare flop. Release 3.1 reports the reach and does not hold it.
+* A bench holds at most 12 runs, so the ``status`` run of the locked bench
+  is an extra bench in release 3.1's configuration, which does not count
+  at a release.
+* ``LOCK`` set on the write fire in place of the write slot is an
+  equivalent mutant and survives.
+* The first sign-off attempt of this release, at 0dd6158, was stopped
+  after 45 checks had passed, to keep the machine's load under its core
+  count for the other releases' runs; the closing run above was started
+  again from a fresh clone.
+* Density, scan patterns, flat chip timing and silicon are not checked,
+  as for release 3.0.
