@@ -533,6 +533,16 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 0
      - 
      - `release 3.1`_
+   * - releases 2.0 and 1.3 again, make signoff RELEASE=2.0 and 1.3, -j 5
+     - 489a7c1
+     - SIGNOFF PASS (30 passed) each, load at most 13.1
+     - +0.161, +0.531
+     - 0
+     - +0.0317, +0.0612
+     - none
+     - 0
+     - 
+     - `release 3.1`_
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst

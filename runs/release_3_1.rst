@@ -348,6 +348,49 @@ Three groups lost more than 10 ps:
   not shown. The same shift moves the worst hold, an SRAM input at the
   fast corner, by 2.8 ps, and the ``clk`` skew by 11 ps.
 
+Earlier releases at this release's commits
+------------------------------------------
+
+Each of releases 3.0, 2.1, 2.0 and 1.3 was signed off again by ``make
+signoff RELEASE=...`` from a fresh clone with an empty build folder, with
+the machine's 1-minute load read every 20 to 30 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit, cores
+     - verdict
+     - time
+     - load, most
+   * - 3.0 (release 2.1 rebuilt to its digest)
+     - 607cd0d, ``-j 3``
+     - SIGNOFF PASS, 30 passed
+     - 2 h 34 min
+     - 13.6
+   * - 2.1 (release 2.0 rebuilt to its digest)
+     - 607cd0d, ``-j 3``
+     - SIGNOFF PASS, 30 passed
+     - 2 h 35 min
+     - 13.6
+   * - 2.0 and 1.3, first runs
+     - 835b780, ``-j 5``
+     - SIGNOFF PASS, 30 passed each
+     - 1 h 42 min, 1 h 33 min
+     - 21.4
+   * - 2.0 and 1.3, again
+     - 489a7c1, ``-j 5``
+     - SIGNOFF PASS, 30 passed each
+     - 1 h 34 min, 1 h 30 min
+     - 13.1
+
+The first runs of releases 2.0 and 1.3 had two more runs started beside
+them, which put the load over the core count from 08:10 to 08:28 until
+they were stopped, so both were run again with nothing else on the
+machine. After 489a7c1 only documents and records changed. Every
+run rebuilt its releases' layouts to their digests (1.1, 1.2, 2.0, 2.1 and
+3.0) and its sources to release 1.3's source digest where it takes them.
+
 What failed or went unchecked
 -----------------------------
 
