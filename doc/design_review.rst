@@ -24,7 +24,9 @@ those of release 1.3, and E5 and E6 those of release 3.1.
        83,500 cycles after its last pixel.
      - high
      - The writer holds ``s_axis_tready`` low on a frame's last beat until
-       the engine takes the frame, so every frame has the same latency.
+       the engine takes the frame, so a frame's latency does not depend on
+       how closely frames follow each other (41,649 or 41,650 cycles, by the
+       parity of the edge that accepts the last beat).
        ``result_latency_cycles`` is the largest over the workload's frames.
      - bench run ``workload`` (four back-to-back frames, latency of each)
    * - R2

@@ -216,10 +216,11 @@ clock tree.
 Resets
 ~~~~~~
 
-Each reset pin is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. It must stay low for at least 8 cycles of its
-own clock (``clk`` for ``rst_n``, ``ctl_clk`` for ``ctl_rst_n``), with both
-clocks running. Either reset can be applied alone. What each reset clears is
+Each reset pin is sampled by a two-stage synchronizer in its own domain, for
+assertion as for release, so the block's outputs keep their state until the
+second rising edge of their clock after the pin falls. It must stay low for
+at least 8 cycles of its own clock (``clk`` for ``rst_n``, ``ctl_clk`` for
+``ctl_rst_n``), with both clocks running. Either reset can be applied alone. What each reset clears is
 given in the interface document.
 
 Scan access

@@ -37,13 +37,18 @@ Clocks and resets
 Every rising edge of ``ctl_clk`` follows a rising edge of ``clk``, every
 other one, by 0 to 0.6 ns at the block's pins, at every corner. The chip must
 guarantee this window. The two clocks are synchronous, and there is no
-asynchronous crossing inside the block.
+asynchronous crossing inside the block. Edges are numbered so that ``ctl_clk``
+edge j follows ``clk`` edge 2j - 1. The even ``clk`` edges 2j, mid-way
+between two ``ctl_clk`` edges, are the edges at which the core takes control
+events and changes what the control domain reads.
 
 Both resets are synchronized in their own domain. Assertion and release both
 pass through a two-stage synchronizer, so no functional flop, crossing
 register or SRAM input is cleared directly from a pin. Outside ``test_mode``
-a reset takes effect two clock cycles of its domain after the pin is sampled
-low, and ends two cycles after the pin is sampled high.
+a reset takes effect at the edge after the first edge of its clock that
+samples its pin low, and its synchronizer releases at the edge after the
+first edge that samples the pin high. The domain's flops run again from the
+edge after the release.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +63,10 @@ low, and ends two cycles after the pin is sampled high.
        sequencer (a frame in progress is
        abandoned), the result register (``res_valid`` falls), the interrupt
        status, the frame and error counters and the reference means. SRAM
-       contents, including the reference profiles, are kept. The control
-       registers are not touched.
+       contents, including the reference profiles, are kept. The beats of
+       a dropped frame stay in its buffer, except that those accepted at
+       the edge at which the reset takes effect and at the edge before it
+       may be missing. The control registers are not touched.
    * - ``ctl_rst_n``
      - 8 ``ctl_clk`` cycles
      - clears the AXI4-Lite slave and every control register to its reset
@@ -75,14 +82,22 @@ are low, and every control access to a core resource (the registers marked
 effect. An access to a core resource that is outstanding when the core reset
 takes effect is completed with SLVERR, and any response that the core would
 have returned is discarded. A write answered that way may or may not have
-taken effect.
+taken effect. An answer registered at the ``ctl_clk`` edge that follows the
+``clk`` edge at which the core reset takes effect stands. The core takes a
+window access at ``clk`` edge 2j and its answer is registered at ``ctl_clk``
+edge j + 2, which follows ``clk`` edge 2j + 3, so a core reset that takes
+effect at edge 2j + 1 or 2j + 2 gives SLVERR, and one that takes effect at
+edge 2j + 3 leaves the answer OKAY, with the write done or the read data
+right.
 
 While ``ctl_rst_n`` is in effect, every AXI4-Lite output is low. The core
 ignores the control domain until it has seen two ``ctl_clk`` phases after
 the control reset ends.
 
-The control port accepts an access in the first cycle after either reset
-ends. After ``rst_n`` ends, an access to a core resource is answered with
+After the control reset, an access that the master holds valid from the
+release is accepted at the second ``ctl_clk`` edge after the release. The
+core reset does not stop the control port. After ``rst_n`` ends, an access
+to a core resource is answered with
 SLVERR until ``STATUS.CORE_RESET`` reads 0, which is at most 6 ``clk`` cycles
 after the core synchronizer releases. ``s_axis_tready`` rises in the second
 ``clk`` cycle after the synchronizer releases. A control reset during a
@@ -284,18 +299,21 @@ which is when the engine is idle, ``CTRL.HOLD`` is clear, the reference means
 are valid and the result register can take a record. ``s_axis_tready`` is
 formed from registered state and ``s_axis_tlast`` only, and never depends on
 ``s_axis_tvalid``. While line 127 is being received, every beat with
-``s_axis_tlast`` waits the same way, including one that restarts the frame. A frame starts processing in the cycle its last beat is
-accepted, so every frame has the same latency. No complete frame is ever
-queued. While ``CTRL.HOLD`` is set the stream stalls on the first waiting
-frame's last beat, so software must clear ``CTRL.HOLD`` without waiting for
-the frame transfer to finish.
+``s_axis_tlast`` waits the same way, including one that restarts the frame.
+A frame starts processing in the cycle its last beat is accepted, however
+closely frames follow each other. No complete frame is ever queued. While
+``CTRL.HOLD`` is set the stream stalls on the first waiting frame's last
+beat, so software must clear ``CTRL.HOLD`` without waiting for the frame
+transfer to finish.
 
 Result record
 -------------
 
 The record is held on ``res_data`` with ``res_valid`` high until
-``res_ready`` is high. It appears at most 45,000 ``clk`` cycles after the
-frame's last beat is accepted, with the lane count of this implementation.
+``res_ready`` is high. Counted from the ``clk`` edge that accepts the frame's
+last beat to the first edge that samples ``res_valid`` high, the latency is
+41,649 cycles for a last beat accepted at an even edge and 41,650 for one
+accepted at an odd edge, because ``res_valid`` rises only at even edges.
 While the record waits, the engine cannot finish the next frame, and that
 frame's last beat stalls the stream.
 
@@ -313,10 +331,12 @@ frame's last beat stalls the stream.
    * - 15:8
      - ``TX``
      - translation in x, in pixels, two's complement, -32 to 32, as seen
-       after derotation
+       after derotation, estimated as the Zelkova-RAE plan gives under
+       Translational correlation
    * - 23:16
      - ``TY``
-     - translation in y, in pixels, two's complement, -32 to 32
+     - translation in y, in pixels, two's complement, -32 to 32, estimated
+       as ``TX`` is
    * - 27:24
      - ``SEQ``
      - frame number modulo 16, counted from 0 after ``rst_n``
@@ -366,8 +386,8 @@ reset rules above.
      -
      - 0 ``BUSY``: a frame is in progress, from the cycle after its last
        beat is accepted; 1 ``READY``: the memory windows
-       are open (``HOLD`` set, engine idle, no frame being taken, core out of
-       reset); 2
+       are open (``HOLD`` set, engine idle, no frame being taken, no
+       reference sums running, core out of reset); 2
        ``CORE_RESET``: the core reset is in effect; 3 ``MEANS``: the
        reference means are valid, which is never the case while ``HOLD`` is
        set; 4 ``RESULT``: ``res_valid`` is high; 5 ``WAITING``: a frame's
@@ -439,16 +459,20 @@ reset rules above.
      - ``PROFILE``
      - read, core, window
      -
-     - the last frame's profiles. With ``PROFSEL`` clear, the angular
-       profile. With ``PROFSEL`` set, words 0 to 127 hold the row
+     - the last frame's profiles, undefined after a core reset that
+       abandons a frame, until the next record. With ``PROFSEL`` clear, the
+       angular profile. With ``PROFSEL`` set, words 0 to 127 hold the row
        projection and words 128 to 255 the column projection
 
 Addresses 0x02C, 0x030 and 0x038 to 0x3FC read 0 and ignore writes, with an
 OKAY response, as do writes to the read-only registers. Single-bit fields take byte 0 of the
 write, and ``SHIFT`` takes bytes 0 and 1. ``STATUS`` is a control register
-and stays readable during the core reset. The core registers change only in
-the core cycle that follows a ``ctl_clk`` edge, so ``IRQ_STATUS``,
-``ERR_COUNT`` and ``res_valid`` can follow their event by one extra cycle.
+and stays readable during the core reset. The core registers change only at
+the even ``clk`` edges, except that the core reset clears them as it takes
+effect. A stream error on a beat accepted at ``clk`` edge E
+sets ``IRQ_STATUS.STREAM`` and counts in ``ERR_COUNT`` at the first even edge
+after E (E + 1 or E + 2), and a record rises on ``res_valid`` only at an even
+edge. While the control reset is in effect both happen at any edge.
 Reference and profile values are 32-bit two's complement.
 
 Each bit of the layout revision in ``ID`` is driven by a tie cell of its own
@@ -487,14 +511,14 @@ sets the bit sees it set.
 ``STATUS.WAITING`` shows that the stream is stalled on a frame's last beat.
 The pixel writer flags every ``clk`` cycle in which ``s_axis_tvalid`` and
 ``s_axis_tlast`` are high and ``s_axis_tready`` is low while line 127 is
-being received, which includes a restart that carries ``s_axis_tlast``. With
-the ``clk`` edges numbered so that ``ctl_clk`` edge j follows ``clk`` edge
-2j - 1, the core copies the flag at every even edge 2j, mid-way between two
-``ctl_clk`` edges, from the cycle that ends at that edge. The copy, and so
-the bit, therefore changes in the ``clk`` cycle that begins at edge 2j. A
-register read returns the value held at the ``ctl_clk`` edge at which its
-address is accepted, so a ``STATUS`` read accepted at ``ctl_clk`` edge j + 1
-is the first to show the copy taken at edge 2j. ``WAITING`` rises after the
+being received, which includes a restart that carries ``s_axis_tlast``. The
+core copies the flag at every even edge 2j from the cycle that ends at that
+edge. The copy, and so the bit, therefore changes in the ``clk`` cycle that
+begins at edge 2j. ``BUSY``, ``READY``, ``MEANS`` and ``RESULT`` are copied
+at the same edges as ``WAITING``. A register read returns the value held at
+the ``ctl_clk`` edge at which its address is accepted, so a ``STATUS`` read
+accepted at ``ctl_clk`` edge j + 1 is the first to show the copy taken at
+edge 2j. ``WAITING`` rises after the
 first even edge at which the last beat was refused in the cycle that ends
 there, and falls after the first even edge at which it was not (the beat was
 accepted, ``s_axis_tvalid`` fell, or the core reset acted). The core reset
@@ -535,7 +559,9 @@ the 261 cycles up to edge s + 261, and a frame whose last beat waits only on
 them is accepted at edge s + 263. A write that clears ``CTRL.HOLD`` at
 ``ctl_clk`` edge j starts them at edge 2j, or, while a frame is in progress,
 at the edge after its record is presented. After a core reset they start at
-the third edge after the core synchronizer releases.
+the third edge after the core synchronizer releases. Sums that are running
+when ``HOLD`` is set run to their end, and count if ``HOLD`` is clear in the
+cycle in which they end. A clear while they run starts none.
 
 Control accesses
 ----------------
@@ -543,8 +569,10 @@ Control accesses
 The slave serves one access at a time. A write needs both
 ``s_axil_awvalid`` and ``s_axil_wvalid``; ``s_axil_awready`` and
 ``s_axil_wready`` rise together for one cycle. A read raises
-``s_axil_arready`` for one cycle. When a write and a read are both pending in
-the same cycle, the write is served first. The response stays valid until it
+``s_axil_arready`` for one cycle. The slave chooses at a ``ctl_clk`` edge at
+which it is idle. A write whose two valids are high in the cycle that ends
+there goes before a read, and a read whose ``s_axil_arready`` has risen goes
+before any later write. The response stays valid until it
 is taken. A register access responds in the cycle after the address is
 accepted. A window access responds within 8 ``ctl_clk`` cycles.
 
@@ -581,7 +609,9 @@ Where requests meet
    * - ``s_axis_tuser`` and ``s_axis_tlast`` on the same beat
      - the beat starts a new frame and ends its line 0, which is short
    * - a write and a read pending in the same ``ctl_clk`` cycle
-     - the write is served first
+     - at an edge at which the slave is idle, the write is chosen. Once
+       ``s_axil_arready`` has risen, the read is served first, even if the
+       write's valids rise in the next cycle, in which both are pending
    * - a ``STATUS`` read against the acceptance of a waiting last beat
        (release 1.2)
      - a read accepted at a ``ctl_clk`` edge that follows the accepting
@@ -642,8 +672,8 @@ Where requests meet
      - the write is answered with OKAY and the register keeps its value
    * - a control reset while ``LOCK.SETUP`` is set (release 3.1)
      - the reset clears the bit with every other control register, so
-       ``CENTRE`` and ``SHIFT`` return to their reset values and a write
-       accepted in the first cycle after the reset ends takes effect. An
+       ``CENTRE`` and ``SHIFT`` return to their reset values and the first
+       write accepted after the reset takes effect. An
        access outstanding when the reset takes effect loses its response,
        as for any control reset
    * - a core reset while ``LOCK.SETUP`` is set (release 3.1)

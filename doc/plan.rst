@@ -128,10 +128,16 @@ from ``SHIFT``. For each lag k from -32 to 32
    T[k] = sum over i = 0 to 127 of P[i] * Q'[i + k]
 
 where ``Q'[m]`` is ``Q[m]`` for m in 0 to 127 and 0 otherwise. The peak lag is
-the smallest (most negative) k with the largest T[k], and ``TX = -k*``. An
-image that is the reference translated and then rotated about the centre
-gives that rotation and translation. The rows give ``TY``
-in the same way, from H and reference words 0 to 127.
+the smallest (most negative) k with the largest T[k], and ``TX = -k*``. The
+rows give ``TY`` in the same way, from H and reference words 0 to 127.
+
+The two peaks estimate the pose, and neither is exact for a translated
+image. Pass 1 samples about the fixed centre, so a translation of the image
+against the centre changes the angular profile and can change ``ROT``. Q' is
+0 outside 0 to 127 and T[k] is not divided by the overlap, so lag k loses
+``abs(k)`` border products. At the true lag those are products of matching
+border values, which are positive wherever the borders differ from the
+mean, so the translational peak is biased toward lag 0.
 
 Units
 -----
@@ -335,8 +341,8 @@ follows it with no gap.
      - about 43,800
 
 The requirements estimate 33,000 + 82,000 / ``LANES`` cycles. The result
-latency is counted from the handshake of a frame's last beat to
-``res_valid`` and must stay within 45,000 cycles for every frame.
+latency, counted as the interface document gives under Result record, must
+stay within 45,000 cycles for every frame.
 
 Clocks and resets
 -----------------
@@ -845,9 +851,10 @@ because it describes the neighbours and the chip: the uncertainty (0.26 ns
 setup, 50 ps hold), the port budgets, the ``ctl_clk`` window, scan shift at
 25 MHz, and the clock tree's 3.0 ns insertion delay and 0.6 ns skew.
 Figures in cycles keep their cycles. At 10 lanes a frame takes 41,650
-cycles and the result follows a frame's last pixel within 41,649 (workload
-run of release 1.3), both under 45,000. A frame of 41,650 cycles takes
-333.2 us at 125 MHz. The IR limits are unchanged and hold at the grade's
+cycles, and the result latency is 41,649 cycles for a last beat accepted at
+an even ``clk`` edge and 41,650 for one accepted at an odd edge (run record
+Result latency by edge parity), all under 45,000. A frame of 41,650 cycles
+takes 333.2 us at 125 MHz. The IR limits are unchanged and hold at the grade's
 power at 125 MHz. Hold does not depend on the period and keeps its
 targets. The
 locked periods are ceilings, so the grade signs off under the same locked
@@ -1223,8 +1230,8 @@ release 2.0 and release 2.1:
 * worst setup and hold in sign-off not below release 2.0's (+0.161 ns and
   +0.032 ns), the result outputs at least +0.9 ns, and insertion delay and
   skew within their limits at three corners;
-* frame interval and result latency at release 2.0's 41,650 and 41,649
-  cycles;
+* frame interval and result latencies at release 2.0's 41,650, and 41,649
+  and 41,650 cycles;
 * starting utilization at most 57.0%, release 2.0's 56.39% with the spare
   cells plus 0.6 point (about 21,000 um2) for the collection and address
   registers, the comparators and the gates. More area goes back to
@@ -1337,8 +1344,8 @@ At 8.0 ns and the slow corner with OCV, and hold at the fast corner too:
   34.29 mW plus 5%), virus window at most 56.7 mW, and clock-tree power in
   the frame average not above release 2.1's 11.10 mW, each by the scripts
   that measured release 2.1;
-* frame interval and result latency at release 2.1's 41,650 and 41,649
-  cycles;
+* frame interval and result latencies at release 2.1's 41,650, and 41,649
+  and 41,650 cycles;
 * starting utilization 55.95% with the spares, 8 scan chains within one
   flop, spare groups spread by release 2.1's rule and a spare flop within
   150 um of every register-file flop.
@@ -1491,7 +1498,7 @@ At 8.0 ns and the slow corner with OCV, and hold at the fast corner too:
   three corners;
 * static drop at most 2% a rail and 1.5% at the clock-tree cells at 1.25
   times power, in the virus and store windows;
-* frame average at most 36.0 mW and virus window at most 56.7 mW; cycles at
-  41,650 and 41,649;
+* frame average at most 36.0 mW and virus window at most 56.7 mW; frame
+  interval 41,650 cycles and result latencies 41,649 and 41,650;
 * 8 scan chains within one flop, the new flop included, shifted through in
   the final netlist.

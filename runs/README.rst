@@ -544,6 +544,17 @@ from placement. Area is the standard-cell area of the stage's netlist.
      - 
      - `release 3.1`_
 
+   * - result latency by the parity of the accepting edge, bench copy with one print, RTL of releases 1.1 to 3.1
+     - f77a58c
+     - bench (workload and poses runs), PASS in each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - `latency parity`_
+
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _first sign-off: first_signoff.rst
@@ -560,3 +571,4 @@ from placement. Area is the standard-cell area of the stage's netlist.
 .. _release 2.1: release_2_1.rst
 .. _release 3.0: release_3_0.rst
 .. _release 3.1: release_3_1.rst
+.. _latency parity: latency_parity.rst
